@@ -1,0 +1,487 @@
+MAPUTO-FRD interface
+====================
+
+This is what the SoC sees of ``frd`` at its ports and registers. ``L`` is
+``LANES`` (6). Each port has a ``sg13g2_buf_4`` driver and a 20 fF load
+outside the block.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - north
+     - core clock, 130 MHz
+   * - ``clk_fr``
+     - in
+     - 1
+     -
+     - north
+     - framer clock, 100 MHz, asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - north
+     - core and register reset, active low
+   * - ``rst_fr_n``
+     - in
+     - 1
+     - async
+     - north
+     - framer reset, active low
+   * - ``ch_valid``
+     - in
+     - L
+     - ``clk_core``
+     - west
+     - lane k has a sample this cycle
+   * - ``ch_channel``
+     - in
+     - 8L
+     - ``clk_core``
+     - west
+     - channel number, lane k in bits 8k+7:8k
+   * - ``ch_sample``
+     - in
+     - 16L
+     - ``clk_core``
+     - west
+     - signed sample, lane k in bits 16k+15:16k
+   * - ``ch_frame_start``
+     - in
+     - L
+     - ``clk_core``
+     - west
+     - a ramp frame starts in this cycle on lane k
+   * - ``tc_valid``
+     - out
+     - L
+     - ``clk_core``
+     - east
+     - lane k sends a correction this cycle
+   * - ``tc_channel``
+     - out
+     - 8L
+     - ``clk_core``
+     - east
+     - channel of the correction
+   * - ``tc_phase``
+     - out
+     - 16L
+     - ``clk_core``
+     - east
+     - new channel phase, one flux quantum full scale
+   * - ``fr_valid``
+     - out
+     - 1
+     - ``clk_fr``
+     - east
+     - a result word is offered
+   * - ``fr_ready``
+     - in
+     - 1
+     - ``clk_fr``
+     - east
+     - the reader takes the word
+   * - ``fr_data``
+     - out
+     - 32
+     - ``clk_fr``
+     - east
+     - result word ``{phase, tag, amplitude[14:0]}``
+   * - ``fr_lane``
+     - out
+     - 3
+     - ``clk_fr``
+     - east
+     - lane of the word
+   * - ``fr_channel``
+     - out
+     - 8
+     - ``clk_fr``
+     - east
+     - channel of the word
+   * - ``fr_last``
+     - out
+     - 1
+     - ``clk_fr``
+     - east
+     - last word (channel 255) of a lane's bank
+   * - ``axi_aclk``
+     - out
+     - 1
+     -
+     - north
+     - forwarded register clock, 65 MHz, which clocks the AXI4-Lite master
+   * - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[11:0]``,
+       ``axi_awprot[2:0]``
+     - in, out, in, in
+     -
+     - ``axi_aclk``
+     - north
+     - write address channel
+   * - ``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``,
+       ``axi_wstrb[3:0]``
+     - in, out, in, in
+     -
+     - ``axi_aclk``
+     - north
+     - write data channel
+   * - ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``
+     - out, in, out
+     -
+     - ``axi_aclk``
+     - north
+     - write response channel
+   * - ``axi_arvalid``, ``axi_arready``, ``axi_araddr[11:0]``,
+       ``axi_arprot[2:0]``
+     - in, out, in, in
+     -
+     - ``axi_aclk``
+     - north
+     - read address channel
+   * - ``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]``,
+       ``axi_rresp[1:0]``
+     - out, in, out, out
+     -
+     - ``axi_aclk``
+     - north
+     - read data channel
+   * - ``jtag_tck``, ``jtag_tms``, ``jtag_tdi``, ``jtag_trst_n``
+     - in
+     - 1 each
+     - ``jtag_tck``
+     - north
+     - IEEE 1149.1 test access port
+   * - ``jtag_tdo``
+     - out
+     - 1
+     - ``jtag_tck``
+     - north
+     - test data out, changes on the falling edge of ``jtag_tck``
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - north
+     - 1 in scan test: clock gates open, reset synchronizers bypassed
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - north
+     - 1 to shift the scan chains
+   * - ``scan_in``
+     - in
+     - 16
+     - chain's clock
+     - north
+     - scan chain inputs (chain 15 on ``clk_fr``)
+   * - ``scan_out``
+     - out
+     - 16
+     - chain's clock
+     - north
+     - scan chain outputs
+
+Lane k's west and east pins lie within lane k's slice of the die, in bit
+order. ``axi_awprot`` and ``axi_arprot`` are accepted and ignored.
+
+Channelizer port
+----------------
+
+In each ``clk_core`` cycle lane k may take one sample (``ch_valid[k]`` high),
+with no backpressure. ``ch_frame_start[k]`` marks the first cycle of a ramp
+frame, with or without a sample in it. A channel must not return to the same
+lane within 23 cycles of its last sample (24 cycles apart or more).
+
+Tone-correction port
+--------------------
+
+A sample taken by the port at rising edge ``n`` gives its correction on
+``tc_*`` from rising edge ``n + 18`` for one cycle: ``tc_valid[k]`` high,
+``tc_channel`` the sample's channel and ``tc_phase`` the channel's new phase.
+The latency is 18 cycles for every processed sample. Dropped samples give no
+correction. Corrections leave in the order of their samples.
+
+A sample is dropped, and counted, when:
+
+- its lane is paused or waiting for a frame start after a resume (drop
+  counter)
+- its channel was accepted by the lane in one of the 23 cycles before
+  (early-return counter)
+
+Framer port
+-----------
+
+The framer port is a valid/ready stream on ``clk_fr``. A word moves on a
+rising edge where ``fr_valid`` and ``fr_ready`` are both high. Once
+``fr_valid`` is high, it and ``fr_data``, ``fr_lane``, ``fr_channel`` and
+``fr_last`` hold until the word moves, except when ``rst_fr_n`` asserts.
+
+A lane's bank is sent as 256 words, channels 0 to 255 in order, with
+``fr_last`` on channel 255. Banks of different lanes never interleave. The
+framer serves waiting lanes in round-robin order after the lane it served
+last. With ``fr_ready`` held high it sends a word every cycle within a bank
+and leaves at most four cycles between banks.
+
+A result word is ``fr_data[31:16]`` the phase, ``fr_data[15]`` the frame tag
+and ``fr_data[14:0]`` the amplitude, each after the channel's last sample of
+the frame. The tag is bit 1 of the lane's frame count and alternates between
+successive banks of one lane. A word whose tag is not that of its bank's other
+fresh words belongs to a channel with no sample in the frame.
+
+Frame and bank rules
+~~~~~~~~~~~~~~~~~~~~
+
+- A frame's bank is handed over 19 cycles after the frame start that ends it.
+- A frame that starts while the framer still holds the lane's other bank is
+  an overrun. It is counted, its samples are processed and corrected, and no
+  bank of it is sent.
+- A lane that is paused during a frame sends nothing of that frame.
+- The shortest frame that never overruns, with all lanes' frames starting
+  together and ``fr_ready`` held high, is 2,100 core cycles.
+
+AXI4-Lite port
+--------------
+
+The port is an AXI4-Lite slave with a 12-bit byte address and 32-bit data,
+timed against ``axi_aclk``. It holds one write and one read at a time.
+
+- A write is accepted when both ``axi_awvalid`` and ``axi_wvalid`` are high:
+  ``axi_awready`` and ``axi_wready`` rise together for one cycle.
+  ``axi_bvalid`` follows one or more cycles later and holds until
+  ``axi_bready``.
+- A read is accepted with ``axi_arready``; ``axi_rvalid`` follows one cycle
+  later for registers, and within 8 cycles for ``LOAD_DATA``. It holds until
+  ``axi_rready``.
+- ``axi_wstrb`` selects the bytes written. Unselected bytes keep their value,
+  also in a memory word loaded through ``LOAD_DATA``.
+- A read and a write of one register accepted in the same cycle: the read
+  returns the value before the write.
+- Responses are OKAY (00) or SLVERR (10). An SLVERR write changes nothing, and
+  an SLVERR read returns 0.
+
+``axi_aclk`` is held low while the core is in reset and restarts within 4
+``clk_core`` cycles after ``rst_core_n`` rises. While ``rst_core_n`` is low,
+and until the second ``axi_aclk`` rising edge after the clock restarts, no
+ready signal of the port is high and ``axi_bvalid`` and ``axi_rvalid`` are
+low. A transfer offered from the first rising edge on is accepted.
+
+Registers
+---------
+
+Addresses are byte offsets. Reserved bits read 0 and ignore writes. An
+address not in the table answers SLVERR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x46524401
+     - block identifier
+   * - 0x004
+     - ``CONFIG``
+     - RO
+     - 0x0000FF06
+     - [3:0] lanes, [15:8] channels a lane minus 1
+   * - 0x008
+     - ``SCRATCH``
+     - RW
+     - 0
+     - free for software
+   * - 0x010
+     - ``RUN``
+     - RW
+     - 0
+     - [L-1:0] run bit of each lane
+   * - 0x014
+     - ``STATUS``
+     - RO
+     - 0x0000003F
+     - [L-1:0] lane paused, [13:8] lane waiting for a frame start,
+       [16] BIST requested or running, [17] BIST done, [18] BIST failed,
+       [24] framer parked
+   * - 0x018
+     - ``BIST_FAIL``
+     - RO
+     - 0
+     - [23:0] one bit per macro, lane k in bits 4k+3:4k (reference, state A,
+       state B, result)
+   * - 0x020
+     - ``LOAD_ADDR``
+     - RW
+     - 0
+     - [7:0] channel, [8] half (reference only), [10:9] target (0 reference,
+       1 state A, 2 state B), [14:12] lane
+   * - 0x024
+     - ``LOAD_DATA``
+     - RW
+     - 
+     - memory word at ``LOAD_ADDR`` (see below)
+   * - 0x100 + 0x20k
+     - ``RAMP_STEP``
+     - RW
+     - 0
+     - [15:0] ramp position step of lane k
+   * - 0x104 + 0x20k
+     - ``GAIN_PI``
+     - RW
+     - 0
+     - [15:0] phase gain ``Gp``, [31:16] integrator gain ``Gi``
+   * - 0x108 + 0x20k
+     - ``GAIN_AO``
+     - RW
+     - 0
+     - [15:0] amplitude gain ``Ga``, [31:16] offset gain ``Go``
+   * - 0x10C + 0x20k
+     - ``DROP_COUNT``
+     - RW
+     - 0
+     - [15:0] samples dropped while paused or waiting
+   * - 0x110 + 0x20k
+     - ``EARLY_COUNT``
+     - RW
+     - 0
+     - [15:0] samples dropped as early returns
+   * - 0x114 + 0x20k
+     - ``OVERRUN_COUNT``
+     - RW
+     - 0
+     - [15:0] frames that overran
+
+Lane registers exist for k = 0 to L-1. Gain words are laid out as the
+specification's gains (two 8-bit terms, each off, plus or minus a shift of 0
+to 15).
+
+Run and pause
+~~~~~~~~~~~~~
+
+Writing 1 to a lane's ``RUN`` bit resumes it. It then waits for the next
+``ch_frame_start`` and processes from that cycle on. Writing 0 pauses it: it
+takes no further sample, finishes those in flight, discards its unfinished
+frame and reports paused in ``STATUS`` once its pipeline is empty. A write to
+``RUN`` that would set a bit while BIST is requested or running answers
+SLVERR and changes nothing.
+
+Loads
+~~~~~
+
+``LOAD_ADDR`` and ``LOAD_DATA`` reach the lanes' reference and loop-state
+memories one 32-bit word at a time. A reference word is loaded as two halves:
+half 0 is bits 31:0, half 1 bits 63:32.
+
+- A write of ``LOAD_DATA`` writes the selected bytes into the word at
+  ``LOAD_ADDR``. A read of ``LOAD_DATA`` returns that word.
+- After each access of ``LOAD_DATA`` with an OKAY response, ``LOAD_ADDR``
+  steps on: half first, then channel, for a reference; channel for a loop
+  state. Channel 255 steps to channel 0 of the same lane and target.
+- An access of ``LOAD_DATA`` answers SLVERR, and changes neither the memory
+  nor ``LOAD_ADDR``, when the target lane does not report paused, when BIST
+  is requested or running, or when the lane or target field is out of range.
+
+Counters
+~~~~~~~~
+
+The three counters of each lane stop at 65535. A write of any value to a
+counter clears it. A read returns the count of events up to the ``clk_core``
+cycle before the read is taken; an event in that cycle shows in the next read.
+A clear and an event in the same cycle leave the counter at 1.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register (capture value
+0001). TDO changes on the falling edge of ``jtag_tck``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - data register
+   * - IDCODE
+     - 0001
+     - 32 bits, 0x1FD0_0001; selected after reset
+   * - MBIST_START
+     - 1000
+     - 1 bit; Update-DR with a 1 shifted in starts memory BIST
+   * - MBIST_STATUS
+     - 1001
+     - 32 bits captured: [23:0] fail bit per macro, [29] running, [30] done,
+       [31] failed
+   * - BYPASS
+     - 1111 and every other code
+     - 1 bit, captures 0
+
+``jtag_trst_n`` resets the TAP to Test-Logic-Reset with IDCODE selected.
+The TAP leaves reset on the second rising edge of ``jtag_tck`` after
+``jtag_trst_n`` rises, so a host holds ``jtag_tms`` high for two cycles after
+releasing the reset before it moves the state machine.
+
+Memory BIST
+-----------
+
+MBIST_START starts a run unless one is requested or running, in which case it
+is ignored. From the request on:
+
+- loads and resumes answer SLVERR; a load already accepted finishes
+- every lane is paused (its ``RUN`` bit cleared), the framer is parked, and
+  the macros are tested with no ``tc_valid`` or ``fr_valid`` raised
+- every bank handed over and not fully drained is discarded
+- ``STATUS`` and MBIST_STATUS show done and the fail bits when the run ends
+
+The lanes stay paused after BIST, because the memories then hold test
+patterns. A run takes about 6,000 core cycles from the request.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - AXI4-Lite read and write of one register in the same cycle
+     - the read returns the value before the write
+   * - load to a running lane, or during BIST
+     - SLVERR, nothing changes
+   * - resume during BIST
+     - SLVERR, nothing changes
+   * - counter read in the cycle of an increment
+     - the read misses it; the next read shows it
+   * - counter clear in the cycle of an increment
+     - the counter is 1
+   * - frame start while the framer holds the lane's other bank
+     - overrun: counted, no results written or sent for the frame
+   * - BIST start during traffic
+     - lanes pause, in-flight samples finish, undrained banks are discarded
+   * - channel back within 23 cycles
+     - dropped and counted as an early return
+   * - channel with no sample in a frame
+     - its word keeps its older content, with the other tag
+   * - resume in mid-frame
+     - samples dropped and counted until the next frame start
+   * - ``rst_core_n`` during a drain
+     - the framer finishes the word on its port and abandons that drain
+   * - ``rst_fr_n`` during a drain
+     - the drain is lost and the bank is drained again from channel 0

@@ -1,0 +1,636 @@
+MAPUTO-FRD specification
+========================
+
+MAPUTO-FRD is the tracking flux-ramp demodulator of the SQUID-multiplexer
+readout SoC. Six lanes of 256 channels each take one channel-sample per core
+cycle from the channelizer. For each sample a lane fits a two-harmonic model of
+the SQUID response, updates the channel's phase, amplitude and offset, and
+sends the new phase to the tone-tracking loop as a correction. At the end of
+each ramp frame every channel's phase and amplitude are available to the
+framer, which drains them on its own clock. The block is one flat hardened
+level, ``frd``, in IHP SG13G2 with 24 kit SRAMs.
+
+Ports, registers and every ordering rule seen from outside are given in
+*MAPUTO-FRD interface* (doc/interface.rst). This document gives the design
+behind them: units, number formats, the loop equations, the lane pipeline,
+memories, clocks, resets, modes and the floorplan.
+
+Sizing
+------
+
+``LANES`` is 6, inside the accepted range of 4 to 6, with 256 channels a lane.
+Six lanes at 130 MHz give 780 M channel-samples/s against the 768 M that 1,536
+channels need at 500 kS/s.
+
+The kit has no full-adder cell, so products are expensive (a 16x16 product is
+about 1,100 cells). Each lane uses twelve products:
+
+- one 16x16 for the frame argument (flux cycles per ramp times ramp position)
+- four narrow interpolation products in the sine lookup
+- four 12x16 harmonic magnitude products (two for the shape, two for the
+  phase gradient)
+- one 16x16 amplitude product
+- two 16x16 projections
+
+Every gain is two signed powers of two, applied by shift and add.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - function
+   * - ``frd``
+     - top level, lane array, test ports
+   * - ``frd_lane``
+     - input register, ramp position, early-return check, memory access,
+       write-back, result banks, correction output, pause logic, counters
+   * - ``frd_lane_datapath``
+     - frame argument, sine lookup, model, error, projections, gains and
+       updates
+   * - ``frd_sine``
+     - quarter-wave table with linear interpolation
+   * - ``frd_lane_bist``
+     - March C- engine for the lane's four macros
+   * - ``frd_regs``
+     - AXI4-Lite slave, register file, load port, counter reads
+   * - ``frd_framer``
+     - drains the result banks of all lanes on ``clk_fr``
+   * - ``frd_mbist_ctrl``
+     - BIST entry and exit sequence, pass and fail collection
+   * - ``frd_tap``
+     - IEEE 1149.1 TAP with IDCODE, BYPASS, MBIST_START and MBIST_STATUS
+   * - ``frd_clkrst``
+     - register-clock gate, forwarded ``axi_aclk``, reset synchronizers
+   * - wrappers
+     - ``frd_sram_2p_256x32``, ``frd_sram_1p_256x64``,
+       ``frd_sram_2p_512x32``, ``frd_clock_gate``, ``frd_clock_mux``,
+       ``frd_sync``, ``frd_reset_sync``
+
+Number formats
+--------------
+
+All values are two's complement unless marked unsigned. ``>>>`` is an
+arithmetic shift right, which rounds toward minus infinity. ``sat16(v)`` clamps
+``v`` to [-32768, 32767]. ``wrap16(v)`` keeps the low 16 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - format
+   * - sample ``x``
+     - 16
+     - signed, channelizer units
+   * - ramp position ``r``
+     - 16
+     - unsigned 0.16, fraction of one ramp
+   * - flux cycles per ramp ``f``
+     - 16
+     - unsigned 4.12
+   * - harmonic magnitude ``m1``, ``m2``
+     - 12
+     - unsigned 0.12
+   * - harmonic phase ``p1``, ``p2``
+     - 12
+     - unsigned, one turn full scale
+   * - channel phase ``phi``
+     - 16
+     - unsigned, one flux quantum full scale, wrapping
+   * - phase integrator ``w``
+     - 16
+     - signed, phase units per sample, saturating
+   * - amplitude ``A``
+     - 16
+     - signed, held in [0, 32767]
+   * - offset ``c``
+     - 16
+     - signed, channelizer units, saturating
+   * - sine and cosine
+     - 16
+     - signed 1.15, in [-32767, 32767]
+
+Memory words
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - bits
+     - field
+   * - reference (1P 256x64)
+     - 15:0
+     - ``f``, flux cycles per ramp
+   * -
+     - 27:16
+     - ``p1``, first-harmonic phase
+   * -
+     - 39:28
+     - ``m1``, first-harmonic magnitude
+   * -
+     - 51:40
+     - ``p2``, second-harmonic phase
+   * -
+     - 63:52
+     - ``m2``, second-harmonic magnitude
+   * - loop state A (2P 256x32)
+     - 15:0
+     - ``phi``, channel phase
+   * -
+     - 31:16
+     - ``w``, phase integrator
+   * - loop state B (2P 256x32)
+     - 15:0
+     - ``A``, amplitude
+   * -
+     - 31:16
+     - ``c``, offset
+   * - result (2P 512x32)
+     - 14:0
+     - ``A`` after the update
+   * -
+     - 15
+     - frame tag, bit 1 of the lane's frame count
+   * -
+     - 31:16
+     - ``phi`` after the update
+
+The result memory holds two banks of 256 words. The word of channel ``ch`` in
+bank ``b`` is at address ``{b, ch}``.
+
+Loop equations
+--------------
+
+For one sample ``x`` of channel ``ch`` at ramp position ``r``, with that
+channel's reference word and loop state read as above:
+
+Sine table
+~~~~~~~~~~
+
+``T[i] = round(32767 * sin(pi/2 * i/128))`` for ``i`` = 0 to 128, and
+``T[129] = T[128]``. The quarter wave of ``u`` in [0, 16384] is::
+
+    i = u >> 7
+    k = u & 127
+    Q(u) = T[i] + (((T[i+1] - T[i]) * k) >> 7)
+
+For a 16-bit angle ``a`` with quadrant ``q = a[15:14]`` and ``v = a[13:0]``::
+
+    sin16(a) = Q(v), Q(16384 - v), -Q(v), -Q(16384 - v)   for q = 0, 1, 2, 3
+    cos16(a) = sin16(wrap16(a + 16384))
+
+Frame argument and harmonic angles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    theta = wrap16(((f * r) >> 12) + phi)
+    a1    = wrap16(theta + (p1 << 4))
+    a2    = wrap16((theta << 1) + (p2 << 4))
+    s1 = sin16(a1)   c1 = cos16(a1)   s2 = sin16(a2)   c2 = cos16(a2)
+
+``f * r`` is the 32-bit unsigned product, so ``(f * r) >> 12`` keeps the
+fraction of a flux cycle in its low 16 bits.
+
+Model, error and projections
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    g   = sat16((m1*c1 + m2*c2) >>> 12)          model shape
+    d   = sat16((-(m1*s1) - 2*m2*s2) >>> 12)     phase gradient of the shape
+    mdl = (A * g) >>> 15
+    e   = sat16(x - c - mdl)
+    pq  = sat16((e * g) >>> 15)                  projection onto the shape
+    pp  = sat16((e * d) >>> 15)                  projection onto the gradient
+
+``d`` carries the sign of the derivative of the model with respect to
+``phi``, so a positive gain moves the phase toward the sample.
+
+Gains
+~~~~~
+
+Each gain is a 16-bit word of two 8-bit terms, ``t0`` in bits 7:0 and ``t1``
+in bits 15:8. A term's bits 7:6 select off (00 or 10), plus (01) or minus
+(11), and bits 3:0 give the shift ``n``. Bits 5:4 are ignored::
+
+    term(t, v) = 0, v >>> n, -(v >>> n)   for off, plus, minus
+    G(v)       = term(t0, v) + term(t1, v)       (18-bit signed)
+
+Updates
+~~~~~~~
+
+::
+
+    w'   = sat16(w + Gi(pp))
+    phi' = wrap16(phi + Gp(pp) + w')
+    A'   = min(max(A + Ga(pq), 0), 32767)
+    c'   = sat16(c + Go(e))
+
+The correction sent to the tone-tracking loop is ``phi'``. The result word is
+``{phi', tag, A'[14:0]}``. ``Gp``, ``Gi``, ``Ga`` and ``Go`` are the lane's
+four gain registers.
+
+Ramp position
+~~~~~~~~~~~~~
+
+Each lane keeps a 16-bit ramp counter. In the cycle whose input register
+holds ``ch_frame_start`` the sample's ramp position is 0. In every later cycle
+it is the previous cycle's position plus the lane's ``ramp_step``, modulo
+65536, whether or not that cycle holds a sample. A host sets
+``ramp_step = round(65536 / frame length in cycles)``.
+
+Lane pipeline
+-------------
+
+A lane takes at most one sample per core cycle and never stalls. Cycle 0 is
+the cycle in which the sample sits in the input register. Every stage is one
+``clk_core`` cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - 0
+     - input register (valid, channel, sample, frame start); ramp position;
+       early-return check and pause check
+   * - 1
+     - read address to loop state A and to the reference memory
+   * - 2
+     - both read words registered at the macro pins, with no logic ahead of
+       the registers
+   * - 3, 4
+     - frame argument product ``f * r`` and ``theta``; harmonic angles
+   * - 5 to 7
+     - table lookup and interpolation for ``s1``, ``c1``, ``s2``, ``c2``
+   * - 8
+     - read address to loop state B
+   * - 8, 9
+     - harmonic magnitude products for ``g`` and ``d``
+   * - 9
+     - loop state B word registered at the macro pins
+   * - 10 to 12
+     - ``g`` and ``d`` sums, amplitude product, error ``e``
+   * - 13, 14
+     - projections ``pq`` and ``pp``
+   * - 15, 16
+     - gains by shift and add
+   * - 17
+     - updates ``w'``, ``phi'``, ``A'``, ``c'``
+   * - 18
+     - write-back to loop states A and B, result write, correction output
+       register
+
+The correction leaves 18 cycles after its sample entered the input register,
+for every sample. There is no other path from input to output.
+
+Read-modify-write distance
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A channel may come back 24 cycles after its last sample. Its next state A
+read is then at cycle 25 and its state B read at cycle 32 of the earlier
+sample, against the write at cycle 18, so both reads see the update with 6 and
+13 cycles to spare. The two-port macros do not forward a write to a read in
+the same cycle, so the write must be sampled by the macro at least one cycle
+before the read (write stage no later than read stage plus 23). The testbench
+asserts that distance on every write and read of one channel.
+
+Early return
+~~~~~~~~~~~~
+
+A sample whose channel equals that of a sample accepted by the same lane in
+any of the previous 23 cycles breaks the interface rule. It is dropped before
+cycle 1, counted in the lane's early-return counter, and gives no correction.
+The earlier sample is unaffected. The check compares the input register with
+the channels of the accepted samples in cycles 1 to 23, so the lane keeps the
+channel and valid bit of five samples past write-back.
+
+Results and frames
+~~~~~~~~~~~~~~~~~~
+
+A frame starts in the cycle whose input register holds ``ch_frame_start``
+(with or without a valid sample). A running lane keeps a 2-bit frame count,
+incremented at each frame start. Samples of frame ``n`` write their results to
+bank ``n[0]`` with tag ``n[1]``. Every processed sample writes its channel's
+updated phase and amplitude, so once a frame has ended each word holds that
+channel's state after its last sample in the frame.
+
+A channel with no sample in a frame keeps what its word held before, which is
+the result of an earlier frame (with the other tag), the BIST pattern after
+memory BIST, or unknown after power-up. The tag lets the reader tell a stale
+word from a fresh one.
+
+A bank is handed to the framer when the last sample of its frame has left the
+pipeline, 19 cycles after the frame start that ends the frame. At a frame
+start the lane needs the other bank to be free. If the framer still holds it,
+the new frame is an overrun: the lane counts it, processes and corrects its
+samples as usual, writes no results for it and hands nothing over at its end.
+
+The framer drains each lane's banks on its own, in the order they are handed
+over, and ends each lane's 256 words with ``fr_last``. A lane that is paused
+hands nothing over.
+
+Bank hand-over
+~~~~~~~~~~~~~~
+
+Each lane has a request bit per bank (``bank_req``, on ``clk_core``) and the
+framer an acknowledge bit per bank and lane (``bank_ack``, on ``clk_fr``),
+each taken through a two-flop synchronizer on the other side. The framer also
+shows, per lane, that it is draining that lane (``fr_busy``).
+
+1. The lane raises ``bank_req[b]`` once bank ``b`` is complete.
+2. The framer sees the request, reads the bank's 256 words and sends them.
+3. The framer raises ``bank_ack[b]``.
+4. The lane drops ``bank_req[b]``; the framer then drops ``bank_ack[b]``.
+
+Bank ``b`` is free to the lane while ``bank_req[b]`` and the synchronized
+``bank_ack[b]`` are both low. The framer reads a bank only while its
+synchronized request is high and the lane writes it only while free, so the
+memory never has a writer and a reader on one bank.
+
+Pause
+~~~~~
+
+A lane leaves reset paused. The host resumes it by setting its ``run`` bit.
+From then on the lane drops and counts samples until the next
+``ch_frame_start``, and processes samples from that cycle on, with the ramp
+position cleared there. Starting at a frame start keeps every model argument
+right.
+
+Clearing ``run`` stops the acceptance of samples from the next cycle on.
+Samples already accepted go through the pipeline, with their corrections and
+writes. The bank of the unfinished frame is discarded: it is not handed over,
+and it is free again at the next resume. The lane reports paused once its
+pipeline is empty, and its pipeline clock gate then stops. Samples that arrive
+while a lane is paused or waiting for a frame start are dropped and counted,
+one count per sample, since the channelizer has no backpressure.
+
+Reference and loop-state loads use the lane's memory ports and are accepted
+only while the lane reports paused and no memory BIST is requested or
+running.
+
+Counters
+~~~~~~~~
+
+Each lane counts dropped samples, early returns and overruns in 16-bit
+counters on ``clk_core``, which stop at 65535. The register block reads them
+directly, since ``clk_reg`` is a synchronous division of ``clk_core``.
+
+Framer
+------
+
+The framer serves lanes that have a bank waiting in round-robin order,
+starting after the lane it served last, and sends a whole bank before turning
+to another lane. It reads each word from the result memory's port B one cycle
+ahead and keeps a two-entry output buffer, so that with ``fr_ready`` held high
+it sends one word per ``clk_fr`` cycle and leaves at most four cycles between
+banks.
+
+Shortest frame without overrun
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst case is all six lanes handing over in the same cycle. The last bank
+is then free again after:
+
+- 19 core cycles to the hand-over
+- 3 ``clk_fr`` cycles to see the request
+- 1,536 words and at most 6 x 4 cycles between banks, at one word a
+  ``clk_fr`` cycle
+- 3 core cycles for the acknowledge to come back
+
+That is 19 + 3 + (3 + 1,536 + 24) x 1.3 = 2,054 core cycles. The shortest frame
+that never overruns with ``fr_ready`` held high is therefore 2,100 core cycles,
+which leaves about 2% margin. The testbench runs at that length.
+
+Memory BIST
+-----------
+
+BIST is started by the TAP instruction MBIST_START and runs March C- on all 24
+macros at once at the core rate. Each lane's engine tests its four macros.
+Writes go through the macro's A-side BIST port and reads through the B side
+(the single-port reference memory uses its one BIST port for both). Word
+backgrounds are all zeros and all ones.
+
+Entry and exit run in ``frd_mbist_ctrl``:
+
+1. Refuse new loads and resumes (SLVERR) from the request on, and let a load
+   already accepted finish.
+2. Clear every lane's ``run`` bit and wait until all lanes report paused.
+3. Request the framer to park, through a synchronized request, and wait for
+   its synchronized acknowledge. A parking framer stops reading the result
+   memories, drops the words it has buffered except the one on its port,
+   and acknowledges once no read is in flight. The word on the port stays
+   until it is taken, as the stream protocol requires; no new word is
+   offered while parked.
+4. Switch each result memory's port B clock to ``clk_core``, wait two cycles,
+   raise the macros' BIST enables, wait two cycles, and start the engines.
+5. When every engine is done, wait two cycles, drop the BIST enables, wait two
+   cycles, and switch the port B clocks back to ``clk_fr``.
+6. Discard every bank that was handed over and not drained: the lanes clear
+   their bank requests, and the framer, seeing them fall, abandons any drain
+   and drops its acknowledges. Wait until every lane sees its banks free.
+7. Release the framer park and record done and the pass or fail of each macro.
+
+No ``tc_valid`` or ``fr_valid`` is raised during BIST.
+The framer abandons a drain whenever the synchronized request of the bank
+that it is draining falls, which serves BIST exit and the core reset alike. The lanes stay paused
+after it, because the memories then hold test patterns.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period (ns)
+     - use
+   * - ``clk_core``
+     - port ``clk_core``
+     - 7.6923
+     - lanes, BIST, result memories' port A
+   * - ``clk_reg``
+     - clock gate on ``clk_core``, enabled every second cycle
+     - 15.3846
+     - register block
+   * - ``axi_aclk``
+     - ``clk_reg`` forwarded on output ``axi_aclk``
+     - 15.3846
+     - the SoC's AXI4-Lite master
+   * - ``clk_fr``
+     - port ``clk_fr``
+     - 10.0
+     - framer, result memories' port B
+   * - ``jtag_tck``
+     - port ``jtag_tck``
+     - 40.0
+     - TAP
+
+``clk_reg`` is a gated branch of the ``clk_core`` tree, enabled by a toggle
+register, so paths between the two are timed as synchronous. The toggle
+starts when the core reset synchronizer releases, so the phase of ``clk_reg``
+is not known outside. The block therefore forwards it on ``axi_aclk``, and
+the AXI4-Lite port is timed against that pin.
+
+The macros' clock pins are clocked about 0.8 ns ahead of the registers that
+drive their inputs, by a shorter branch of the tree. That covers their input
+hold (about 0.85 ns on addresses and 1.03 ns on data at the slow corner) and
+gives the read paths the same 0.8 ns. Each result memory's port B clock comes
+from ``frd_clock_mux``: ``clk_fr`` in functional use, ``clk_core`` during
+BIST.
+
+Clock gates, each with its test enable tied to ``test_mode``, stop each lane's
+pipeline while it is paused and empty, each BIST engine while idle, and the
+lane configuration registers between writes.
+
+Crossings
+~~~~~~~~~
+
+Only these signals cross between asynchronous clocks, each through a
+two-flop synchronizer:
+
+- bank requests (core to framer), bank acknowledges and busy bits (framer to
+  core); the framer's memory reads are qualified by the synchronized request
+- BIST park request (core to framer) and acknowledge (framer to core)
+- the framer's status bits into the register block
+- BIST start (TAP to core, as a toggle) and BIST running and done (core to
+  TAP); the pass and fail bits are qualified by the synchronized done
+
+Resets
+------
+
+Resets are active low, asserted asynchronously and released through a
+two-flop synchronizer in each domain. ``test_mode`` bypasses the
+synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domains
+     - minimum length
+     - ends at the ports
+   * - ``rst_core_n``
+     - ``clk_core``, ``clk_reg``
+     - 16 ``clk_core`` cycles with ``clk_core`` running
+     - ``axi_aclk`` is held low from the second ``clk_core`` edge of the
+       reset and restarts within 4 ``clk_core`` cycles after
+       ``rst_core_n`` rises; the AXI4-Lite port may accept a transfer from
+       the second ``axi_aclk`` rising edge after it restarts
+   * - ``rst_fr_n``
+     - ``clk_fr``
+     - 8 ``clk_fr`` cycles with ``clk_fr`` running
+     - the framer may raise ``fr_valid`` from the third ``clk_fr`` rising
+       edge after ``rst_fr_n`` rises
+   * - ``jtag_trst_n``
+     - ``jtag_tck``
+     - 2 ``jtag_tck`` cycles
+     - the TAP leaves Test-Logic-Reset no earlier than the second
+       ``jtag_tck`` rising edge after ``jtag_trst_n`` rises
+
+The clock-gate enables and the registers that drive SRAM pins have no
+asynchronous reset. They are cleared synchronously by a synchronized copy of
+their domain's reset, so an asynchronous reset edge can neither cut a clock
+pulse short (on ``axi_aclk`` in particular) nor change a macro input inside
+its setup and hold window. The minimum lengths include the two cycles that
+this synchronized copy needs.
+
+What each reset does alone:
+
+- ``rst_core_n`` clears the lanes (paused, counters zero, frame counts zero,
+  bank requests low), the register block, the BIST sequencer and engines.
+  ``axi_aclk`` stops while it is low. The lanes' bank requests fall with
+  the reset. The framer sees them fall through its synchronizers, finishes
+  the word on its port, abandons the drain and drops its acknowledges. A
+  lane uses no bank after a core reset until it has seen the framer's busy
+  bit for it low. Memory contents are kept.
+- ``rst_fr_n`` clears the framer: ``fr_valid`` falls at once and the words of
+  an unfinished drain are lost. Every bank that a lane still requests is
+  drained again from its first word once the framer leaves reset. Lanes keep
+  running and a frame that ends meanwhile may overrun.
+- ``jtag_trst_n`` clears the TAP to Test-Logic-Reset with IDCODE selected. A
+  BIST run that has started goes on, and its result stays readable through
+  the register block.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - case analysis
+   * - func
+     - all five
+     - ``test_mode`` 0, ``scan_en`` 0, BIST enable 0, port B clocks on
+       ``clk_fr``
+   * - shift
+     - ``clk_core``, ``clk_fr``, ``jtag_tck`` at 40 ns
+     - ``test_mode`` 1, ``scan_en`` 1
+   * - bist
+     - as func
+     - ``test_mode`` 0, ``scan_en`` 0, BIST enable 1, port B clocks on
+       ``clk_core``
+
+Scan is full scan of every core and framer register, with clock gating, in
+16 chains: 15 on the ``clk_core`` root (``clk_reg`` registers with them) and
+one on ``clk_fr``, balanced within each clock. The TAP registers are left out
+of scan, because they drive test control. No chain ends on a synchronizer's
+first stage. The scan ports stand in the RTL, with ``scan_out`` tied low, and
+the chains are stitched after placement.
+
+Floorplan
+---------
+
+The core holds six horizontal lane slices, lane 0 at the south, so that each
+lane's data flows from its west pins to its east pins inside its own slice.
+The macros stand in three columns, each stacked by lane in the order the data
+needs them:
+
+- west: reference memory at the slice's south edge facing north (FS), loop
+  state A at its north edge facing south (N), with the input stage in the
+  channel between their pin edges
+- middle: loop state B, facing its slice's channel
+- east: result memory, facing its slice's channel
+
+Macros of adjacent lanes stand back to back, with no pins between them. The
+register block, TAP, BIST sequencer and clock logic sit at the north edge by
+their pins, the framer along the east edge by the ``fr_*`` pins.
+
+Sizes
+~~~~~
+
+Utilization is standard-cell area plus macro area over core area. The macros
+take 12 x 702.83 x 136.97 + 6 x 784.48 x 118.78 + 6 x 685.49 x 219.77 =
+2.62 mm2. With about 1.9 mm2 of cells (to be measured at the first
+synthesis), 62% gives a core of (1.9 + 2.62) / 0.62 = 7.29 mm2. A die 1.3
+times as wide as tall with a 30 um margin then gives a die of about 3,150 x
+2,420 um. Each lane slice is a sixth of the core height, about 393 um, and the
+west channel between a slice's two macros is 393 - 119 - 137 - 10 = 127 um.
+The outline is fixed at RTL freeze from the measured cell area.
+
+Power
+-----
+
+The grid is on Metal5 and TopMetal1, with Metal5 straps across every macro's
+Metal4 supply pins. TopMetal2 belongs to the chip and holds nothing of the
+block. Supply enters from five TopMetal2 taps per rail, evenly spaced along
+the die's horizontal centre line, VDD and VSS taps one strap pitch apart.
+
+The peak workload is every lane at one sample per cycle with loops slewing
+while the framer drains. From the kit's typical energies the memories take
+about 170 mW, the clock about 90 mW and data switching about 50 mW, about
+310 mW or 260 mA, 52 mA a tap. These are estimates from typical-only data.
+The static drop limit is 2% per rail at 1.25 times that power, so the drop at
+the workload's power must stay under 1.6%.
+
+Decap of at least 4% of the standard-cell area is inserted before detailed
+routing. Spare-cell groups of 2% of the cell area stand on a grid so that no
+point of the core is farther than 250 um from one (a pitch of about 350 um).

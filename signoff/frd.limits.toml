@@ -1,0 +1,100 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 210000                 # ceiling: twice the planned 105,000
+
+[limits]
+ir_drop_pct = 1.6              # 2% at 1.25 times the peak workload's power
+
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal1"
+
+[decks]
+density = true
+
+# CLOCKS
+[[timing.clock]]
+name = ["clk_core"]
+modes = ["func", "bist"]
+period_ns = 7.6923
+uncertainty_ns = [0.05, 0.2307]
+
+[[timing.clock]]
+name = ["clk_reg"]
+modes = ["func", "bist"]
+period_ns = 15.3846
+uncertainty_ns = [0.05, 0.4615]
+
+[[timing.clock]]
+name = ["axi_aclk"]
+modes = ["func", "bist"]
+period_ns = 15.3846
+uncertainty_ns = [0.05, 0.4615]
+
+[[timing.clock]]
+name = ["clk_fr"]
+modes = ["func", "bist"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = ["jtag_tck"]
+modes = ["func", "bist"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+# PORTS
+[[timing.port]]
+name = ["ch_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 3.1]
+
+[[timing.port]]
+name = ["tc_*"]
+modes = ["func", "bist"]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = ["fr_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["axi_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 7.7]
+output_ns = [0.0, 7.7]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# GOALS
+[[goal]]
+figure = "bench_channel_msps"
+min = 768
+
+[[goal]]
+figure = "bench_max_latency_max_cycles"
+max = 20
+
+[[goal]]
+figure = "latency_spread_cycles"
+value = "bench_max_latency_max_cycles - bench_min_latency_min_cycles"
+max = 0
