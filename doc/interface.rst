@@ -239,9 +239,10 @@ and leaves at most four cycles between banks.
 
 A result word is ``fr_data[31:16]`` the phase, ``fr_data[15]`` the frame tag
 and ``fr_data[14:0]`` the amplitude, each after the channel's last sample of
-the frame. The tag is bit 1 of the lane's frame count and alternates between
-successive banks of one lane. A word whose tag is not that of its bank's other
-fresh words belongs to a channel with no sample in the frame.
+the frame. The tag is bit 1 of the lane's frame count. A word whose tag is
+not that of its bank's fresh words belongs to a channel with no sample in the
+frame. After an overrun or a pause a word left from four frames before can
+carry the same tag as the fresh words.
 
 Frame and bank rules
 ~~~~~~~~~~~~~~~~~~~~

@@ -209,7 +209,8 @@ Model, error and projections
     pp  = sat16((e * d) >>> 15)                  projection onto the gradient
 
 ``d`` carries the sign of the derivative of the model with respect to
-``phi``, so a positive gain moves the phase toward the sample.
+``phi``, so a positive gain moves the phase toward the sample. ``A`` is used
+as read, as a signed value, and only the update clamps it.
 
 Gains
 ~~~~~
@@ -304,7 +305,9 @@ Early return
 ~~~~~~~~~~~~
 
 A sample whose channel equals that of a sample accepted by the same lane in
-any of the previous 23 cycles breaks the interface rule. It is dropped before
+any of the previous 23 cycles breaks the interface rule. Only accepted samples
+open that window, and a sample that arrives while the lane is paused or
+waiting counts as a drop, never as an early return. It is dropped before
 cycle 1, counted in the lane's early-return counter, and gives no correction.
 The earlier sample is unaffected. The check compares the input register with
 the channels of the accepted samples in cycles 1 to 23, so the lane keeps the
@@ -315,15 +318,20 @@ Results and frames
 
 A frame starts in the cycle whose input register holds ``ch_frame_start``
 (with or without a valid sample). A running lane keeps a 2-bit frame count,
-incremented at each frame start. Samples of frame ``n`` write their results to
-bank ``n[0]`` with tag ``n[1]``. Every processed sample writes its channel's
+incremented at each frame start that it processes, and the new frame takes
+the new value, so the first frame after reset is frame 1. Frame starts seen
+while the lane is paused or waiting do not count, and a pause keeps the
+count. Samples of frame ``n`` write their results to bank ``n[0]`` with tag
+``n[1]``. Every processed sample writes its channel's
 updated phase and amplitude, so once a frame has ended each word holds that
 channel's state after its last sample in the frame.
 
 A channel with no sample in a frame keeps what its word held before, which is
-the result of an earlier frame (with the other tag), the BIST pattern after
-memory BIST, or unknown after power-up. The tag lets the reader tell a stale
-word from a fresh one.
+the result of an earlier frame, the BIST pattern after memory BIST, or
+unknown after power-up. A word left from two frames before carries the other
+tag, so the reader can tell it from the fresh words. A word left from four
+frames before, which only an overrun or a pause can leave, carries the same
+tag and cannot be told apart.
 
 A bank is handed to the framer when the last sample of its frame has left the
 pipeline, 19 cycles after the frame start that ends the frame. At a frame
@@ -365,8 +373,11 @@ right.
 Clearing ``run`` stops the acceptance of samples from the next cycle on.
 Samples already accepted go through the pipeline, with their corrections and
 writes. The bank of the unfinished frame is discarded: it is not handed over,
-and it is free again at the next resume. The lane reports paused once its
-pipeline is empty, and its pipeline clock gate then stops. Samples that arrive
+and it is free again at the next resume. The lane reports paused from the
+first cycle with no accepted sample in the 18 cycles before, which is the
+cycle after its last correction, and its pipeline clock gate then stops. A
+resume while the pipeline is still draining goes straight to waiting for a
+frame start. ``run`` at 0 wins over a frame start in the same cycle. Samples that arrive
 while a lane is paused or waiting for a frame start are dropped and counted,
 one count per sample, since the channelizer has no backpressure.
 
@@ -402,9 +413,11 @@ is then free again after:
 - 1,536 words and at most 6 x 4 cycles between banks, at one word a
   ``clk_fr`` cycle
 - 3 core cycles for the acknowledge to come back
+- 3 core cycles for the request to fall and 3 ``clk_fr`` cycles for the
+  acknowledge to fall, which frees the bank
 
-That is 19 + 3 + (3 + 1,536 + 24) x 1.3 = 2,054 core cycles. The shortest frame
-that never overruns with ``fr_ready`` held high is therefore 2,100 core cycles,
+That is 19 + 3 + 3 + (3 + 1,536 + 24 + 3) x 1.3 = 2,061 core cycles. The
+shortest frame that never overruns with ``fr_ready`` held high is therefore 2,100 core cycles,
 which leaves about 2% margin. The testbench runs at that length.
 
 Memory BIST
