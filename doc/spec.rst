@@ -171,12 +171,16 @@ channel's reference word and loop state read as above:
 Sine table
 ~~~~~~~~~~
 
-``T[i] = round(32767 * sin(pi/2 * i/128))`` for ``i`` = 0 to 128, and
-``T[129] = T[128]``. The quarter wave of ``u`` in [0, 16384] is::
+``T[i] = round(32767 * sin(pi/2 * i/64))`` for ``i`` = 0 to 64, and
+``T[65] = T[64]``. The quarter wave of ``u`` in [0, 16384] is::
 
-    i = u >> 7
-    k = u & 127
-    Q(u) = T[i] + (((T[i+1] - T[i]) * k) >> 7)
+    i = u >> 8
+    k = u & 255
+    Q(u) = T[i] + (((T[i+1] - T[i]) * k) >> 8)
+
+The result lies within 4 LSB of ``32767 * sin`` at every angle. That is
+finer than the 12-bit harmonic magnitudes can use, and a 65-entry table
+takes half the logic of a 129-entry one.
 
 For a 16-bit angle ``a`` with quadrant ``q = a[15:14]`` and ``v = a[13:0]``::
 
@@ -548,8 +552,9 @@ synchronizers.
        ``jtag_tck`` rising edge after ``jtag_trst_n`` rises
 
 The clock-gate enables and the registers that drive SRAM pins have no
-asynchronous reset. They are cleared synchronously by a synchronized copy of
-their domain's reset, so an asynchronous reset edge can neither cut a clock
+asynchronous reset. They take their reset value synchronously from a
+synchronized copy of their domain's reset (a lane's pipeline gate is held
+open, so that its pin registers see the clear), so an asynchronous reset edge can neither cut a clock
 pulse short (on ``axi_aclk`` in particular) nor change a macro input inside
 its setup and hold window. The minimum lengths include the two cycles that
 this synchronized copy needs.

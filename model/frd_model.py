@@ -18,14 +18,14 @@ def sat16(value):
 
 # SINE TABLE
 
-SINE_TABLE = tuple(math.floor(32767 * math.sin(math.pi / 2 * i / 128) + 0.5) for i in range(129))
-SINE_TABLE += (SINE_TABLE[128],)
+SINE_TABLE = tuple(math.floor(32767 * math.sin(math.pi / 2 * i / 64) + 0.5) for i in range(65))
+SINE_TABLE += (SINE_TABLE[64],)
 
 
 def quarter(u):
-    i = u >> 7
-    k = u & 127
-    return SINE_TABLE[i] + (((SINE_TABLE[i + 1] - SINE_TABLE[i]) * k) >> 7)
+    i = u >> 8
+    k = u & 255
+    return SINE_TABLE[i] + (((SINE_TABLE[i + 1] - SINE_TABLE[i]) * k) >> 8)
 
 
 def sin16(angle):

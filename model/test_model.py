@@ -16,18 +16,18 @@ FLAT = Reference(0, 0, 4095, 0, 4095).pack()
 # SINE
 
 def test_table_ends():
-    assert len(SINE_TABLE) == 130
+    assert len(SINE_TABLE) == 66
     assert SINE_TABLE[0] == 0
-    assert SINE_TABLE[128] == SINE_TABLE[129] == 32767
+    assert SINE_TABLE[64] == SINE_TABLE[65] == 32767
 
 
-def test_sine_within_two_lsb():
+def test_sine_within_four_lsb():
     worst = 0.0
     for angle in range(65536):
         exact = 32767 * math.sin(2 * math.pi * angle / 65536)
         worst = max(worst, abs(sin16(angle) - exact), abs(cos16(angle) - 32767 * math.cos(
             2 * math.pi * angle / 65536)))
-    assert worst <= 2.0
+    assert worst <= 4.0
 
 
 def test_quadrant_edges():
