@@ -273,7 +273,12 @@ timed against ``axi_aclk``. It holds one write and one read at a time.
 - A read and a write of one register accepted in the same cycle: the read
   returns the value before the write.
 - Responses are OKAY (00) or SLVERR (10). An SLVERR write changes nothing, and
-  an SLVERR read returns 0.
+  an SLVERR read returns 0. A write to a read-only register answers OKAY and
+  changes nothing.
+- Ready rises in the cycle after valid is seen. While a ``LOAD_DATA`` access
+  is in progress neither channel accepts a transfer. A ``LOAD_DATA`` read is
+  taken alone: offered together with a ``LOAD_DATA`` write, the read goes
+  first and the write lands at the stepped address.
 
 ``axi_aclk`` is held low while the core is in reset and restarts within 4
 ``clk_core`` cycles after ``rst_core_n`` rises. While ``rst_core_n`` is low,
@@ -404,7 +409,7 @@ Counters
 ~~~~~~~~
 
 The three counters of each lane stop at 65535. A write of any value to a
-counter clears it. A read returns the count of events up to the ``clk_core``
+counter clears it, whatever the strobes. A read returns the count of events up to the ``clk_core``
 cycle before the read is taken; an event in that cycle shows in the next read.
 A clear and an event in the same cycle leave the counter at 1.
 
@@ -443,7 +448,8 @@ Memory BIST
 -----------
 
 MBIST_START starts a run unless one is requested or running, in which case it
-is ignored. From the request on:
+is ignored. A start asked for while the core is in reset runs once the core
+leaves reset. A core reset during a run ends it, and a TAP reset does not. From the request on:
 
 - loads and resumes answer SLVERR; a load already accepted finishes
 - every lane is paused (its ``RUN`` bit cleared), the framer is parked, and

@@ -401,10 +401,13 @@ Framer
 
 The framer serves lanes that have a bank waiting in round-robin order,
 starting after the lane it served last, and sends a whole bank before turning
-to another lane. It reads each word from the result memory's port B one cycle
-ahead and keeps a two-entry output buffer, so that with ``fr_ready`` held high
-it sends one word per ``clk_fr`` cycle and leaves at most four cycles between
-banks.
+to another lane. A lane's two banks go in the order their requests were seen,
+bank 0 first when both are seen together. Reads of the result memory take
+three ``clk_fr`` cycles, so the framer keeps a five-entry output buffer and
+paces its reads by the free entries. With ``fr_ready`` held high it sends one
+word per cycle and leaves at most four cycles between banks. It acknowledges
+a bank when the word of channel 255 has been taken, and starts the next drain
+once its buffer is empty.
 
 Shortest frame without overrun
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -439,9 +442,9 @@ Entry and exit run in ``frd_mbist_ctrl``:
    already accepted finish.
 2. Clear every lane's ``run`` bit and wait until all lanes report paused.
 3. Request the framer to park, through a synchronized request, and wait for
-   its synchronized acknowledge. A parking framer stops reading the result
-   memories, drops the words it has buffered except the one on its port,
-   and acknowledges once no read is in flight. The word on the port stays
+   its synchronized acknowledge. A parking framer abandons its drain, stops
+   reading the result memories, drops the words it has buffered except the
+   one on its port, and acknowledges once no read is in flight. The word on the port stays
    until it is taken, as the stream protocol requires; no new word is
    offered while parked.
 4. Switch each result memory's port B clock to ``clk_core``, wait two cycles,
@@ -489,8 +492,9 @@ Clocks
      - 40.0
      - TAP
 
-``clk_reg`` is a gated branch of the ``clk_core`` tree, enabled by a toggle
-register, so paths between the two are timed as synchronous. The toggle
+``clk_reg`` is a gated branch of the ``clk_core`` tree, enabled by a phase
+register together with the synchronized reset, so paths between the two are
+timed as synchronous. The toggle
 starts when the core reset synchronizer releases, so the phase of ``clk_reg``
 is not known outside. The block therefore forwards it on ``axi_aclk``, and
 the AXI4-Lite port is timed against that pin.
@@ -516,8 +520,9 @@ two-flop synchronizer:
   core); the framer's memory reads are qualified by the synchronized request
 - BIST park request (core to framer) and acknowledge (framer to core)
 - the framer's status bits into the register block
-- BIST start (TAP to core, as a toggle) and BIST running and done (core to
-  TAP); the pass and fail bits are qualified by the synchronized done
+- the BIST start request (TAP to core, a level that the TAP holds until it
+  sees BIST running) and BIST running and done (core to TAP); the pass and
+  fail bits are qualified by the synchronized done
 
 Resets
 ------

@@ -1,0 +1,164 @@
+// IEEE 1149.1 test access port with the identification and memory BIST registers.
+module frd_tap #(
+  parameter int LANES = 6
+) (
+  input  logic               jtag_tck,
+  input  logic               rst_n,
+  input  logic               jtag_tms,
+  input  logic               jtag_tdi,
+  output logic               jtag_tdo,
+  output logic               bist_start_req,
+  input  logic               bist_running,
+  input  logic               bist_done,
+  input  logic               bist_failed,
+  input  logic [4*LANES-1:0] bist_fail_map
+);
+
+  typedef enum logic [3:0] {
+    TEST_LOGIC_RESET,
+    RUN_TEST_IDLE,
+    SELECT_DR,
+    CAPTURE_DR,
+    SHIFT_DR,
+    EXIT1_DR,
+    PAUSE_DR,
+    EXIT2_DR,
+    UPDATE_DR,
+    SELECT_IR,
+    CAPTURE_IR,
+    SHIFT_IR,
+    EXIT1_IR,
+    PAUSE_IR,
+    EXIT2_IR,
+    UPDATE_IR
+  } state_t;
+
+  localparam logic [3:0]  IDCODE       = 4'b0001;
+  localparam logic [3:0]  MBIST_START  = 4'b1000;
+  localparam logic [3:0]  MBIST_STATUS = 4'b1001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1FD0_0001;
+
+  state_t      state;
+  state_t      next_state;
+  logic [3:0]  instruction;
+  logic [3:0]  ir_shift;
+  logic [31:0] dr_shift;
+  logic [31:0] status;
+  logic        long_dr;
+  logic        running_sync;
+  logic        done_sync;
+
+  // CONTROLLER
+  always_comb begin
+    case (state)
+      TEST_LOGIC_RESET: next_state = jtag_tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE:    next_state = jtag_tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_DR:        next_state = jtag_tms ? SELECT_IR : CAPTURE_DR;
+      CAPTURE_DR:       next_state = jtag_tms ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR:         next_state = jtag_tms ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR:         next_state = jtag_tms ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR:         next_state = jtag_tms ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR:         next_state = jtag_tms ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR:        next_state = jtag_tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_IR:        next_state = jtag_tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR:       next_state = jtag_tms ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR:         next_state = jtag_tms ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR:         next_state = jtag_tms ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR:         next_state = jtag_tms ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR:         next_state = jtag_tms ? UPDATE_IR : SHIFT_IR;
+      UPDATE_IR:        next_state = jtag_tms ? SELECT_DR : RUN_TEST_IDLE;
+      default:          next_state = TEST_LOGIC_RESET;
+    endcase
+  end
+
+  always_ff @(posedge jtag_tck or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= TEST_LOGIC_RESET;
+    end else begin
+      state <= next_state;
+    end
+  end
+
+  // INSTRUCTION REGISTER
+  always_ff @(posedge jtag_tck or negedge rst_n) begin
+    if (!rst_n) begin
+      ir_shift    <= IDCODE;
+      instruction <= IDCODE;
+    end else begin
+      case (state)
+        TEST_LOGIC_RESET: instruction <= IDCODE;
+        CAPTURE_IR:       ir_shift    <= 4'b0001;
+        SHIFT_IR:         ir_shift    <= {jtag_tdi, ir_shift[3:1]};
+        UPDATE_IR:        instruction <= ir_shift;
+        default:          ;
+      endcase
+    end
+  end
+
+  // STATUS CAPTURE
+  frd_sync u_running_sync (
+    .clk   (jtag_tck),
+    .rst_n (rst_n),
+    .d     (bist_running),
+    .q     (running_sync)
+  );
+
+  frd_sync u_done_sync (
+    .clk   (jtag_tck),
+    .rst_n (rst_n),
+    .d     (bist_done),
+    .q     (done_sync)
+  );
+
+  // The fail bits are stable while done is high, so they are read only then.
+  always_comb begin
+    status                = '0;
+    status[4*LANES-1:0]   = done_sync ? bist_fail_map : '0;
+    status[29]            = running_sync;
+    status[30]            = done_sync;
+    status[31]            = done_sync & bist_failed;
+  end
+
+  // DATA REGISTERS
+  assign long_dr = instruction == IDCODE || instruction == MBIST_STATUS;
+
+  always_ff @(posedge jtag_tck or negedge rst_n) begin
+    if (!rst_n) begin
+      dr_shift <= '0;
+    end else if (state == CAPTURE_DR) begin
+      case (instruction)
+        IDCODE:       dr_shift <= IDCODE_VALUE;
+        MBIST_STATUS: dr_shift <= status;
+        default:      dr_shift <= '0;
+      endcase
+    end else if (state == SHIFT_DR) begin
+      if (long_dr) begin
+        dr_shift <= {jtag_tdi, dr_shift[31:1]};
+      end else begin
+        dr_shift[0] <= jtag_tdi;
+      end
+    end
+  end
+
+  // BIST START
+  // A level held until the core shows running, because a toggle would flip on a TAP reset.
+  always_ff @(posedge jtag_tck or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_start_req <= 1'b0;
+    end else if (running_sync) begin
+      bist_start_req <= 1'b0;
+    end else if (state == UPDATE_DR && instruction == MBIST_START && dr_shift[0]) begin
+      bist_start_req <= 1'b1;
+    end
+  end
+
+  // TEST DATA OUT
+  always_ff @(negedge jtag_tck or negedge rst_n) begin
+    if (!rst_n) begin
+      jtag_tdo <= 1'b0;
+    end else begin
+      jtag_tdo <= (state == SHIFT_IR) ? ir_shift[0] : dr_shift[0];
+    end
+  end
+
+endmodule
