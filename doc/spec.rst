@@ -246,7 +246,9 @@ Ramp position
 Each lane keeps a 16-bit ramp counter. In the cycle whose input register
 holds ``ch_frame_start`` the sample's ramp position is 0. In every later cycle
 it is the previous cycle's position plus the lane's ``ramp_step``, modulo
-65536, whether or not that cycle holds a sample. A host sets
+65536, whether or not that cycle holds a sample. ``ramp_step`` is meant to
+be set while the lane is paused. A write to a running lane takes effect
+within four cycles. A host sets
 ``ramp_step = round(65536 / frame length in cycles)``.
 
 Lane pipeline
@@ -254,7 +256,8 @@ Lane pipeline
 
 A lane takes at most one sample per core cycle and never stalls. Cycle 0 is
 the cycle in which the sample sits in the input register. Every stage is one
-``clk_core`` cycle.
+``clk_core`` cycle. The memory stages (1, 2, 8, 9 and 18) are fixed by the
+read-modify-write distance; the work between them may move.
 
 .. list-table::
    :header-rows: 1
@@ -269,24 +272,27 @@ the cycle in which the sample sits in the input register. Every stage is one
    * - 2
      - both read words registered at the macro pins, with no logic ahead of
        the registers
-   * - 3, 4
-     - frame argument product ``f * r`` and ``theta``; harmonic angles
-   * - 5 to 7
-     - table lookup and interpolation for ``s1``, ``c1``, ``s2``, ``c2``
-   * - 8
-     - read address to loop state B
-   * - 8, 9
-     - harmonic magnitude products for ``g`` and ``d``
+   * - 3
+     - frame argument ``theta`` (product ``f * r`` and the phase in one sum)
+   * - 4
+     - harmonic angles ``a1`` and ``a2``
+   * - 5, 6
+     - table lookup, then interpolation and sign, for ``s1``, ``c1``,
+       ``s2``, ``c2``
+   * - 7, 8
+     - harmonic magnitude products and sums for ``g`` and ``d``, then their
+       saturation; read address to loop state B in cycle 8
    * - 9
      - loop state B word registered at the macro pins
-   * - 10 to 12
-     - ``g`` and ``d`` sums, amplitude product, error ``e``
-   * - 13, 14
+   * - 10, 11
+     - amplitude product and error sum, then ``e`` and the offset update
+       ``c'``
+   * - 12
      - projections ``pq`` and ``pp``
-   * - 15, 16
-     - gains by shift and add
-   * - 17
-     - updates ``w'``, ``phi'``, ``A'``, ``c'``
+   * - 13, 14
+     - gains and the updates ``w'`` and ``A'``, then ``phi'``
+   * - 15 to 17
+     - the updated state waits for its write-back slot
    * - 18
      - write-back to loop states A and B, result write, correction output
        register

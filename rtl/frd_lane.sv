@@ -66,23 +66,37 @@ module frd_lane (
   logic        in_frame_q;
   logic [7:0]  in_channel_q;
   logic [15:0] in_sample_q;
-  logic [15:0] ramp_q;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       in_valid_q <= 1'b0;
       in_frame_q <= 1'b0;
-      ramp_q     <= 16'd0;
     end else begin
       in_valid_q <= ch_valid;
       in_frame_q <= ch_frame_start;
-      ramp_q     <= ch_frame_start ? 16'd0 : ramp_q + cfg_ramp_step;
     end
   end
 
   always_ff @(posedge clk_core) begin
     in_channel_q <= ch_channel;
     in_sample_q  <= ch_sample;
+  end
+
+  // RAMP POSITION
+  // The counter runs three cycles behind the input register, so that it
+  // meets the reference word in cycle 3 without a delay line. It counts in
+  // every cycle, like the position it stands for.
+  logic [2:1]  frame_delay_q;
+  logic [15:0] ramp_q;   // position of the sample in cycle 3
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_delay_q <= 2'b00;
+      ramp_q        <= 16'd0;
+    end else begin
+      frame_delay_q <= {frame_delay_q[1], in_frame_q};
+      ramp_q        <= frame_delay_q[2] ? 16'd0 : ramp_q + cfg_ramp_step;
+    end
   end
 
   // STAGE REGISTERS
@@ -401,13 +415,12 @@ module frd_lane (
   logic        state_a_write_q;
   logic [7:0]  state_a_write_address_q;
   logic [31:0] state_a_write_data_q;
-  logic [31:0] state_a_write_mask_q;
+  logic [31:0] state_write_mask_q;   // shared by state A and state B
   logic        state_b_read_enable_q;
   logic [7:0]  state_b_read_address_q;
   logic        state_b_write_q;
   logic [7:0]  state_b_write_address_q;
   logic [31:0] state_b_write_data_q;
-  logic [31:0] state_b_write_mask_q;
   logic        result_write_q;
   logic [8:0]  result_write_address_q;
   logic [31:0] result_write_data_q;
@@ -428,13 +441,12 @@ module frd_lane (
       state_a_write_q         <= 1'b0;
       state_a_write_address_q <= 8'd0;
       state_a_write_data_q    <= 32'd0;
-      state_a_write_mask_q    <= 32'd0;
+      state_write_mask_q      <= 32'd0;
       state_b_read_enable_q   <= 1'b0;
       state_b_read_address_q  <= 8'd0;
       state_b_write_q         <= 1'b0;
       state_b_write_address_q <= 8'd0;
       state_b_write_data_q    <= 32'd0;
-      state_b_write_mask_q    <= 32'd0;
       result_write_q          <= 1'b0;
       result_write_address_q  <= 9'd0;
       result_write_data_q     <= 32'd0;
@@ -450,13 +462,12 @@ module frd_lane (
       state_a_write_q         <= write_back || (load_state_a && ld_write);
       state_a_write_address_q <= load_issue ? ld_channel : stage_channel_q[WRITE_STAGE];
       state_a_write_data_q    <= load_issue ? ld_wdata : {integrator_next, phase_next};
-      state_a_write_mask_q    <= load_issue ? ld_wmask : 32'hffff_ffff;
+      state_write_mask_q      <= load_issue ? ld_wmask : 32'hffff_ffff;
       state_b_read_enable_q   <= stage_valid_q[STATE_B_READ] || (load_state_b && !ld_write);
       state_b_read_address_q  <= load_issue ? ld_channel : stage_channel_q[STATE_B_READ];
       state_b_write_q         <= write_back || (load_state_b && ld_write);
       state_b_write_address_q <= load_issue ? ld_channel : stage_channel_q[WRITE_STAGE];
       state_b_write_data_q    <= load_issue ? ld_wdata : {offset_next, amplitude_next};
-      state_b_write_mask_q    <= load_issue ? ld_wmask : 32'hffff_ffff;
       result_write_q          <= write_back && stage_result_q[WRITE_STAGE];
       result_write_address_q  <= {stage_bank_q[WRITE_STAGE], stage_channel_q[WRITE_STAGE]};
       result_write_data_q     <= {phase_next, stage_tag_q[WRITE_STAGE], amplitude_next[14:0]};
@@ -606,7 +617,7 @@ module frd_lane (
     .write_enable       (state_a_write_q),
     .write_address      (state_a_write_address_q),
     .write_data         (state_a_write_data_q),
-    .write_mask         (state_a_write_mask_q),
+    .write_mask         (state_write_mask_q),
     .read_clk           (clk_core),
     .read_enable        (state_a_read_enable_q),
     .read_address       (state_a_read_address_q),
@@ -624,7 +635,7 @@ module frd_lane (
     .write_enable       (state_b_write_q),
     .write_address      (state_b_write_address_q),
     .write_data         (state_b_write_data_q),
-    .write_mask         (state_b_write_mask_q),
+    .write_mask         (state_write_mask_q),
     .read_clk           (clk_core),
     .read_enable        (state_b_read_enable_q),
     .read_address       (state_b_read_address_q),
