@@ -109,6 +109,7 @@ module frd #(
   logic                bist_start_req;
   logic                bist_busy;
   logic                bist_clk_sel;
+  logic                port_b_clk_sel;  // held on clk_fr in test mode
   logic                bist_en;
   logic                bist_start;
   logic                bank_discard;
@@ -146,6 +147,10 @@ module frd #(
     .fr_srst_n   (fr_srst_n),
     .tck_rst_n   (tck_rst_n)
   );
+
+  // In scan test the result memories' port-B registers stay on clk_fr, so
+  // that the framer chain shifts on one clock whatever the BIST registers hold.
+  assign port_b_clk_sel = bist_clk_sel & ~test_mode;
 
   // LANES
   for (genvar k = 0; k < LANES; k++) begin : gen_lane
@@ -185,7 +190,7 @@ module frd #(
       .ld_wmask       (ld_wmask),
       .ld_rdata       (ld_rdata[32*k+:32]),
       .ld_done_tgl    (ld_done_tgl[k]),
-      .bist_clk_sel   (bist_clk_sel),
+      .bist_clk_sel   (port_b_clk_sel),
       .bist_en        (bist_en),
       .bist_start     (bist_start),
       .bist_done      (bist_done_lane[k]),
