@@ -42,7 +42,7 @@ module frd_lane_bist (
   logic [2:0] element_q;
   logic [8:0] address_q;
   logic       phase_q;                      // 1 on the write of a read-write pair
-  logic [2:0] tail_q;
+  logic [3:0] tail_q;
 
   logic has_read;
   logic has_write;
@@ -97,16 +97,17 @@ module frd_lane_bist (
   end
 
   // COMPLETION
-  // The last read is compared three cycles after it is issued.
+  // The last read's mismatch reaches the fail bits four cycles after it is
+  // issued.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tail_q <= 3'd0;
+      tail_q <= 4'd0;
       done   <= 1'b0;
     end else begin
-      tail_q <= {tail_q[1:0], active_q};
+      tail_q <= {tail_q[2:0], active_q};
       if (start) begin
         done <= 1'b0;
-      end else if (tail_q == 3'b100 && !active_q) begin
+      end else if (tail_q == 4'b1000 && !active_q) begin
         done <= 1'b1;
       end
     end
@@ -118,7 +119,7 @@ module frd_lane_bist (
   logic bist_clk;
 
   always_ff @(posedge clk) begin
-    gate_enable_q <= !srst_n || start || active_q || tail_q[0] || tail_q[1];
+    gate_enable_q <= !srst_n || start || active_q || tail_q[0] || tail_q[1] || tail_q[2];
   end
 
   frd_clock_gate u_gate (
@@ -175,13 +176,17 @@ module frd_lane_bist (
 
   // READ CHECK
   // A read issued from the pin registers in cycle t is captured at the
-  // macro pins at the end of t + 1 and compared in t + 2.
+  // macro pins at the end of t + 1 and compared in t + 2. The compare is
+  // registered beside each macro before it reaches the fail bits, because
+  // a lane's macros stand up to 2 mm from the engine.
   logic [3:0] check_issued_q;
   logic [3:0] check_q;
   logic       expected_issued_q;
   logic       expected_pin_q;
   logic       expected_q;
   logic [3:0] mismatch;
+  logic [3:0] mismatch_q;
+  logic [3:0] check_compared_q;
   logic       first_op;
 
   assign mismatch[0] = |(ref_read_data ^ {64{expected_q}});
@@ -197,6 +202,8 @@ module frd_lane_bist (
       expected_q        <= 1'b0;
       check_issued_q    <= 4'd0;
       check_q           <= 4'd0;
+      check_compared_q  <= 4'd0;
+      mismatch_q        <= 4'd0;
       fail              <= 4'd0;
     end else begin
       expected_pin_q    <= expected_value;
@@ -204,10 +211,12 @@ module frd_lane_bist (
       expected_q        <= expected_issued_q;
       check_issued_q    <= {result_read, state_b_read, state_a_read, ref_read};
       check_q           <= check_issued_q;
+      check_compared_q  <= check_q;
+      mismatch_q        <= mismatch;
       if (first_op) begin
         fail <= 4'd0;
       end else begin
-        fail <= fail | (check_q & mismatch);
+        fail <= fail | (check_compared_q & mismatch_q);
       end
     end
   end
