@@ -86,3 +86,32 @@ $(FLOW_DIR)/routed.odb: $(FLOW_DIR)/routed.key
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+
+# CHECKS
+# The landing checks: the model's tests, the sign-off command's function
+# checks, the flow as far as it goes, the floorplan check and the early
+# sign-off of the placed design. Each step's verdict goes to build/checks.
+SIGNOFF_CONFIG := signoff/frd.toml
+PYTHON ?= python3
+ODB_PYTHON = openroad -python -exit
+
+.PHONY: test ci model-test function-check floorplan-check early-check flow-check
+
+model-test:
+	$(PYTHON) -m pytest -q model
+
+function-check:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+floorplan-check: $(FLOW_DIR)/placed.odb
+	$(ODB_PYTHON) scripts/check_floorplan.py -- $(FLOW_DIR)/floorplan.def --stage floorplan
+	$(ODB_PYTHON) scripts/check_floorplan.py -- $(FLOW_DIR)/placed.def --stage placed
+
+early-check: $(FLOW_DIR)/placed.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out build/signoff/early
+
+flow-check:
+	$(PYTHON) scripts/check_flow.py $(FLOW_DIR)
+
+test ci:
+	bash scripts/run_checks.sh
