@@ -10,4 +10,5 @@ foreach master {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist 
 }
 read_def $::env(FLOW_DEF)
 
-save_image -width 1600 $::env(FLOW_PICTURE)
+set width [expr {[info exists ::env(FLOW_PICTURE_WIDTH)] ? $::env(FLOW_PICTURE_WIDTH) : 1600}]
+save_image -width $width $::env(FLOW_PICTURE)
