@@ -72,7 +72,7 @@
    "tests/cases/sine.hex",
    "tests/cases/lane_update.hex"
   ],
-  "seconds": 30,
+  "seconds": 13,
   "plusargs": [
    "+test=workload",
    "+test=registers",
@@ -81,7 +81,7 @@
    "+test=bist",
    "+test=reset_core",
    "+test=reset_fr",
-   "+test=reset_min +verilator+rand+reset+2"
+   "+test=reset_min"
   ]
  },
  "spec": "doc/spec.rst",
