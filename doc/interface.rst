@@ -280,8 +280,9 @@ timed against ``axi_aclk``. It holds one write and one read at a time.
   taken alone: offered together with a ``LOAD_DATA`` write, the read goes
   first and the write lands at the stepped address.
 
-``axi_aclk`` is held low while the core is in reset and restarts within 4
-``clk_core`` cycles after ``rst_core_n`` rises. While ``rst_core_n`` is low,
+``axi_aclk`` gives no rising edge from the third ``clk_core`` rising edge
+after ``rst_core_n`` falls, and restarts within 4 ``clk_core`` cycles after
+``rst_core_n`` rises. While ``rst_core_n`` is low,
 and until the second ``axi_aclk`` rising edge after the clock restarts, no
 ready signal of the port is high and ``axi_bvalid`` and ``axi_rvalid`` are
 low. A transfer offered from the first rising edge on is accepted.
@@ -409,9 +410,19 @@ Counters
 ~~~~~~~~
 
 The three counters of each lane stop at 65535. A write of any value to a
-counter clears it, whatever the strobes. A read returns the count of events up to the ``clk_core``
-cycle before the read is taken; an event in that cycle shows in the next read.
-A clear and an event in the same cycle leave the counter at 1.
+counter clears it, whatever the strobes. Times below are ``clk_core`` rising
+edges, and an AXI4-Lite transfer is accepted at the edge where its valid and
+ready are both high.
+
+- A sample taken at edge ``n`` and dropped is counted at edge ``n + 1``. An
+  early return counts the same way, and an overrun at the edge after its
+  frame start's sample is taken.
+- A read accepted at edge ``m`` returns the count as it stood just before
+  ``m``, which holds the samples taken up to edge ``m - 2``.
+- A clear accepted at edge ``m`` acts at edge ``m + 1``. The counter then
+  holds only what is counted at ``m + 1``: 1 if the sample taken at ``m`` was
+  dropped, else 0. This is the sense in which a clear and an event in the same
+  cycle leave the counter at 1.
 
 Test access port
 ----------------
@@ -454,7 +465,8 @@ leaves reset. A core reset during a run ends it, and a TAP reset does not. From 
 - loads and resumes answer SLVERR; a load already accepted finishes
 - every lane is paused (its ``RUN`` bit cleared), the framer is parked, and
   the macros are tested with no ``tc_valid`` or ``fr_valid`` raised
-- every bank handed over and not fully drained is discarded
+- every bank handed over and not fully drained is discarded, and each lane's
+  frame count restarts at 0, so the first frame after a resume is frame 1
 - ``STATUS`` and MBIST_STATUS show done and the fail bits when the run ends
 
 The lanes stay paused after BIST, because the memories then hold test

@@ -458,7 +458,7 @@ Entry and exit run in ``frd_mbist_ctrl``:
 5. When every engine is done, wait two cycles, drop the BIST enables, wait two
    cycles, and switch the port B clocks back to ``clk_fr``.
 6. Discard every bank that was handed over and not drained: the lanes clear
-   their bank requests, and the framer, seeing them fall, abandons any drain
+   their bank requests and restart their frame counts at 0, and the framer, seeing them fall, abandons any drain
    and drops its acknowledges. Wait until every lane sees its banks free.
 7. Release the framer park and record done and the pass or fail of each macro.
 
@@ -547,8 +547,8 @@ synchronizers.
    * - ``rst_core_n``
      - ``clk_core``, ``clk_reg``
      - 16 ``clk_core`` cycles with ``clk_core`` running
-     - ``axi_aclk`` is held low from the second ``clk_core`` edge of the
-       reset and restarts within 4 ``clk_core`` cycles after
+     - ``axi_aclk`` gives no rising edge from the third ``clk_core`` edge
+       after ``rst_core_n`` falls, and restarts within 4 ``clk_core`` cycles after
        ``rst_core_n`` rises; the AXI4-Lite port may accept a transfer from
        the second ``axi_aclk`` rising edge after it restarts
    * - ``rst_fr_n``
