@@ -77,6 +77,7 @@
    "+test=workload",
    "+test=registers",
    "+test=lanes",
+   "+test=ramp",
    "+test=framer",
    "+test=bist",
    "+test=reset_core",

@@ -401,7 +401,8 @@ half 0 is bits 31:0, half 1 bits 63:32.
   ``LOAD_ADDR``. A read of ``LOAD_DATA`` returns that word.
 - After each access of ``LOAD_DATA`` with an OKAY response, ``LOAD_ADDR``
   steps on: half first, then channel, for a reference; channel for a loop
-  state. Channel 255 steps to channel 0 of the same lane and target.
+  state, whose half bit is ignored and reads 0 after the step. Channel 255
+  steps to channel 0 of the same lane and target.
 - An access of ``LOAD_DATA`` answers SLVERR, and changes neither the memory
   nor ``LOAD_ADDR``, when the target lane does not report paused, when BIST
   is requested or running, or when the lane or target field is out of range.

@@ -247,8 +247,9 @@ Each lane keeps a 16-bit ramp counter. In the cycle whose input register
 holds ``ch_frame_start`` the sample's ramp position is 0. In every later cycle
 it is the previous cycle's position plus the lane's ``ramp_step``, modulo
 65536, whether or not that cycle holds a sample. ``ramp_step`` is meant to
-be set while the lane is paused. A write to a running lane takes effect
-within four cycles. A host sets
+be set while the lane is paused. Because the ramp counter runs three cycles
+behind the input register, a write accepted at ``clk_core`` edge ``m`` to a
+running lane applies to the ramp from the sample taken at edge ``m - 2`` on. A host sets
 ``ramp_step = round(65536 / frame length in cycles)``.
 
 Lane pipeline

@@ -71,7 +71,7 @@ class frd_axi_monitor;
       if (vif.s_arvalid && vif.s_arready) begin
         open_read = new(AXI_READ, vif.s_araddr);
         open_read.phase = AXI_ACCEPT;
-        open_read.accept_edge = clocks.core_edge;
+        open_read.accept_edge = clocks.tick_edge;
         open_read.latency = -1;
         open_read.id = accepted_reads++;
         read_accept_cycle = aclk_count;
@@ -80,7 +80,7 @@ class frd_axi_monitor;
       if (vif.s_awvalid && vif.s_awready && vif.s_wvalid && vif.s_wready) begin
         open_write = new(AXI_WRITE, vif.s_awaddr, vif.s_wdata, vif.s_wstrb);
         open_write.phase = AXI_ACCEPT;
-        open_write.accept_edge = clocks.core_edge;
+        open_write.accept_edge = clocks.tick_edge;
         open_write.id = accepted_writes++;
         write_accept_cycle = aclk_count;
         out.put(open_write);

@@ -32,6 +32,9 @@ class frd_axi_scoreboard;
   int meetings;                           // a read and a write of one register accepted at one edge
   int counter_race_reads;                 // counter reads accepted in the edge of an increment
   int counter_race_clears;
+  longint clear_edges [$];               // counter clears whose own cycle is not stepped yet
+  int clear_lanes [$];
+  int clear_kinds [$];
   int hits [15][2][2];                    // register x direction x response
   longint last_write_edge;
   bit [11:0] last_write_address;
@@ -63,6 +66,9 @@ class frd_axi_scoreboard;
   endfunction
 
   function void reset();
+    clear_edges.delete();
+    clear_lanes.delete();
+    clear_kinds.delete();
     scratch = 0;
     run_bits = 0;
     load_address = 0;
@@ -209,14 +215,15 @@ class frd_axi_scoreboard;
         load_write(txn.data, txn.strb);
         load_step();
       end
-      REG_RAMP_STEP: model.ramp_step[lane] = merge({16'b0, model.ramp_step[lane]}, txn.data, txn.strb);
+      REG_RAMP_STEP: model.ramp_write(lane, 16'(merge({16'b0, model.ramp_step[lane]}, txn.data, txn.strb)), edge_index);
       REG_GAIN_PI: model.gain_pi[lane] = merge(model.gain_pi[lane], txn.data, txn.strb);
       REG_GAIN_AO: model.gain_ao[lane] = merge(model.gain_ao[lane], txn.data, txn.strb);
       REG_DROP, REG_EARLY, REG_OVERRUN: begin
         frd_counter_kind kind = frd_counter_kind'(item.target - REG_DROP);
-        if (model.cum_high[lane][kind][edge_index % model.RING] != model.cum_high[lane][kind][(edge_index - 1) % model.RING])
-          counter_race_clears++;
         model.counter_clear(lane, kind, edge_index);
+        clear_edges.push_back(edge_index);
+        clear_lanes.push_back(lane);
+        clear_kinds.push_back(kind);
       end
       default: ;
     endcase
@@ -319,6 +326,19 @@ class frd_axi_scoreboard;
     return item;
   endfunction
 
+  // A clear accepted at edge m meets an increment when the sample taken at m is dropped, which is counted at
+  // m + 1 and known once the model has stepped edge m.
+  function void count_clear_races();
+    while (clear_edges.size() > 0 && clear_edges[0] <= model.stepped_edge) begin
+      longint edge_index = clear_edges.pop_front();
+      int lane = clear_lanes.pop_front();
+      int kind = clear_kinds.pop_front();
+      if (model.stepped_edge - edge_index < model.RING / 2 &&
+          model.cum_high[lane][kind][(edge_index + 1) % model.RING] != model.cum_high[lane][kind][edge_index % model.RING])
+        counter_race_clears++;
+    end
+  endfunction
+
   // CHECKS
   function void record(frd_reg target, bit write, bit error);
     hits[target][write][error]++;
@@ -388,6 +408,7 @@ class frd_axi_scoreboard;
     forever begin
       frd_axi_txn txn;
       in.get(txn);
+      count_clear_races();
       if (txn.phase == AXI_ACCEPT) begin
         if (txn.kind == AXI_READ) begin
           open_read = predict_read(txn);
@@ -420,5 +441,7 @@ class frd_axi_scoreboard;
         end
     $display("AXI: %0d transfers checked, %0d SLVERR, %0d read-write meetings, register x direction x response %0d of %0d bins",
              checked, slverr_count, meetings, reached, bin_count);
+    $display("AXI: %0d counter reads and %0d counter clears in the cycle of an increment", counter_race_reads,
+             counter_race_clears);
   endfunction
 endclass

@@ -14,6 +14,8 @@ interface frd_clock_if;
   logic fr_drive;                          // pulses 1 ns after each clk_fr falling edge
   logic tck_drive;                         // pulses 2 ns after each jtag_tck falling edge
   longint core_edge;                       // index of the latest clk_core rising edge
+  longint tick_edge;                       // index of the clk_core rising edge that the latest core_tick precedes
+  realtime tick_edge_time;                 // time of that edge
   longint fr_edge;
   realtime core_edge_time;
   realtime core_period;
@@ -24,11 +26,20 @@ interface frd_clock_if;
     core_edge = 0;
     fr_edge = 0;
     core_edge_time = 0;
+    tick_edge = 0;
+    tick_edge_time = 0;
   end
 
   always @(posedge clk_core) begin
     core_edge = core_edge + 1;
     core_edge_time = $realtime;
+  end
+
+  // A process woken by a clk_core edge, or by a clock gated from it, may run before core_edge has moved.
+  // tick_edge is set 0.1 ns ahead of the edge, so it names that edge whatever the order of processes.
+  always @(posedge core_tick) begin
+    tick_edge = core_edge + 1;
+    tick_edge_time = $realtime + 0.1;
   end
 
   always @(posedge clk_fr)

@@ -170,7 +170,7 @@ class frd_env;
   endtask
 
   task automatic until_edge(longint edge_index);
-    while (clocks.core_edge < edge_index)
+    while (clocks.tick_edge < edge_index)
       @(posedge clocks.clk_core);
   endtask
 

@@ -16,6 +16,11 @@ class frd_expect;
   int        result_address;             // -1 when the frame writes no results
   bit [31:0] result_word;
   bit        result_known;
+  bit        ramp_open;                  // taken while a RAMP_STEP write was settling: one outcome per choice
+  bit [4:0]  choice_valid;
+  bit [15:0] choice_phase [5];
+  bit [31:0] choice_a [5];
+  bit [31:0] choice_b [5];
 endclass
 
 class frd_expect_list;
@@ -49,6 +54,7 @@ class frd_lane_model;
   localparam int HANDOVER = 19;
   localparam int RETURN_WINDOW = 23;
   localparam int RUN_SETTLE = 6;         // clk_core edges for a RUN write to reach the lane
+  localparam int RAMP_CHOICES = 5;       // a RAMP_STEP write takes effect within four cycles
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
 
   virtual frd_clock_if clocks;
@@ -86,12 +92,27 @@ class frd_lane_model;
   frd_expect_list expects [LANES];
   frd_bank_list banks [LANES];           // handed over or about to be, in order, for the framer monitor
 
+  // RAMP STEP WRITES
+  // A RAMP_STEP write accepted at edge m to a lane that is not paused takes effect within four cycles: the ramp
+  // moves by the old step at edges before m + d and by the new one from there, for one d from 0 to 4. The model
+  // keeps the five ramps until the corrections tell them apart or a frame start joins them.
+  bit        ramp_open [LANES];
+  bit [15:0] ramp_old_step [LANES];
+  longint    ramp_write_edge [LANES];
+  bit [15:0] ramp_choice [LANES][RAMP_CHOICES];
+  bit [4:0]  ramp_fit [LANES];            // choices of d that fit every correction so far
+  bit        ramp_unknown [LANES];        // no choice fitted: the ramp is unknown until a frame start
+  int        ramp_corrections;            // corrections judged against the choices
+  int        ramp_pinned;                 // writes whose effect was pinned to one edge
+  int        ramp_failures;               // writes that no choice fitted
+
   // COUNTERS
-  // Cumulative events up to each edge, as a lower and an upper bound.
+  // Events counted at each edge or before, cumulative, as a lower and an upper bound. A sample taken at edge n
+  // and dropped is counted at edge n + 1.
   longint    cum_low [LANES][3][RING];
   longint    cum_high [LANES][3][RING];
   longint    last_clear [LANES][3];
-  longint    clear_low [LANES][3];        // cumulative bounds at the edge before the last clear
+  longint    clear_low [LANES][3];        // cumulative bounds at the edge of the last clear
   longint    clear_high [LANES][3];
   longint    stepped_edge;                // latest edge whose samples were stepped
   longint    reset_edge;                  // first edge that the core reset cuts
@@ -151,6 +172,9 @@ class frd_lane_model;
       status_mask[e] = 0;
     end
     processed = 0;
+    ramp_corrections = 0;
+    ramp_pinned = 0;
+    ramp_failures = 0;
     overruns_seen = 0;
     distance_checks = 0;
     tight_distance_checks = 0;
@@ -175,6 +199,9 @@ class frd_lane_model;
       paused_unknown_until[lane] = edge_index;
       waiting_unknown_until[lane] = edge_index;
       ramp[lane] = 0;
+      ramp_open[lane] = 0;
+      ramp_fit[lane] = 0;
+      ramp_unknown[lane] = 0;
       frame_count[lane] = 0;
       frame_bank[lane] = -1;
       frame_maybe[lane] = 0;
@@ -254,6 +281,7 @@ class frd_lane_model;
     end
   endfunction
 
+  // Leaving BIST restarts every lane's frame count at 0, so the first frame after a resume is frame 1.
   function void bist_finished(longint edge_index, bit [23:0] fails);
     bist_busy = 0;
     run_known = 1;
@@ -263,6 +291,7 @@ class frd_lane_model;
     for (int lane = 0; lane < LANES; lane++) begin
       mode[lane] = LANE_PAUSED;
       paused_unknown_until[lane] = edge_index;
+      frame_count[lane] = 0;
       frame_bank[lane] = -1;
       closing[lane] = null;
       banks[lane].delete();
@@ -280,6 +309,101 @@ class frd_lane_model;
     end
   endfunction
 
+  // RAMP STEP
+  function void ramp_write(int lane, bit [15:0] value, longint edge_index);
+    bit [15:0] old = ramp_step[lane];
+    ramp_step[lane] = value;
+    if (mode[lane] == LANE_PAUSED || value == old)
+      return;
+    if (ramp_open[lane]) begin
+      frd_report::fail($sformatf("bench: RAMP_STEP of lane %0d written at edge %0d before the write of edge %0d settled",
+                                 lane, edge_index, ramp_write_edge[lane]));
+      return;
+    end
+    ramp_open[lane] = 1;
+    ramp_old_step[lane] = old;
+    ramp_write_edge[lane] = edge_index;
+    ramp_fit[lane] = '1;
+    for (int d = 0; d < RAMP_CHOICES; d++)
+      ramp_choice[lane][d] = ramp[lane];
+  endfunction
+
+  // Once every choice moves by the new step, choices that agree can no longer be told apart.
+  function void ramp_advance(int lane, longint edge_index, bit frame_start);
+    bit same = 1;
+    int first = -1;
+    string fitting = "";
+    for (int d = 0; d < RAMP_CHOICES; d++) begin
+      bit [15:0] step_now = (edge_index < ramp_write_edge[lane] + d) ? ramp_old_step[lane] : ramp_step[lane];
+      ramp_choice[lane][d] = frame_start ? 16'h0 : ramp_choice[lane][d] + step_now;
+      if (ramp_fit[lane][d]) begin
+        if (first < 0)
+          first = d;
+        else if (ramp_choice[lane][d] != ramp_choice[lane][first])
+          same = 0;
+      end
+    end
+    ramp[lane] = ramp_choice[lane][first];
+    if (same && edge_index >= ramp_write_edge[lane] + RAMP_CHOICES - 1) begin
+      ramp_open[lane] = 0;
+      if ($countones(ramp_fit[lane]) == 1)
+        ramp_pinned++;
+      for (int d = 0; d < RAMP_CHOICES; d++)
+        if (ramp_fit[lane][d])
+          fitting = {fitting, $sformatf(" %0d", ramp_write_edge[lane] + d)};
+      frd_report::note($sformatf("lane %0d RAMP_STEP written at edge %0d: the new step is first added at edge%s",
+                                 lane, ramp_write_edge[lane], fitting));
+    end
+  endfunction
+
+  function bit ramp_choices_differ(int lane);
+    for (int d = 1; d < RAMP_CHOICES; d++)
+      if (ramp_fit[lane][d] && ramp_choice[lane][d] != ramp[lane])
+        return 1;
+    return 0;
+  endfunction
+
+  // the correction of a sample taken while the choices differed
+  function void ramp_resolve(int lane, frd_expect item, bit [15:0] phase);
+    bit [4:0] fits = 0;
+    bit [4:0] left;
+    int first = -1;
+    bit same = 1;
+    for (int d = 0; d < RAMP_CHOICES; d++)
+      if (item.choice_valid[d] && item.choice_phase[d] == phase)
+        fits[d] = 1;
+    state_a_known[lane][item.channel] = 0;
+    state_b_known[lane][item.channel] = 0;
+    if (!item.known || ramp_unknown[lane])
+      return;
+    ramp_corrections++;
+    left = fits & ramp_fit[lane];
+    if (left == 0) begin
+      frd_report::fail($sformatf("lane %0d channel %0d taken at edge %0d: tc_phase %h fits no switch to the RAMP_STEP written at edge %0d in edges %0d to %0d (switching there gives %h %h %h %h %h)",
+                                 lane, item.channel, item.take_edge, phase, ramp_write_edge[lane], ramp_write_edge[lane],
+                                 ramp_write_edge[lane] + RAMP_CHOICES - 1, item.choice_phase[0], item.choice_phase[1],
+                                 item.choice_phase[2], item.choice_phase[3], item.choice_phase[4]));
+      ramp_failures++;
+      ramp_open[lane] = 0;
+      ramp_unknown[lane] = 1;
+      return;
+    end
+    ramp_fit[lane] = left;
+    for (int d = 0; d < RAMP_CHOICES; d++)
+      if (left[d]) begin
+        if (first < 0)
+          first = d;
+        else if (item.choice_a[d] != item.choice_a[first] || item.choice_b[d] != item.choice_b[first])
+          same = 0;
+      end
+    if (same) begin
+      state_a[lane][item.channel] = item.choice_a[first];
+      state_b[lane][item.channel] = item.choice_b[first];
+      state_a_known[lane][item.channel] = 1;
+      state_b_known[lane][item.channel] = 1;
+    end
+  endfunction
+
   // COUNTERS
   function void count(int lane, frd_counter_kind kind, longint event_edge, bit certain);
     for (longint e = event_edge; e <= event_edge + 2; e++) begin
@@ -291,7 +415,7 @@ class frd_lane_model;
 
   // a maybe event of event_edge turned out certain (add) or absent (remove)
   function void settle_count(int lane, frd_counter_kind kind, longint event_edge, bit happened);
-    if (event_edge <= last_clear[lane][kind] - 1) begin
+    if (event_edge <= last_clear[lane][kind]) begin
       if (happened)
         clear_low[lane][kind]++;
       else
@@ -304,14 +428,17 @@ class frd_lane_model;
         cum_high[lane][kind][e % RING] = cum_high[lane][kind][e % RING] - 1;
   endfunction
 
-  // The ring forgets old edges, so the bounds at the clear are kept apart.
+  // A clear accepted at edge m acts at m + 1, so the counter keeps only what is counted at m + 1 and later.
+  // The events counted up to m are known when the clear is accepted. The ring forgets old edges, so the bounds
+  // at the clear are kept apart.
   function void counter_clear(int lane, frd_counter_kind kind, longint edge_index);
     last_clear[lane][kind] = edge_index;
-    clear_low[lane][kind] = (edge_index > 0) ? cum_low[lane][kind][(edge_index - 1) % RING] : 0;
-    clear_high[lane][kind] = (edge_index > 0) ? cum_high[lane][kind][(edge_index - 1) % RING] : 0;
+    clear_low[lane][kind] = cum_low[lane][kind][edge_index % RING];
+    clear_high[lane][kind] = cum_high[lane][kind][edge_index % RING];
   endfunction
 
-  // Bounds of a counter read accepted at edge: the events of edges up to edge - 1 since the last clear.
+  // Bounds of a counter read accepted at edge m: the count just before m, which is what was counted at edges up
+  // to m - 1 (samples taken up to m - 2) since the last clear.
   function void counter_at(int lane, frd_counter_kind kind, longint edge_index, output longint low, output longint high);
     low = cum_low[lane][kind][(edge_index - 1) % RING] - clear_high[lane][kind];
     high = cum_high[lane][kind][(edge_index - 1) % RING] - clear_low[lane][kind];
@@ -398,7 +525,7 @@ class frd_lane_model;
     bit [31:0] new_a, new_b, word;
     bit [15:0] correction;
     bit known = (reference_known[lane][channel] == 2'b11) && state_a_known[lane][channel] &&
-                state_b_known[lane][channel];
+                state_b_known[lane][channel] && !ramp_unknown[lane];
     lane_update(reference[lane][channel], state_a[lane][channel], state_b[lane][channel], sample, ramp[lane],
                 gain_pi[lane][15:0], gain_pi[lane][31:16], gain_ao[lane][15:0], gain_ao[lane][31:16], new_a, new_b,
                 correction, word);
@@ -413,6 +540,21 @@ class frd_lane_model;
     item.result_address = (frame_bank[lane] >= 0) ? {frame_bank[lane][0], 8'(channel)} : -1;
     item.result_word = word | (32'(frame_count[lane][1]) << 15);
     item.result_known = known && !frame_maybe[lane];
+    // The state is written back once the correction shows which choice the lane took, and the result word is
+    // not checked.
+    if (ramp_open[lane] && ramp_choices_differ(lane)) begin
+      item.ramp_open = 1;
+      for (int d = 0; d < RAMP_CHOICES; d++)
+        if (ramp_fit[lane][d]) begin
+          item.choice_valid[d] = 1;
+          lane_update(reference[lane][channel], state_a[lane][channel], state_b[lane][channel], sample,
+                      ramp_choice[lane][d], gain_pi[lane][15:0], gain_pi[lane][31:16], gain_ao[lane][15:0],
+                      gain_ao[lane][31:16], item.choice_a[d], item.choice_b[d], item.choice_phase[d], word);
+        end
+      if (item.result_address >= 0)
+        result_known[lane][item.result_address] = 0;
+      item.result_address = -1;
+    end
     if (!maybe)
       check_distance(lane, edge_index, channel);
     expects[lane].push_back(item);
@@ -423,10 +565,12 @@ class frd_lane_model;
   endfunction
 
   function void commit(int lane, frd_expect item);
-    state_a[lane][item.channel] = item.new_a;
-    state_b[lane][item.channel] = item.new_b;
-    state_a_known[lane][item.channel] = item.new_known;
-    state_b_known[lane][item.channel] = item.new_known;
+    if (!item.ramp_open) begin
+      state_a[lane][item.channel] = item.new_a;
+      state_b[lane][item.channel] = item.new_b;
+      state_a_known[lane][item.channel] = item.new_known;
+      state_b_known[lane][item.channel] = item.new_known;
+    end
     channel_accept[lane][item.channel] = item.take_edge;
     last_accept[lane] = item.take_edge;
     processed++;
@@ -465,7 +609,12 @@ class frd_lane_model;
         continue;
 
       // ramp position
-      ramp[lane] = fs ? 16'h0 : ramp[lane] + ramp_step[lane];
+      if (ramp_open[lane])
+        ramp_advance(lane, edge_index, fs);
+      else
+        ramp[lane] = fs ? 16'h0 : ramp[lane] + ramp_step[lane];
+      if (fs && !ramp_open[lane] && edge_index >= ramp_write_edge[lane] + RAMP_CHOICES - 1)
+        ramp_unknown[lane] = 0;
 
       // run state
       if (mode[lane] == LANE_RESUMING && edge_index >= settle_edge[lane]) begin

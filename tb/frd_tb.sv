@@ -139,10 +139,9 @@ module frd_tb;
   end
 
   // FORWARDED REGISTER CLOCK
-  // Low from the second clk_core edge of a core reset, running again within four edges after it, and
-  // otherwise rising at every second clk_core edge.
-  // Edges are counted from clocks.core_edge, which moves before the forwarded edge is seen, and the restart is
-  // checked at the tick before each edge, so no check depends on the order of processes at one edge.
+  // No rising edge from the third clk_core edge after rst_core_n falls, running again within four edges after
+  // it rises, and otherwise rising at every second clk_core edge. The edges of axi_aclk are numbered by
+  // clocks.tick_edge, which names the clk_core edge at hand whatever the order of processes at that edge.
   longint reset_start_edge;                // clocks.core_edge when rst_core_n fell
   longint release_edge;
   longint last_aclk_edge;
@@ -162,16 +161,20 @@ module frd_tb;
                                  clocks.core_edge));
 
   always @(posedge axi_aclk) begin
-    if ($realtime != clocks.core_edge_time)
+    realtime offset;
+    longint edge_index;
+    offset = $realtime - clocks.tick_edge_time;
+    edge_index = clocks.tick_edge;
+    if (clocks.clk_core !== 1'b1 || offset > 0.0005 || offset < -0.0005)
       frd_report::fail("axi_aclk rose away from a clk_core edge");
-    if (!clocks.rst_core_n && clocks.core_edge - reset_start_edge >= 2)
-      frd_report::fail($sformatf("axi_aclk rose at clk_core edge %0d of the core reset",
-                                 clocks.core_edge - reset_start_edge));
-    if (clocks.rst_core_n && aclk_restarted && clocks.core_edge != last_aclk_edge + 2)
-      frd_report::fail($sformatf("axi_aclk edges %0d clk_core edges apart", clocks.core_edge - last_aclk_edge));
+    if (!clocks.rst_core_n && edge_index - reset_start_edge >= 3)
+      frd_report::fail($sformatf("axi_aclk rose at clk_core edge %0d after rst_core_n fell (edge %0d)",
+                                 edge_index - reset_start_edge, edge_index));
+    if (clocks.rst_core_n && aclk_restarted && edge_index != last_aclk_edge + 2)
+      frd_report::fail($sformatf("axi_aclk edges %0d clk_core edges apart", edge_index - last_aclk_edge));
     if (clocks.rst_core_n)
       aclk_restarted = 1;
-    last_aclk_edge = clocks.core_edge;
+    last_aclk_edge = edge_index;
   end
 
   // RUN
@@ -196,6 +199,7 @@ module frd_tb;
       "workload": tests.workload();
       "registers": tests.registers();
       "lanes": tests.lanes();
+      "ramp": tests.ramp();
       "framer": tests.framer();
       "bist": tests.bist();
       "reset_core": tests.reset_core();
@@ -209,8 +213,8 @@ module frd_tb;
   // WATCHDOG
   // Each run has a time limit well above its length, and a run with hundreds of mismatches stops early.
   initial begin
-    longint limits [string] = '{"workload": 400, "registers": 300, "lanes": 300, "framer": 300, "bist": 500,
-                                "reset_core": 1200, "reset_fr": 700, "reset_min": 300};
+    longint limits [string] = '{"workload": 400, "registers": 300, "lanes": 300, "ramp": 200, "framer": 300,
+                                "bist": 500, "reset_core": 1200, "reset_fr": 700, "reset_min": 300};
     #1;
     if (limits.exists(test_name))
       watchdog_us = limits[test_name];

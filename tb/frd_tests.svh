@@ -221,6 +221,15 @@ class frd_tests;
       end
     end
 
+    // a loop-state step moves the channel alone, so a half bit written with the address stays
+    for (int target = 1; target < 3; target++) begin
+      env.poke(12'h020, {17'b0, 3'd2, 1'b0, 2'(target), 1'b1, 8'd17});
+      env.peek(12'h020, value);
+      env.poke(12'h024, $urandom());
+      env.peek(12'h024, value);
+      env.peek(12'h020, value);
+    end
+
     // loads outside range: lane 6 and 7, target 3
     env.poke(12'h020, {17'b0, 3'd6, 1'b0, 2'd0, 1'b0, 8'd3});
     env.write(12'h024, 32'h1234_5678, resp);
@@ -274,6 +283,7 @@ class frd_tests;
       env.core_cycles($urandom_range(0, 3));
     end
     env.core_cycles(1300);
+    env.scoreboard.count_clear_races();
     if (env.scoreboard.counter_race_reads == 0)
       frd_report::fail("no counter read fell in the cycle of an increment");
     if (env.scoreboard.counter_race_clears == 0)
@@ -331,6 +341,46 @@ class frd_tests;
     env.run_write_clear_of_frames(6'h00, 6'h03);
     env.wait_paused(6'h03);
     env.core_cycles(2 * frame_length);
+  endtask
+
+  // RAMP STEP
+  // The ramp step of a running lane is raised and then restored. Each write lands well clear of a frame start,
+  // and the corrections after it must fit a switch to the new step within four cycles of the write and pin it
+  // to one edge. The lane is paused and its lost loop states reloaded before the second write.
+  task automatic ramp();
+    int frame_length = 900;
+    int lane = 0;
+    bit [15:0] usual = 16'($rtoi(65536.0 / frame_length + 0.5));
+    bit [15:0] steps [2] = '{usual + 16'd3001, usual};
+    configure(6'h01, 24, frame_length);
+    start_traffic(6'h01, 24, frame_length);
+    env.run_write_clear_of_frames(6'h01, 6'h01);
+    env.core_cycles(2 * frame_length);
+    foreach (steps[i]) begin
+      int pinned = env.model.ramp_pinned;
+      int failures = env.model.ramp_failures;
+      int judged = env.model.ramp_corrections;
+      while (env.next_frame_start(lane, clocks.core_edge) < clocks.core_edge + 150)
+        env.core_cycles(8);
+      env.poke(env.lane_register(lane, 12'h00), steps[i]);
+      env.core_cycles(60);
+      if (env.model.ramp_open[lane])
+        frd_report::fail($sformatf("lane %0d: the effect of the RAMP_STEP write of edge %0d never settled", lane,
+                                   env.model.ramp_write_edge[lane]));
+      else if (env.model.ramp_corrections == judged)
+        frd_report::fail($sformatf("lane %0d: no correction judged the RAMP_STEP write of edge %0d", lane,
+                                   env.model.ramp_write_edge[lane]));
+      else if (env.model.ramp_pinned == pinned && env.model.ramp_failures == failures)
+        frd_report::fail($sformatf("lane %0d: the RAMP_STEP write of edge %0d was not pinned to one edge", lane,
+                                   env.model.ramp_write_edge[lane]));
+      env.run_write_clear_of_frames(6'h00, 6'h01);
+      env.wait_paused(6'h01);
+      env.reload_lost(lane, 0, 24);
+      env.run_write_clear_of_frames(6'h01, 6'h01);
+      env.core_cycles(2 * frame_length);
+    end
+    env.run_write_clear_of_frames(6'h00, 6'h01);
+    env.wait_paused(6'h01);
   endtask
 
   // FRAMER
