@@ -185,14 +185,13 @@ class frd_axi_scoreboard;
     endcase
   endfunction
 
+  // A reference steps half first, then channel. A loop state steps the channel and clears the half bit.
   function void load_step();
-    if (load_address[10:9] == 0) begin
-      if (!load_address[8]) begin
-        load_address[8] = 1;
-        return;
-      end
-      load_address[8] = 0;
+    if (load_address[10:9] == 0 && !load_address[8]) begin
+      load_address[8] = 1;
+      return;
     end
+    load_address[8] = 0;
     load_address[7:0] = load_address[7:0] + 1;
   endfunction
 

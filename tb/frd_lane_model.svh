@@ -16,11 +16,14 @@ class frd_expect;
   int        result_address;             // -1 when the frame writes no results
   bit [31:0] result_word;
   bit        result_known;
-  bit        ramp_open;                  // taken while a RAMP_STEP write was settling: one outcome per choice
-  bit [4:0]  choice_valid;
-  bit [15:0] choice_phase [5];
-  bit [31:0] choice_a [5];
-  bit [31:0] choice_b [5];
+  bit        committed;
+  bit [63:0] reference;                  // inputs, kept to redo the update with a corrected ramp
+  bit [31:0] old_a;
+  bit [31:0] old_b;
+  bit [15:0] sample;
+  bit [15:0] ramp;
+  bit [63:0] gains;
+  longint    frame_edge;                 // the lane's latest frame start at or before take_edge
 endclass
 
 class frd_expect_list;
@@ -54,7 +57,8 @@ class frd_lane_model;
   localparam int HANDOVER = 19;
   localparam int RETURN_WINDOW = 23;
   localparam int RUN_SETTLE = 6;         // clk_core edges for a RUN write to reach the lane
-  localparam int RAMP_CHOICES = 5;       // a RAMP_STEP write takes effect within four cycles
+  localparam int RAMP_LAG = 2;           // a RAMP_STEP write at edge m applies from the sample taken at m - 2
+  localparam int HISTORY = 8;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
 
   virtual frd_clock_if clocks;
@@ -93,18 +97,18 @@ class frd_lane_model;
   frd_bank_list banks [LANES];           // handed over or about to be, in order, for the framer monitor
 
   // RAMP STEP WRITES
-  // A RAMP_STEP write accepted at edge m to a lane that is not paused takes effect within four cycles: the ramp
-  // moves by the old step at edges before m + d and by the new one from there, for one d from 0 to 4. The model
-  // keeps the five ramps until the corrections tell them apart or a frame start joins them.
-  bit        ramp_open [LANES];
+  // A RAMP_STEP write accepted at edge m applies to the ramp from the sample taken at m - 2 on. Those samples
+  // were stepped before the write was seen, so the last edges of each lane are kept and redone with the new step.
+  longint    history_edge [LANES][HISTORY];
+  bit        history_advanced [LANES][HISTORY];   // the ramp moved at that edge (not in reset)
+  bit        history_frame_start [LANES][HISTORY];
+  bit [15:0] history_ramp [LANES][HISTORY];       // position of the sample taken at that edge
+  frd_expect history_item [LANES][HISTORY];
+  longint    last_frame_start [LANES];
   bit [15:0] ramp_old_step [LANES];
   longint    ramp_write_edge [LANES];
-  bit [15:0] ramp_choice [LANES][RAMP_CHOICES];
-  bit [4:0]  ramp_fit [LANES];            // choices of d that fit every correction so far
-  bit        ramp_unknown [LANES];        // no choice fitted: the ramp is unknown until a frame start
-  int        ramp_corrections;            // corrections judged against the choices
-  int        ramp_pinned;                 // writes whose effect was pinned to one edge
-  int        ramp_failures;               // writes that no choice fitted
+  bit [4:0]  ramp_judged [LANES];         // samples taken at m - 3 to m + 1 whose correction was compared
+  bit [4:0]  ramp_matched [LANES];
 
   // COUNTERS
   // Events counted at each edge or before, cumulative, as a lower and an upper bound. A sample taken at edge n
@@ -141,6 +145,9 @@ class frd_lane_model;
 
   function new(virtual frd_clock_if clocks);
     this.clocks = clocks;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int k = 0; k < HISTORY; k++)
+        history_edge[lane][k] = -1;
     stepped_edge = 0;
     latency_min = 1000;
     latency_max = -1;
@@ -172,9 +179,11 @@ class frd_lane_model;
       status_mask[e] = 0;
     end
     processed = 0;
-    ramp_corrections = 0;
-    ramp_pinned = 0;
-    ramp_failures = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      ramp_write_edge[lane] = -1000;
+      ramp_judged[lane] = 0;
+      ramp_matched[lane] = 0;
+    end
     overruns_seen = 0;
     distance_checks = 0;
     tight_distance_checks = 0;
@@ -199,9 +208,9 @@ class frd_lane_model;
       paused_unknown_until[lane] = edge_index;
       waiting_unknown_until[lane] = edge_index;
       ramp[lane] = 0;
-      ramp_open[lane] = 0;
-      ramp_fit[lane] = 0;
-      ramp_unknown[lane] = 0;
+      last_frame_start[lane] = -1000;
+      for (int k = 0; k < HISTORY; k++)
+        history_item[lane][k] = null;
       frame_count[lane] = 0;
       frame_bank[lane] = -1;
       frame_maybe[lane] = 0;
@@ -311,97 +320,97 @@ class frd_lane_model;
 
   // RAMP STEP
   function void ramp_write(int lane, bit [15:0] value, longint edge_index);
-    bit [15:0] old = ramp_step[lane];
+    bit [15:0] position;
+    ramp_old_step[lane] = ramp_step[lane];
     ramp_step[lane] = value;
-    if (mode[lane] == LANE_PAUSED || value == old)
-      return;
-    if (ramp_open[lane]) begin
-      frd_report::fail($sformatf("bench: RAMP_STEP of lane %0d written at edge %0d before the write of edge %0d settled",
-                                 lane, edge_index, ramp_write_edge[lane]));
-      return;
-    end
-    ramp_open[lane] = 1;
-    ramp_old_step[lane] = old;
     ramp_write_edge[lane] = edge_index;
-    ramp_fit[lane] = '1;
-    for (int d = 0; d < RAMP_CHOICES; d++)
-      ramp_choice[lane][d] = ramp[lane];
+    ramp_judged[lane] = 0;
+    ramp_matched[lane] = 0;
+    if (value == ramp_old_step[lane])
+      return;
+
+    // redo the edges from m - 2 that were stepped with the old step
+    if (history_edge[lane][(edge_index - RAMP_LAG - 1) % HISTORY] != edge_index - RAMP_LAG - 1) begin
+      if (stepped_edge >= edge_index - RAMP_LAG)
+        frd_report::fail($sformatf("bench: no ramp history of lane %0d for the RAMP_STEP write of edge %0d", lane,
+                                   edge_index));
+      return;
+    end
+    position = history_ramp[lane][(edge_index - RAMP_LAG - 1) % HISTORY];
+    for (longint e = edge_index - RAMP_LAG; e <= stepped_edge; e++) begin
+      int k = e % HISTORY;
+      if (history_edge[lane][k] != e)
+        continue;
+      if (history_advanced[lane][k])
+        position = history_frame_start[lane][k] ? 16'h0 : position + value;
+      history_ramp[lane][k] = position;
+      if (history_item[lane][k] != null)
+        ramp_redo(lane, history_item[lane][k], position, e < stepped_edge && frame_starts_after(lane, e));
+    end
+    ramp[lane] = position;
   endfunction
 
-  // Once every choice moves by the new step, choices that agree can no longer be told apart.
-  function void ramp_advance(int lane, longint edge_index, bit frame_start);
-    bit same = 1;
-    int first = -1;
-    string fitting = "";
-    for (int d = 0; d < RAMP_CHOICES; d++) begin
-      bit [15:0] step_now = (edge_index < ramp_write_edge[lane] + d) ? ramp_old_step[lane] : ramp_step[lane];
-      ramp_choice[lane][d] = frame_start ? 16'h0 : ramp_choice[lane][d] + step_now;
-      if (ramp_fit[lane][d]) begin
-        if (first < 0)
-          first = d;
-        else if (ramp_choice[lane][d] != ramp_choice[lane][first])
-          same = 0;
-      end
-    end
-    ramp[lane] = ramp_choice[lane][first];
-    if (same && edge_index >= ramp_write_edge[lane] + RAMP_CHOICES - 1) begin
-      ramp_open[lane] = 0;
-      if ($countones(ramp_fit[lane]) == 1)
-        ramp_pinned++;
-      for (int d = 0; d < RAMP_CHOICES; d++)
-        if (ramp_fit[lane][d])
-          fitting = {fitting, $sformatf(" %0d", ramp_write_edge[lane] + d)};
-      frd_report::note($sformatf("lane %0d RAMP_STEP written at edge %0d: the new step is first added at edge%s",
-                                 lane, ramp_write_edge[lane], fitting));
-    end
-  endfunction
-
-  function bit ramp_choices_differ(int lane);
-    for (int d = 1; d < RAMP_CHOICES; d++)
-      if (ramp_fit[lane][d] && ramp_choice[lane][d] != ramp[lane])
+  function bit frame_starts_after(int lane, longint edge_index);
+    for (longint e = edge_index + 1; e <= stepped_edge; e++)
+      if (history_edge[lane][e % HISTORY] == e && history_advanced[lane][e % HISTORY] &&
+          history_frame_start[lane][e % HISTORY])
         return 1;
     return 0;
   endfunction
 
-  // the correction of a sample taken while the choices differed
-  function void ramp_resolve(int lane, frd_expect item, bit [15:0] phase);
-    bit [4:0] fits = 0;
-    bit [4:0] left;
-    int first = -1;
-    bit same = 1;
-    for (int d = 0; d < RAMP_CHOICES; d++)
-      if (item.choice_valid[d] && item.choice_phase[d] == phase)
-        fits[d] = 1;
-    state_a_known[lane][item.channel] = 0;
-    state_b_known[lane][item.channel] = 0;
-    if (!item.known || ramp_unknown[lane])
+  // A sample's update redone with its corrected ramp. When its frame has closed since, the copy of the result
+  // word that went to the framer is no longer checked.
+  function void ramp_redo(int lane, frd_expect item, bit [15:0] position, bit frame_closed);
+    bit [31:0] word;
+    item.ramp = position;
+    lane_update(item.reference, item.old_a, item.old_b, item.sample, position, item.gains[15:0], item.gains[31:16],
+                item.gains[47:32], item.gains[63:48], item.new_a, item.new_b, item.phase, word);
+    item.result_word = word | (item.result_word & 32'h0000_8000);
+    if (!item.committed)
       return;
-    ramp_corrections++;
-    left = fits & ramp_fit[lane];
-    if (left == 0) begin
-      frd_report::fail($sformatf("lane %0d channel %0d taken at edge %0d: tc_phase %h fits no switch to the RAMP_STEP written at edge %0d in edges %0d to %0d (switching there gives %h %h %h %h %h)",
-                                 lane, item.channel, item.take_edge, phase, ramp_write_edge[lane], ramp_write_edge[lane],
-                                 ramp_write_edge[lane] + RAMP_CHOICES - 1, item.choice_phase[0], item.choice_phase[1],
-                                 item.choice_phase[2], item.choice_phase[3], item.choice_phase[4]));
-      ramp_failures++;
-      ramp_open[lane] = 0;
-      ramp_unknown[lane] = 1;
-      return;
+    state_a[lane][item.channel] = item.new_a;
+    state_b[lane][item.channel] = item.new_b;
+    if (item.result_address >= 0) begin
+      result[lane][item.result_address] = item.result_word;
+      if (frame_closed && banks[lane].size() > 0)
+        banks[lane].get(banks[lane].size() - 1).known[item.channel] = 0;
     end
-    ramp_fit[lane] = left;
-    for (int d = 0; d < RAMP_CHOICES; d++)
-      if (left[d]) begin
-        if (first < 0)
-          first = d;
-        else if (item.choice_a[d] != item.choice_a[first] || item.choice_b[d] != item.choice_b[first])
-          same = 0;
+  endfunction
+
+  // The correction of every sample taken from m - 3 to m + 1 around the latest write is recorded, and a
+  // mismatch among them is explained by the switch edges that would fit it.
+  function void ramp_judge(int lane, frd_expect item, bit [15:0] phase);
+    longint offset = item.take_edge - (ramp_write_edge[lane] - RAMP_LAG - 1);
+    if (offset < 0 || offset > 4)
+      return;
+    ramp_judged[lane][offset] = 1;
+    ramp_matched[lane][offset] = (phase == item.phase);
+  endfunction
+
+  function string ramp_explain(int lane, frd_expect item, bit [15:0] phase);
+    longint write_edge = ramp_write_edge[lane];
+    string fitting = "";
+    if (item.take_edge < write_edge - 6 || item.take_edge > write_edge + 6)
+      return "";
+    for (longint first = write_edge - 4; first <= write_edge + 4; first++) begin
+      bit [15:0] position = item.ramp;
+      bit [31:0] a, b, word;
+      bit [15:0] correction;
+      for (longint e = item.frame_edge + 1; e <= item.take_edge; e++) begin
+        bit [15:0] spec_step = (e >= write_edge - RAMP_LAG) ? ramp_step[lane] : ramp_old_step[lane];
+        bit [15:0] trial_step = (e >= first) ? ramp_step[lane] : ramp_old_step[lane];
+        position = position + trial_step - spec_step;
       end
-    if (same) begin
-      state_a[lane][item.channel] = item.choice_a[first];
-      state_b[lane][item.channel] = item.choice_b[first];
-      state_a_known[lane][item.channel] = 1;
-      state_b_known[lane][item.channel] = 1;
+      lane_update(item.reference, item.old_a, item.old_b, item.sample, position, item.gains[15:0],
+                  item.gains[31:16], item.gains[47:32], item.gains[63:48], a, b, correction, word);
+      if (correction == phase)
+        fitting = {fitting, $sformatf(" %0d", first)};
     end
+    if (fitting == "")
+      return $sformatf(" (RAMP_STEP written at edge %0d; no first use of the new step from edge %0d to %0d fits)",
+                       write_edge, write_edge - 4, write_edge + 4);
+    return $sformatf(" (RAMP_STEP written at edge %0d; fits the new step first used at edge%s, specified %0d)",
+                     write_edge, fitting, write_edge - RAMP_LAG);
   endfunction
 
   // COUNTERS
@@ -525,7 +534,7 @@ class frd_lane_model;
     bit [31:0] new_a, new_b, word;
     bit [15:0] correction;
     bit known = (reference_known[lane][channel] == 2'b11) && state_a_known[lane][channel] &&
-                state_b_known[lane][channel] && !ramp_unknown[lane];
+                state_b_known[lane][channel];
     lane_update(reference[lane][channel], state_a[lane][channel], state_b[lane][channel], sample, ramp[lane],
                 gain_pi[lane][15:0], gain_pi[lane][31:16], gain_ao[lane][15:0], gain_ao[lane][31:16], new_a, new_b,
                 correction, word);
@@ -540,21 +549,14 @@ class frd_lane_model;
     item.result_address = (frame_bank[lane] >= 0) ? {frame_bank[lane][0], 8'(channel)} : -1;
     item.result_word = word | (32'(frame_count[lane][1]) << 15);
     item.result_known = known && !frame_maybe[lane];
-    // The state is written back once the correction shows which choice the lane took, and the result word is
-    // not checked.
-    if (ramp_open[lane] && ramp_choices_differ(lane)) begin
-      item.ramp_open = 1;
-      for (int d = 0; d < RAMP_CHOICES; d++)
-        if (ramp_fit[lane][d]) begin
-          item.choice_valid[d] = 1;
-          lane_update(reference[lane][channel], state_a[lane][channel], state_b[lane][channel], sample,
-                      ramp_choice[lane][d], gain_pi[lane][15:0], gain_pi[lane][31:16], gain_ao[lane][15:0],
-                      gain_ao[lane][31:16], item.choice_a[d], item.choice_b[d], item.choice_phase[d], word);
-        end
-      if (item.result_address >= 0)
-        result_known[lane][item.result_address] = 0;
-      item.result_address = -1;
-    end
+    item.reference = reference[lane][channel];
+    item.old_a = state_a[lane][channel];
+    item.old_b = state_b[lane][channel];
+    item.sample = sample;
+    item.ramp = ramp[lane];
+    item.gains = {gain_ao[lane], gain_pi[lane]};
+    item.frame_edge = last_frame_start[lane];
+    history_item[lane][edge_index % HISTORY] = item;
     if (!maybe)
       check_distance(lane, edge_index, channel);
     expects[lane].push_back(item);
@@ -565,12 +567,11 @@ class frd_lane_model;
   endfunction
 
   function void commit(int lane, frd_expect item);
-    if (!item.ramp_open) begin
-      state_a[lane][item.channel] = item.new_a;
-      state_b[lane][item.channel] = item.new_b;
-      state_a_known[lane][item.channel] = item.new_known;
-      state_b_known[lane][item.channel] = item.new_known;
-    end
+    item.committed = 1;
+    state_a[lane][item.channel] = item.new_a;
+    state_b[lane][item.channel] = item.new_b;
+    state_a_known[lane][item.channel] = item.new_known;
+    state_b_known[lane][item.channel] = item.new_known;
     channel_accept[lane][item.channel] = item.take_edge;
     last_accept[lane] = item.take_edge;
     processed++;
@@ -604,17 +605,22 @@ class frd_lane_model;
       bit v = valid[lane];
       int ch = channel[8*lane +: 8];
       bit [15:0] x = sample[16*lane +: 16];
+      int k = edge_index % HISTORY;
 
+      history_edge[lane][k] = edge_index;
+      history_advanced[lane][k] = 0;
+      history_frame_start[lane][k] = fs;
+      history_ramp[lane][k] = ramp[lane];
+      history_item[lane][k] = null;
       if (reset_low || (edge_index >= reset_edge && (in_reset || edge_index < release_edge)))
         continue;
 
       // ramp position
-      if (ramp_open[lane])
-        ramp_advance(lane, edge_index, fs);
-      else
-        ramp[lane] = fs ? 16'h0 : ramp[lane] + ramp_step[lane];
-      if (fs && !ramp_open[lane] && edge_index >= ramp_write_edge[lane] + RAMP_CHOICES - 1)
-        ramp_unknown[lane] = 0;
+      ramp[lane] = fs ? 16'h0 : ramp[lane] + ramp_step[lane];
+      history_advanced[lane][k] = 1;
+      history_ramp[lane][k] = ramp[lane];
+      if (fs)
+        last_frame_start[lane] = edge_index;
 
       // run state
       if (mode[lane] == LANE_RESUMING && edge_index >= settle_edge[lane]) begin

@@ -84,11 +84,11 @@ class frd_lane_monitor;
       if (latency != LATENCY)
         frd_report::fail($sformatf("lane %0d channel %0d: correction %0d cycles after its sample, not %0d", lane,
                                    channel, latency, LATENCY));
-      if (head.ramp_open)
-        model.ramp_resolve(lane, head, phase);
-      else if (head.known && phase != head.phase) begin
-        frd_report::fail($sformatf("lane %0d channel %0d taken at edge %0d: tc_phase %h, expected %h", lane, channel,
-                                   head.take_edge, phase, head.phase));
+      if (head.known)
+        model.ramp_judge(lane, head, phase);
+      if (head.known && phase != head.phase) begin
+        frd_report::fail($sformatf("lane %0d channel %0d taken at edge %0d: tc_phase %h, expected %h%s", lane, channel,
+                                   head.take_edge, phase, head.phase, model.ramp_explain(lane, head, phase)));
         // the model's state of the channel is wrong from here on, so it is no longer checked
         model.state_a_known[lane][channel] = 0;
         model.state_b_known[lane][channel] = 0;

@@ -221,7 +221,7 @@ class frd_tests;
       end
     end
 
-    // a loop-state step moves the channel alone, so a half bit written with the address stays
+    // a loop-state step moves the channel, and a half bit written with the address reads 0 after it
     for (int target = 1; target < 3; target++) begin
       env.poke(12'h020, {17'b0, 3'd2, 1'b0, 2'(target), 1'b1, 8'd17});
       env.peek(12'h020, value);
@@ -345,8 +345,8 @@ class frd_tests;
 
   // RAMP STEP
   // The ramp step of a running lane is raised and then restored. Each write lands well clear of a frame start,
-  // and the corrections after it must fit a switch to the new step within four cycles of the write and pin it
-  // to one edge. The lane is paused and its lost loop states reloaded before the second write.
+  // and the corrections of the samples taken from two edges before the write on must use the new step, those
+  // before must not. The lane is paused and its lost loop states reloaded before the second write.
   task automatic ramp();
     int frame_length = 900;
     int lane = 0;
@@ -357,22 +357,23 @@ class frd_tests;
     env.run_write_clear_of_frames(6'h01, 6'h01);
     env.core_cycles(2 * frame_length);
     foreach (steps[i]) begin
-      int pinned = env.model.ramp_pinned;
-      int failures = env.model.ramp_failures;
-      int judged = env.model.ramp_corrections;
+      longint write_edge;
       while (env.next_frame_start(lane, clocks.core_edge) < clocks.core_edge + 150)
         env.core_cycles(8);
       env.poke(env.lane_register(lane, 12'h00), steps[i]);
+      write_edge = env.model.ramp_write_edge[lane];
       env.core_cycles(60);
-      if (env.model.ramp_open[lane])
-        frd_report::fail($sformatf("lane %0d: the effect of the RAMP_STEP write of edge %0d never settled", lane,
-                                   env.model.ramp_write_edge[lane]));
-      else if (env.model.ramp_corrections == judged)
-        frd_report::fail($sformatf("lane %0d: no correction judged the RAMP_STEP write of edge %0d", lane,
-                                   env.model.ramp_write_edge[lane]));
-      else if (env.model.ramp_pinned == pinned && env.model.ramp_failures == failures)
-        frd_report::fail($sformatf("lane %0d: the RAMP_STEP write of edge %0d was not pinned to one edge", lane,
-                                   env.model.ramp_write_edge[lane]));
+
+      // samples taken at m - 3 to m + 1
+      for (int offset = 0; offset < 5; offset++) begin
+        longint take_edge = write_edge - env.model.RAMP_LAG - 1 + offset;
+        if (!env.model.ramp_judged[lane][offset])
+          frd_report::fail($sformatf("lane %0d: no correction of a sample taken at edge %0d judged the RAMP_STEP write of edge %0d",
+                                     lane, take_edge, write_edge));
+        else if (!env.model.ramp_matched[lane][offset])
+          frd_report::fail($sformatf("lane %0d: sample taken at edge %0d does not use the %s step of the RAMP_STEP write of edge %0d",
+                                     lane, take_edge, (offset == 0) ? "old" : "new", write_edge));
+      end
       env.run_write_clear_of_frames(6'h00, 6'h01);
       env.wait_paused(6'h01);
       env.reload_lost(lane, 0, 24);
