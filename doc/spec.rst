@@ -368,7 +368,9 @@ shows, per lane, that it is draining that lane (``fr_busy``).
 4. The lane drops ``bank_req[b]``; the framer then drops ``bank_ack[b]``.
 
 Bank ``b`` is free to the lane while ``bank_req[b]`` and the synchronized
-``bank_ack[b]`` are both low. The framer reads a bank only while its
+``bank_ack[b]`` are both low and no hand-over of it is still to come. A frame
+shorter than 19 cycles therefore finds the other bank still owned by the
+frame before it, and is an overrun. The framer reads a bank only while its
 synchronized request is high and the lane writes it only while free, so the
 memory never has a writer and a reader on one bank.
 
