@@ -55,12 +55,15 @@ set_dont_use {sg13g2_dfrbp_2}
 # DESIGN
 read_rtl -top $top {*}[lsort [glob rtl/*.sv]]
 
+# The inner stages guide the equivalence check and leave the netlist as it is.
+set stages $out_dir/${top}_stages
+file delete -force $stages
 if {$top eq "frd"} {
   read_sdc -read_dir constraints -read_dir /opt/signoff constraints/frd_func.sdc
-  synthesize
+  synthesize -stages $stages
 } else {
   # A unit alone has none of the top's clock names: build it at the core period.
-  synthesize -period 7.6923
+  synthesize -period 7.6923 -stages $stages
 }
 
 # RESULTS
