@@ -383,6 +383,11 @@ to 15).
 Run and pause
 ~~~~~~~~~~~~~
 
+A ``RUN`` write accepted at ``clk_core`` edge ``m`` acts from the sample
+taken at edge ``m + 1``: a pause still processes the sample of edge ``m``,
+and a resume counts a frame start taken at ``m + 1`` but not one at ``m``.
+A ``STATUS`` read accepted at edge ``m`` returns the state just before ``m``.
+
 Writing 1 to a lane's ``RUN`` bit resumes it. It then waits for the next
 ``ch_frame_start`` and processes from that cycle on. Writing 0 pauses it: it
 takes no further sample, finishes those in flight, discards its unfinished
@@ -460,7 +465,9 @@ Memory BIST
 -----------
 
 MBIST_START starts a run unless one is requested or running, in which case it
-is ignored. A start asked for while the core is in reset runs once the core
+is ignored. The request reaches the core within 12 ``clk_core`` cycles and
+one ``jtag_tck`` cycle after Update-DR, and loads and resumes answer SLVERR
+from then on. A start asked for while the core is in reset runs once the core
 leaves reset. A core reset during a run ends it, and a TAP reset does not. From the request on:
 
 - loads and resumes answer SLVERR; a load already accepted finishes

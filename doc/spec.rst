@@ -369,7 +369,7 @@ shows, per lane, that it is draining that lane (``fr_busy``).
 
 Bank ``b`` is free to the lane while ``bank_req[b]`` and the synchronized
 ``bank_ack[b]`` are both low and no hand-over of it is still to come. A frame
-shorter than 19 cycles therefore finds the other bank still owned by the
+of 19 cycles or fewer therefore finds the other bank still owned by the
 frame before it, and is an overrun. The framer reads a bank only while its
 synchronized request is high and the lane writes it only while free, so the
 memory never has a writer and a reader on one bank.
@@ -387,8 +387,9 @@ Clearing ``run`` stops the acceptance of samples from the next cycle on.
 Samples already accepted go through the pipeline, with their corrections and
 writes. The bank of the unfinished frame is discarded: it is not handed over,
 and it is free again at the next resume. The lane reports paused from the
-first cycle with no accepted sample in the 18 cycles before, which is the
-cycle after its last correction, and its pipeline clock gate then stops. A
+first cycle with no accepted sample in the 23 cycles before, once the last
+sample has left both the pipeline and the early-return window, and its
+pipeline clock gate then stops. A
 resume while the pipeline is still draining goes straight to waiting for a
 frame start. ``run`` at 0 wins over a frame start in the same cycle. Samples that arrive
 while a lane is paused or waiting for a frame start are dropped and counted,

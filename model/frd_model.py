@@ -297,7 +297,7 @@ class Lane:
             handover = frame.bank
             self.handovers.append(Handover(t, frame.bank, frame.number, list(self.results[frame.bank])))
 
-        empty = self.last_accept is None or self.last_accept < t - LATENCY
+        empty = self.last_accept is None or self.last_accept < t - RETURN_WINDOW
         output = CycleOutput(
             cycle=t,
             tc_valid=correction is not None,

@@ -197,7 +197,7 @@ def test_pause_discards_frame():
         lane.step(True)
     outputs = [lane.step(False, True, 2, 0) for _ in range(30)]
     assert outputs[0].drop_count == 1
-    assert not outputs[7].paused and outputs[8].paused
+    assert not outputs[12].paused and outputs[13].paused
     outputs = [lane.step(True, False, 0, 0, t == 5) for t in range(60)]
     assert outputs[4].waiting and not outputs[5].waiting
     assert lane.handovers == []
