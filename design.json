@@ -72,7 +72,7 @@
    "tests/cases/sine.hex",
    "tests/cases/lane_update.hex"
   ],
-  "seconds": 13,
+  "seconds": 30,
   "plusargs": [
    "+test=workload",
    "+test=registers",

@@ -117,6 +117,72 @@ class frd_axi_driver;
     vif.d_rready = 0;
   endtask
 
+  // Parts go in order, one offered at a time. The next part's valid and address are set on the falling edge right
+  // after the handshake, so a valid held high meets a fresh address at once. Responses are taken as they come.
+  task automatic do_chain(frd_axi_txn txn);
+    bit alive = 1;
+    int next = 0;
+    frd_axi_txn open_reads [$];
+    frd_axi_txn open_writes [$];
+    forever begin
+      frd_axi_txn part = (next < txn.parts.size()) ? txn.parts[next] : null;
+      vif.d_arvalid = part != null && part.kind == AXI_READ;
+      vif.d_awvalid = part != null && part.kind == AXI_WRITE;
+      vif.d_wvalid = part != null && part.kind == AXI_WRITE;
+      if (part != null && part.kind == AXI_READ)
+        vif.d_araddr = part.addr;
+      if (part != null && part.kind == AXI_WRITE) begin
+        vif.d_awaddr = part.addr;
+        vif.d_awprot = 3'($urandom_range(0, 7));
+        vif.d_wdata = part.data;
+        vif.d_wstrb = part.strb;
+      end
+      vif.d_rready = ($urandom_range(1, 100) > ready_random);
+      vif.d_bready = ($urandom_range(1, 100) > ready_random);
+      if (part == null && open_reads.size() == 0 && open_writes.size() == 0)
+        break;
+      edge_or_reset(alive);
+      if (!alive) begin
+        foreach (txn.parts[i])
+          txn.parts[i].aborted = 1;
+        txn.aborted = 1;
+        return;
+      end
+      if (vif.s_rvalid && vif.s_rready) begin
+        if (open_reads.size() == 0)
+          frd_report::fail("AXI read response in a chain with no read open");
+        else begin
+          frd_axi_txn done_read = open_reads.pop_front();
+          done_read.rdata = vif.s_rdata;
+          done_read.resp = vif.s_rresp;
+          done_read.responses++;
+        end
+      end
+      if (vif.s_bvalid && vif.s_bready) begin
+        if (open_writes.size() == 0)
+          frd_report::fail("AXI write response in a chain with no write open");
+        else begin
+          frd_axi_txn done_write = open_writes.pop_front();
+          done_write.resp = vif.s_bresp;
+          done_write.responses++;
+        end
+      end
+      if (part != null && part.kind == AXI_READ && vif.s_arvalid && vif.s_arready) begin
+        part.handshakes++;
+        open_reads.push_back(part);
+        next++;
+      end
+      if (part != null && part.kind == AXI_WRITE && vif.s_awvalid && vif.s_awready && vif.s_wvalid && vif.s_wready) begin
+        part.handshakes++;
+        open_writes.push_back(part);
+        next++;
+      end
+      fall();
+    end
+    vif.d_rready = 0;
+    vif.d_bready = 0;
+  endtask
+
   task run();
     idle();
     forever begin
@@ -131,6 +197,7 @@ class frd_axi_driver;
       case (txn.kind)
         AXI_WRITE: do_write(txn);
         AXI_READ: do_read(txn);
+        AXI_CHAIN: do_chain(txn);
         default: fork
           do_write(txn);
           do_read(txn);

@@ -16,6 +16,12 @@ class frd_axi_expect;
   bit         okay_allowed;
   bit         error_allowed;
   bit         late_effect;               // the outcome decides what the write changed
+  bit         deferred;                  // judged once the lane model has settled the edge
+endclass
+
+class frd_status_read;
+  longint    accept_edge;
+  bit [31:0] data;
 endclass
 
 class frd_axi_scoreboard;
@@ -38,6 +44,12 @@ class frd_axi_scoreboard;
   int hits [15][2][2];                    // register x direction x response
   longint last_write_edge;
   bit [11:0] last_write_address;
+  frd_status_read status_reads [$];
+  int status_judged;
+  longint bist_race_from;                // LOAD_DATA accepted in this window may meet a BIST start either way
+  longint bist_race_until;
+  realtime load_accept_time;              // the latest LOAD_DATA access
+  bit [1:0] load_resp;
 
   // The same cross as a covergroup, for simulators that collect functional coverage.
   frd_reg    cover_register;
@@ -61,6 +73,8 @@ class frd_axi_scoreboard;
     counter_race_reads = 0;
     counter_race_clears = 0;
     last_write_edge = -1;
+    bist_race_from = -1;
+    bist_race_until = -1;
     foreach (hits[i, j, k])
       hits[i][j][k] = 0;
   endfunction
@@ -119,8 +133,13 @@ class frd_axi_scoreboard;
     int lane = load_address[14:12];
     int target = load_address[10:9];
     unsure = 0;
+    load_accept_time = model.clocks.tick_edge_time;
     if (lane >= LANES || target == 3)
       return 1;
+    if (edge_index >= bist_race_from && edge_index <= bist_race_until) begin
+      unsure = 1;
+      return 0;
+    end
     if (model.bist_busy)
       return 1;
     case (model.paused_at(lane, edge_index))
@@ -284,7 +303,7 @@ class frd_axi_scoreboard;
         if (!model.run_known)
           item.mask = 0;
       end
-      REG_STATUS: model.status_at(txn.accept_edge, item.value, item.mask);
+      REG_STATUS: item.deferred = 1;
       REG_BIST_FAIL: begin
         item.value = model.bist_fail_expected;
         if (model.bist_busy)
@@ -364,6 +383,8 @@ class frd_axi_scoreboard;
       frd_report::fail($sformatf("AXI expected SLVERR, got OKAY: %s", item.txn.show()));
     if (item.late_effect && !error)
       apply_write(item);
+    if (item.target == REG_LOAD_DATA)
+      load_resp = txn.resp;
   endfunction
 
   function void complete_read(frd_axi_txn txn);
@@ -377,6 +398,8 @@ class frd_axi_scoreboard;
     checked++;
     slverr_count += error;
     record(item.target, 0, error);
+    if (item.target == REG_LOAD_DATA)
+      load_resp = txn.resp;
     if (item.target == REG_LOAD_DATA) begin
       if (txn.latency > 8)
         frd_report::fail($sformatf("AXI LOAD_DATA read answered after %0d cycles", txn.latency));
@@ -394,6 +417,13 @@ class frd_axi_scoreboard;
       return;
     if (item.late_effect)
       load_step();
+    if (item.deferred) begin
+      frd_status_read pending = new();
+      pending.accept_edge = txn.accept_edge;
+      pending.data = txn.rdata;
+      status_reads.push_back(pending);
+      return;
+    end
     if (item.is_counter) begin
       if (txn.rdata[31:16] != 0 || txn.rdata < item.low || txn.rdata > item.high)
         frd_report::fail($sformatf("AXI counter read 0x%03h edge %0d gave %0d, expected %0d to %0d", txn.addr,
@@ -401,6 +431,20 @@ class frd_axi_scoreboard;
     end else if ((txn.rdata & item.mask) != (item.value & item.mask))
       frd_report::fail($sformatf("AXI read 0x%03h edge %0d gave %h, expected %h (checked bits %h)", txn.addr,
                                  txn.accept_edge, txn.rdata, item.value, item.mask));
+  endfunction
+
+  // STATUS reads wait until the model has settled the edges they sampled
+  function void judge_status(bit all = 0);
+    while (status_reads.size() > 0 && (all || status_reads[0].accept_edge + model.SETTLED + 4 <= model.stepped_edge)) begin
+      frd_status_read pending;
+      bit [31:0] value, mask;
+      pending = status_reads.pop_front();
+      model.status_at(pending.accept_edge, value, mask);
+      status_judged++;
+      if ((pending.data & mask) != (value & mask))
+        frd_report::fail($sformatf("AXI read 0x014 edge %0d gave %h, expected %h (checked bits %h)", pending.accept_edge,
+                                   pending.data, value, mask));
+    end
   endfunction
 
   task run();
@@ -431,6 +475,7 @@ class frd_axi_scoreboard;
   function void report();
     int reached = 0;
     int bin_count = 0;
+    judge_status(1);
     for (int r = 0; r < 15; r++)
       for (int w = 0; w < 2; w++)
         for (int e = 0; e < 2; e++) begin

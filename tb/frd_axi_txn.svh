@@ -1,4 +1,4 @@
-typedef enum int {AXI_READ, AXI_WRITE, AXI_PAIR} frd_axi_kind;
+typedef enum int {AXI_READ, AXI_WRITE, AXI_PAIR, AXI_CHAIN} frd_axi_kind;
 typedef enum int {AXI_ACCEPT, AXI_COMPLETE} frd_axi_phase;
 
 class frd_axi_txn;
@@ -16,6 +16,9 @@ class frd_axi_txn;
   longint       accept_edge;             // clk_core edge of the address handshake
   int           latency;                 // axi_aclk cycles from address to response
   int           id;
+  frd_axi_txn   parts [$];               // a chain: each part offered right after the handshake of the one before
+  int           handshakes;              // address handshakes a chain part saw
+  int           responses;
 
   function new(frd_axi_kind kind = AXI_READ, bit [11:0] addr = 0, bit [31:0] data = 0, bit [3:0] strb = 4'hF);
     this.kind = kind;

@@ -38,4 +38,10 @@ class frd_bank_list;
   function void delete();
     items.delete();
   endfunction
+
+  function void swap_first();
+    frd_bank first = items[0];
+    items[0] = items[1];
+    items[1] = first;
+  endfunction
 endclass

@@ -26,6 +26,21 @@ class frd_forced_map;
   endfunction
 endclass
 
+class frd_edge_set;
+  bit edges [longint];
+
+  function void put(longint edge_index);
+    edges[edge_index] = 1;
+  endfunction
+
+  function bit take(longint edge_index);
+    if (!edges.exists(edge_index))
+      return 0;
+    edges.delete(edge_index);
+    return 1;
+  endfunction
+endclass
+
 class frd_channelizer;
   localparam int LANES = 6;
   virtual frd_lane_if lanes_vif;
@@ -38,6 +53,7 @@ class frd_channelizer;
   longint    frame_length [LANES];        // 0: no frame starts
   longint    next_frame [LANES];
   frd_forced_map forced [LANES];
+  frd_edge_set extra_starts [LANES];      // frame starts besides the periodic ones
   real       drift [LANES];
 
   function new(virtual frd_lane_if lanes_vif, virtual frd_clock_if clocks);
@@ -53,6 +69,7 @@ class frd_channelizer;
       next_frame[lane] = 0;
       drift[lane] = 0.0;
       forced[lane] = new();
+      extra_starts[lane] = new();
     end
   endfunction
 
@@ -108,6 +125,8 @@ class frd_channelizer;
             next_frame[lane] += frame_length[lane];
           end
         end
+        if (extra_starts[lane].take(edge_index))
+          start = 1;
         item = forced[lane].take(edge_index);
         if (item != null) begin
           valid = item.valid;

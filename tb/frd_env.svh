@@ -52,6 +52,10 @@ class frd_env;
       framer_monitor.run();
       reader.run();
       follow_core_reset();
+      forever begin
+        @(posedge clocks.core_tick);
+        scoreboard.judge_status();
+      end
     join_none
   endtask
 
@@ -103,6 +107,48 @@ class frd_env;
     wait (txn.done);
   endtask
 
+  // Transfers offered back to back, each valid held high across the handshake of the one before. Each part
+  // must see exactly one address handshake and one response, and the monitor must count no more.
+  task automatic chain(frd_axi_txn parts [$]);
+    frd_axi_txn txn = new(AXI_CHAIN);
+    int reads_before = monitor.accepted_reads;
+    int writes_before = monitor.accepted_writes;
+    int reads = 0;
+    int writes = 0;
+    foreach (parts[i]) begin
+      txn.parts.push_back(parts[i]);
+      if (parts[i].kind == AXI_READ)
+        reads++;
+      else
+        writes++;
+    end
+    to_driver.put(txn);
+    wait (txn.done);
+    if (txn.aborted)
+      return;
+    foreach (parts[i])
+      if (parts[i].handshakes != 1 || parts[i].responses != 1)
+        frd_report::fail($sformatf("AXI chain part %0d (%s): %0d handshakes and %0d responses", i, parts[i].show(),
+                                   parts[i].handshakes, parts[i].responses));
+    if (monitor.accepted_reads - reads_before != reads || monitor.accepted_writes - writes_before != writes)
+      frd_report::fail($sformatf("AXI chain of %0d reads and %0d writes: %0d reads and %0d writes accepted", reads,
+                                 writes, monitor.accepted_reads - reads_before, monitor.accepted_writes - writes_before));
+  endtask
+
+  function frd_axi_txn read_part(bit [11:0] address);
+    frd_axi_txn txn = new(AXI_READ, address);
+    return txn;
+  endfunction
+
+  function frd_axi_txn write_part(bit [11:0] address, bit [31:0] data, bit [3:0] strb = 4'hF);
+    frd_axi_txn txn = new(AXI_WRITE, address, data, strb);
+    return txn;
+  endfunction
+
+  function bit [31:0] load_address(int lane, int target, int channel, bit half = 0);
+    return {17'b0, 3'(lane), 1'b0, 2'(target), half, 8'(channel)};
+  endfunction
+
   function bit [11:0] lane_register(int lane, int offset);
     return 12'h100 + 12'(32 * lane + offset);
   endfunction
@@ -153,14 +199,30 @@ class frd_env;
       end
   endtask
 
+  // GAINS
+  // Each gain of each lane takes one of seven term pairs, turned by lane and gain, so that every gain meets
+  // plus and minus second terms, ignored bits 5:4 and both off codes. Shifts are counted from the gain's usual one.
+  function bit [7:0] gain_term_code(bit [1:0] sign, bit [1:0] ignored, int shift);
+    return {sign, ignored, 4'(shift > 15 ? 15 : shift)};
+  endfunction
+
+  function bit [15:0] gain_word(int lane, int gain);
+    int shift = (gain == 0) ? 2 : (gain == 1) ? 6 : (gain == 2) ? 4 : 5;
+    case ((lane + gain) % 7)
+      0: return {gain_term_code(2'b01, 2'b00, shift + 5), gain_term_code(2'b01, 2'b00, shift)};
+      1: return {gain_term_code(2'b11, 2'b00, shift + 3), gain_term_code(2'b01, 2'b00, shift)};
+      2: return {gain_term_code(2'b01, 2'b00, shift), gain_term_code(2'b11, 2'b00, shift + 4)};
+      3: return {gain_term_code(2'b11, 2'b10, shift + 9), gain_term_code(2'b11, 2'b01, shift + 7)};
+      4: return {gain_term_code(2'b01, 2'b01, shift + 6), gain_term_code(2'b01, 2'b11, shift)};
+      5: return {gain_term_code(2'b10, 2'b00, shift), gain_term_code(2'b01, 2'b00, shift + 1)};
+      default: return {gain_term_code(2'b11, 2'b11, shift + 2), gain_term_code(2'b00, 2'b01, shift)};
+    endcase
+  endfunction
+
   task automatic set_gains(int lane, int frame_length);
-    bit [15:0] gain_p = (lane % 2) ? 16'h4742 : 16'h0042;   // plus 2 and plus 7, or plus 2
-    bit [15:0] gain_i = (lane % 3 == 0) ? 16'h0046 : 16'hC945;
-    bit [15:0] gain_a = 16'h0044;
-    bit [15:0] gain_o = (lane % 2) ? 16'h8A45 : 16'h0045;  // a code of 10 is off
     poke(lane_register(lane, 12'h00), 32'($rtoi(65536.0 / frame_length + 0.5)));
-    poke(lane_register(lane, 12'h04), {gain_i, gain_p});
-    poke(lane_register(lane, 12'h08), {gain_o, gain_a});
+    poke(lane_register(lane, 12'h04), {gain_word(lane, 1), gain_word(lane, 0)});
+    poke(lane_register(lane, 12'h08), {gain_word(lane, 3), gain_word(lane, 2)});
   endtask
 
   // WAITS

@@ -68,7 +68,11 @@ class frd_framer_monitor;
     end
   endfunction
 
-  function void start_bank(int lane, int channel, realtime now);
+  function bit data_fits(frd_bank bank, bit [31:0] data);
+    return !bank.known[0] || bank.words[0] == data;
+  endfunction
+
+  function void start_bank(int lane, int channel, bit [31:0] data, realtime now);
     frd_bank head;
     // banks of a frame that overran never come
     while (model.banks[lane].size() > 1 && model.banks[lane].get(0).optional &&
@@ -79,6 +83,15 @@ class frd_framer_monitor;
       return;
     end
     head = model.banks[lane].get(0);
+    // Two banks of one lane handed over within a clk_fr cycle can be seen together, and bank 0 then goes first.
+    if (model.banks[lane].size() > 1 && head.bank == 1 && model.banks[lane].get(1).bank == 0 &&
+        model.banks[lane].get(1).handover_time - head.handover_time < clocks.fr_period + clocks.core_period &&
+        now >= model.banks[lane].get(1).handover_time + 1.5 * clocks.fr_period &&
+        data_fits(model.banks[lane].get(1), data) && !data_fits(head, data)) begin
+      model.banks[lane].swap_first();
+      head = model.banks[lane].get(0);
+      frd_report::note($sformatf("framer sends lane %0d's banks 0 and 1, handed over together, bank 0 first", lane));
+    end
     if (now < head.handover_time + 1.5 * clocks.fr_period)
       frd_report::fail($sformatf("framer starts lane %0d's bank before its hand-over at %0t plus the synchronizer",
                                  lane, head.handover_time));
@@ -109,7 +122,7 @@ class frd_framer_monitor;
       current = null;
     end
     if (current == null)
-      start_bank(lane, channel, now);
+      start_bank(lane, channel, data, now);
     if (current == null)
       return;
     if (channel != current.sent) begin

@@ -1,7 +1,9 @@
 // Reference model of the lanes as seen at the ports: pause and resume, frames, banks, drops, counters,
 // STATUS, loop state and results. Samples are stepped one clk_core edge after they are taken, so that the
 // register writes accepted at that edge are known first.
-typedef enum int {LANE_PAUSED, LANE_RESUMING, LANE_WAITING, LANE_RUNNING, LANE_STOPPING} frd_lane_mode;
+// A lane that meets a frame start while a resume is still settling is UNDECIDED until the fate of that frame
+// start's sample shows at the tone-correction port.
+typedef enum int {LANE_PAUSED, LANE_RESUMING, LANE_WAITING, LANE_RUNNING, LANE_STOPPING, LANE_UNDECIDED} frd_lane_mode;
 typedef enum int {COUNT_DROP, COUNT_EARLY, COUNT_OVERRUN} frd_counter_kind;
 
 class frd_expect;
@@ -24,6 +26,8 @@ class frd_expect;
   bit [15:0] ramp;
   bit [63:0] gains;
   longint    frame_edge;                 // the lane's latest frame start at or before take_edge
+  bit        opens_frame;                // its frame start counts only if the sample is processed
+  bit        resume_group;               // taken while a resume waits for the fate of its frame start
 endclass
 
 class frd_expect_list;
@@ -94,6 +98,10 @@ class frd_lane_model;
   longint    bank_busy_until [LANES][2];  // NEVER while the framer may hold it
   longint    bank_surely_busy_until [LANES][2];
   frd_expect_list expects [LANES];
+  realtime   pending_frame_time [LANES];  // time of a frame start whose count waits for its sample
+  bit        resume_decided [LANES];
+  bit        resume_taken [LANES];        // the frame start that a resume met was taken
+  bit        stop_refused [LANES];        // a sample was refused since the latest pause
   frd_bank_list banks [LANES];           // handed over or about to be, in order, for the framer monitor
 
   // RAMP STEP WRITES
@@ -124,6 +132,12 @@ class frd_lane_model;
   bit        in_reset;
 
   // STATUS
+  // The paused bit of an edge is settled 20 edges later, once every sample before it is known processed or
+  // dropped, and STATUS reads are judged only after that.
+  localparam int SETTLED = 20;
+  bit        accepted_ring [LANES][RING];
+  frd_lane_mode mode_ring [LANES][RING];
+  bit        settle_ring [LANES][RING];   // the paused bit of that edge can be settled
   bit [31:0] status_value [RING];
   bit [31:0] status_mask [RING];          // 1 where the bit is checked
   bit [31:0] bist_bits;
@@ -219,9 +233,13 @@ class frd_lane_model;
         bank_busy_until[lane][bank] = edge_index;
         bank_surely_busy_until[lane][bank] = edge_index;
       end
-      // a sample in flight may or may not have written its state and result
+      // a sample in flight may or may not have written its state and result, and an undecided one leaves the
+      // paused bit open
       for (int i = 0; i < expects[lane].size(); i++) begin
         frd_expect item = expects[lane].get(i);
+        if (item.maybe)
+          for (longint e = item.take_edge; e <= item.take_edge + LATENCY + 1; e++)
+            settle_ring[lane][e % RING] = 0;
         state_a_known[lane][item.channel] = 0;
         state_b_known[lane][item.channel] = 0;
         if (item.result_address >= 0)
@@ -255,7 +273,10 @@ class frd_lane_model;
       end
       frame_bank[lane] = -1;
     end else if (!value && (mode[lane] != LANE_PAUSED && mode[lane] != LANE_STOPPING)) begin
+      if (mode[lane] == LANE_UNDECIDED)
+        frd_report::fail($sformatf("bench: lane %0d paused before the fate of its resume is known", lane));
       mode[lane] = LANE_STOPPING;
+      stop_refused[lane] = 0;
       stop_edge[lane] = edge_index;
       settle_edge[lane] = edge_index + settle;
       paused_unknown_until[lane] = edge_index + settle + LATENCY + 6;
@@ -466,7 +487,7 @@ class frd_lane_model;
   endfunction
 
   // FRAMES AND BANKS
-  function void start_frame(int lane, longint edge_index);
+  function void start_frame(int lane, longint edge_index, realtime edge_time);
     bit [1:0] number;
     int bank;
     // close the frame that ends here
@@ -476,7 +497,7 @@ class frd_lane_model;
       done.bank = frame_bank[lane];
       done.frame = frame_count[lane];
       done.handover_edge = edge_index + HANDOVER;
-      done.handover_time = clocks.core_edge_time + HANDOVER * clocks.core_period;
+      done.handover_time = edge_time + HANDOVER * clocks.core_period;
       done.optional = frame_maybe[lane];
       done.discardable = bist_busy;
       for (int ch = 0; ch < 256; ch++) begin
@@ -495,11 +516,16 @@ class frd_lane_model;
       frame_bank[lane] = bank;
     end else if (edge_index < bank_surely_busy_until[lane][bank]) begin
       frame_bank[lane] = -1;
-      count(lane, COUNT_OVERRUN, edge_index + 1, 1);
+      if (edge_index < stepped_edge)
+        settle_count(lane, COUNT_OVERRUN, edge_index + 1, 1);
+      else
+        count(lane, COUNT_OVERRUN, edge_index + 1, 1);
       overruns_seen++;
     end else begin
       frame_bank[lane] = bank;
       frame_maybe[lane] = 1;
+      if (edge_index < stepped_edge)
+        frd_report::fail($sformatf("bench: lane %0d frame start of edge %0d, counted late, may overrun", lane, edge_index));
       count(lane, COUNT_OVERRUN, edge_index + 1, 0);
       frd_report::note($sformatf("lane %0d frame at edge %0d may overrun", lane, edge_index));
     end
@@ -529,7 +555,8 @@ class frd_lane_model;
                                    lane, channel, expects[lane].get(i).take_edge, edge_index));
   endfunction
 
-  function void process(int lane, longint edge_index, int channel, bit [15:0] sample, bit maybe);
+  function void process(int lane, longint edge_index, int channel, bit [15:0] sample, bit maybe, bit opens_frame = 0,
+                        bit resume_group = 0);
     frd_expect item = new();
     bit [31:0] new_a, new_b, word;
     bit [15:0] correction;
@@ -543,6 +570,8 @@ class frd_lane_model;
     item.phase = correction;
     item.known = known;
     item.maybe = maybe;
+    item.opens_frame = opens_frame;
+    item.resume_group = resume_group;
     item.new_a = new_a;
     item.new_b = new_b;
     item.new_known = known;
@@ -567,6 +596,13 @@ class frd_lane_model;
   endfunction
 
   function void commit(int lane, frd_expect item);
+    // a sample decided late writes the bank and tag of the frame as it stands once the decisions before it are in
+    if (item.maybe) begin
+      item.result_address = (frame_bank[lane] >= 0) ? {frame_bank[lane][0], 8'(item.channel)} : -1;
+      item.result_word = (item.result_word & 32'hFFFF_7FFF) | (32'(frame_count[lane][1]) << 15);
+      item.result_known = item.new_known && !frame_maybe[lane];
+    end
+    accepted_ring[lane][item.take_edge % RING] = 1;
     item.committed = 1;
     state_a[lane][item.channel] = item.new_a;
     state_b[lane][item.channel] = item.new_b;
@@ -583,6 +619,37 @@ class frd_lane_model;
 
   // the correction monitor decided a maybe sample
   function void settle(int lane, frd_expect item, bit was_processed);
+    // pausing: once a sample is refused, no later one is taken
+    if (!item.resume_group) begin
+      if (!was_processed)
+        stop_refused[lane] = 1;
+      else if (stop_refused[lane])
+        frd_report::fail($sformatf("lane %0d: sample of channel %0d taken at edge %0d was processed after an earlier one was refused by the pause",
+                                   lane, item.channel, item.take_edge));
+    end
+
+    // resuming: the samples after the frame start share its fate
+    if (item.resume_group && !item.opens_frame && resume_decided[lane] && was_processed != resume_taken[lane])
+      frd_report::fail($sformatf("lane %0d: sample taken at edge %0d %s, but the frame start of the resume was %s", lane,
+                                 item.take_edge, was_processed ? "processed" : "dropped", resume_taken[lane] ? "taken" : "missed"));
+
+    // the frame start counts only when its own sample is taken ("run at 0 wins over a frame start")
+    if (item.opens_frame) begin
+      if (was_processed)
+        start_frame(lane, item.take_edge, pending_frame_time[lane]);
+      if (item.resume_group) begin
+        resume_decided[lane] = 1;
+        resume_taken[lane] = was_processed;
+        if (mode[lane] == LANE_UNDECIDED)
+          mode[lane] = was_processed ? LANE_RUNNING : LANE_WAITING;
+        for (longint e = item.take_edge + 1; e <= stepped_edge; e++) begin
+          status_value[e % RING][8 + lane] = !was_processed;
+          status_mask[e % RING][8 + lane] = 1;
+        end
+      end
+      frd_report::note($sformatf("lane %0d: frame start of edge %0d in a RUN write's settling window was %s", lane,
+                                 item.take_edge, was_processed ? "taken" : "not taken"));
+    end
     if (was_processed)
       commit(lane, item);
     settle_count(lane, COUNT_DROP, item.take_edge + 1, !was_processed);
@@ -612,6 +679,8 @@ class frd_lane_model;
       history_frame_start[lane][k] = fs;
       history_ramp[lane][k] = ramp[lane];
       history_item[lane][k] = null;
+      accepted_ring[lane][edge_index % RING] = 0;
+      settle_ring[lane][edge_index % RING] = 0;
       if (reset_low || (edge_index >= reset_edge && (in_reset || edge_index < release_edge)))
         continue;
 
@@ -628,22 +697,33 @@ class frd_lane_model;
       end
       if (mode[lane] == LANE_STOPPING && edge_index > settle_edge[lane])
         mode[lane] = LANE_PAUSED;
-      if (fs && (mode[lane] == LANE_RESUMING || mode[lane] == LANE_STOPPING))
-        frd_report::fail($sformatf("bench: frame start on lane %0d at edge %0d inside a RUN write's settling window",
-                                   lane, edge_index));
+      // A frame start inside a RUN write's settling window counts only if its own sample is processed, which
+      // shows 18 edges later.
+      if (fs && (mode[lane] == LANE_RESUMING || mode[lane] == LANE_STOPPING || mode[lane] == LANE_UNDECIDED)) begin
+        if (!v || mode[lane] == LANE_UNDECIDED || (mode[lane] == LANE_STOPPING && edge_index < stop_edge[lane]))
+          frd_report::fail($sformatf("bench: frame start on lane %0d at edge %0d inside a RUN write's settling window, with no sample or a decision open",
+                                     lane, edge_index));
+        pending_frame_time[lane] = clocks.core_edge_time;
+        if (mode[lane] == LANE_RESUMING) begin
+          mode[lane] = LANE_UNDECIDED;
+          resume_decided[lane] = 0;
+        end
+      end
       if (fs && mode[lane] == LANE_WAITING) begin
         mode[lane] = LANE_RUNNING;
-        waiting_unknown_until[lane] = edge_index + 4;
+        waiting_unknown_until[lane] = edge_index;
       end
       if (fs && mode[lane] == LANE_RUNNING)
-        start_frame(lane, edge_index);
+        start_frame(lane, edge_index, clocks.core_edge_time);
 
       // the sample
       if (v) begin
         if (edge_index <= release_edge + 4 && release_edge > reset_edge)
           count(lane, COUNT_DROP, edge_index + 1, 0);
         else if (mode[lane] == LANE_STOPPING && edge_index >= stop_edge[lane])
-          process(lane, edge_index, ch, x, 1);
+          process(lane, edge_index, ch, x, 1, fs, 0);
+        else if (mode[lane] == LANE_UNDECIDED)
+          process(lane, edge_index, ch, x, 1, fs, 1);
         else if (mode[lane] != LANE_RUNNING)
           count(lane, COUNT_DROP, edge_index + 1, 1);
         else if (edge_index - channel_accept[lane][ch] <= RETURN_WINDOW)
@@ -659,8 +739,11 @@ class frd_lane_model;
         mask[lane] = 0;
       if (mode[lane] == LANE_WAITING)
         status[8 + lane] = 1;
-      if (edge_index <= waiting_unknown_until[lane] || mode[lane] == LANE_RESUMING)
+      if (edge_index <= waiting_unknown_until[lane] || mode[lane] == LANE_RESUMING || mode[lane] == LANE_UNDECIDED)
         mask[8 + lane] = 0;
+      mode_ring[lane][edge_index % RING] = mode[lane];
+      settle_ring[lane][edge_index % RING] = paused_unknown_until[lane] != NEVER &&
+                                             (mode[lane] == LANE_PAUSED || mode[lane] == LANE_STOPPING);
     end
     if (reset_low || (edge_index >= reset_edge && (in_reset || edge_index <= release_edge + 6))) begin
       status[5:0] = 6'h3F;
@@ -670,6 +753,26 @@ class frd_lane_model;
     mask[31:16] = (bist_mask[31:16] & 16'h0107) | 16'hFEF8;
     status_value[edge_index % RING] = status;
     status_mask[edge_index % RING] = mask;
+    settle_paused(edge_index - SETTLED);
+  endfunction
+
+  // The lane reports paused from the first cycle with no accepted sample in the 18 before, once its run bit is
+  // clear. While the clear may not have reached the lane yet, only a recent sample makes the bit certain.
+  function void settle_paused(longint edge_index);
+    if (edge_index < LATENCY + 2 || (edge_index >= reset_edge && (in_reset || edge_index <= release_edge + 6)))
+      return;
+    for (int lane = 0; lane < LANES; lane++) begin
+      bit recent = 0;
+      int k = edge_index % RING;
+      if (!settle_ring[lane][k])
+        continue;
+      for (longint t = edge_index - RETURN_WINDOW; t < edge_index; t++)
+        recent |= accepted_ring[lane][t % RING];
+      if (mode_ring[lane][k] == LANE_PAUSED || recent) begin
+        status_value[k][lane] = !recent;
+        status_mask[k][lane] = 1;
+      end
+    end
   endfunction
 
   // STATUS at a read accepted at edge: value and checked bits

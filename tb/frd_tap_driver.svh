@@ -1,3 +1,5 @@
+typedef int frd_int_list [$];
+
 // IEEE 1149.1 host: TMS and TDI change on the falling edge of TCK, TDO is taken on the rising edge.
 class frd_tap_driver;
   virtual frd_tap_if vif;
@@ -54,6 +56,56 @@ class frd_tap_driver;
     end
     move(1);
     update_time = $realtime;
+    move(0);
+  endtask
+
+  // A scan from Run-Test/Idle that leaves Shift through Exit1 into Pause before each bit listed in breaks
+  // (0 leaves Capture straight for Exit1), stays in Pause for pause_cycles, and comes back through Exit2. With
+  // end_paused the scan also pauses after its last bit and goes to Update from Exit2.
+  task automatic scan_paused(bit ir, int length, bit [63:0] data, frd_int_list breaks, int pause_cycles, bit end_paused,
+                             output bit [63:0] captured);
+    bit tdo;
+    captured = 0;
+    move(1);
+    if (ir)
+      move(1);
+    move(0);
+    if (listed(breaks, 0)) begin
+      move(1);
+      pause(pause_cycles);
+    end else
+      move(0);
+    for (int i = 0; i < length; i++) begin
+      bit leave = (i == length - 1) || listed(breaks, i + 1);
+      clock(leave, data[i], tdo);
+      captured[i] = tdo;
+      if (leave && i < length - 1)
+        pause(pause_cycles);
+    end
+    if (end_paused) begin
+      move(0);
+      repeat (pause_cycles)
+        move(0);
+      move(1);
+    end
+    move(1);
+    update_time = $realtime;
+    move(0);
+  endtask
+
+  function bit listed(frd_int_list values, int value);
+    foreach (values[i])
+      if (values[i] == value)
+        return 1;
+    return 0;
+  endfunction
+
+  // from Exit1 through Pause and Exit2 back to Shift
+  task automatic pause(int cycles);
+    move(0);
+    repeat (cycles)
+      move(0);
+    move(1);
     move(0);
   endtask
 

@@ -253,7 +253,145 @@ class frd_tests;
     if (env.scoreboard.meetings < 20)
       frd_report::fail($sformatf("only %0d read-write meetings on one address happened", env.scoreboard.meetings));
 
+    register_strobes();
+    load_read_after_write();
+    back_to_back();
     counters();
+  endtask
+
+  // Each single byte and every mixed strobe on every writable register, over a word written whole before, so
+  // that a byte kept and a byte written differ.
+  task automatic register_strobes();
+    bit [3:0] strobes [14] = '{4'h1, 4'h2, 4'h4, 4'h8, 4'h3, 4'h5, 4'h6, 4'h9, 4'hA, 4'hC, 4'h7, 4'hB, 4'hD, 4'hE};
+    bit [11:0] addresses [$];
+    bit [31:0] value;
+    bit [1:0] resp;
+    addresses.push_back(12'h008);
+    addresses.push_back(12'h020);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int offset = 0; offset < 12; offset += 4)
+        addresses.push_back(env.lane_register(lane, offset));
+    foreach (addresses[i])
+      foreach (strobes[k]) begin
+        env.poke(addresses[i], $urandom());
+        env.write(addresses[i], $urandom(), resp, strobes[k]);
+        expect_equal($sformatf("response of a write to 0x%03h with strobes %b", addresses[i], strobes[k]), resp, 0);
+        env.peek(addresses[i], value);
+      end
+
+    // RUN with the lanes idle and no frame start, so they only wait
+    foreach (strobes[k]) begin
+      env.poke(12'h010, 32'($urandom_range(0, 63)));
+      env.write(12'h010, $urandom(), resp, strobes[k]);
+      env.peek(12'h010, value);
+    end
+    env.poke(12'h010, 0);
+    env.wait_paused(6'h3F);
+  endtask
+
+  // A LOAD_DATA read right after a write of another word: the write steps LOAD_ADDR, and the read, offered at
+  // the write's handshake, must return the word at the new address, never the data just written.
+  task automatic load_read_after_write();
+    int first [LANES][3];
+    for (int lane = 0; lane < LANES; lane++)
+      for (int target = 0; target < 3; target++) begin
+        int words = (target == 0) ? 8 : 4;
+        frd_axi_txn parts [$];
+        first[lane][target] = $urandom_range(0, 251);
+        env.poke(12'h020, env.load_address(lane, target, first[lane][target]));
+        repeat (words)
+          env.poke(12'h024, $urandom());
+        env.poke(12'h020, env.load_address(lane, target, first[lane][target]));
+        for (int i = 0; i < words / 2; i++) begin
+          parts.push_back(env.write_part(12'h024, $urandom(), (i % 2) ? 4'($urandom_range(1, 14)) : 4'hF));
+          parts.push_back(env.read_part(12'h024));
+        end
+        env.chain(parts);
+        parts.delete();
+
+        // the same with each read a transfer of its own, then a word of another lane and target
+        env.poke(12'h020, env.load_address(lane, target, first[lane][target]));
+        for (int i = 0; i < words / 2; i++) begin
+          bit [1:0] resp;
+          bit [31:0] value;
+          env.write(12'h024, $urandom(), resp);
+          env.read(12'h024, value, resp);
+        end
+        if (lane > 0) begin
+          int other = (target + 1) % 3;
+          env.poke(12'h020, env.load_address(lane - 1, other, first[lane - 1][other] + 1));
+          parts.push_back(env.read_part(12'h024));
+          parts.push_back(env.write_part(12'h024, $urandom()));
+          parts.push_back(env.write_part(12'h020, env.load_address(lane, target, first[lane][target])));
+          parts.push_back(env.read_part(12'h024));
+          parts.push_back(env.read_part(12'h020));
+          env.chain(parts);
+        end
+      end
+
+    // a LOAD_DATA read and write offered together: the read goes first, the write lands at the stepped address
+    for (int lane = 0; lane < LANES; lane += 2) begin
+      env.poke(12'h020, env.load_address(lane, lane % 3, first[lane][lane % 3]));
+      env.meet(12'h024, $urandom());
+      env.meet(12'h024, $urandom(), 4'b0110);
+      env.poke(12'h020, env.load_address(lane, lane % 3, first[lane][lane % 3]));
+      repeat (4) begin
+        bit [31:0] value;
+        env.peek(12'h024, value);
+      end
+    end
+  endtask
+
+  // Reads and writes with valid held high across each handshake and the next address offered at once.
+  task automatic back_to_back();
+    frd_axi_txn parts [$];
+    bit [11:0] registers [$];
+    bit [11:0] writable [$];
+    registers = '{12'h000, 12'h004, 12'h008, 12'h010, 12'h014, 12'h018, 12'h020, 12'h0F0};
+    writable = '{12'h008, 12'h020};
+    for (int lane = 0; lane < LANES; lane++)
+      for (int offset = 0; offset < 24; offset += 4) begin
+        registers.push_back(env.lane_register(lane, offset));
+        if (offset < 12)
+          writable.push_back(env.lane_register(lane, offset));
+      end
+    for (int round = 0; round < 4; round++) begin
+      env.driver.ready_random = (round % 2) ? 30 : 0;
+
+      // reads alone, then writes alone
+      foreach (registers[i])
+        parts.push_back(env.read_part(registers[(i + 7 * round) % registers.size()]));
+      env.chain(parts);
+      parts.delete();
+      foreach (writable[i])
+        parts.push_back(env.write_part(writable[i], $urandom(), (round < 2) ? 4'hF : 4'($urandom_range(1, 15))));
+      parts.push_back(env.write_part(12'h004, $urandom()));
+      parts.push_back(env.write_part(12'h0FC, $urandom()));
+      env.chain(parts);
+      parts.delete();
+
+      // each write followed at once by a read of the same register
+      foreach (writable[i]) begin
+        parts.push_back(env.write_part(writable[i], $urandom(), 4'($urandom_range(1, 15))));
+        parts.push_back(env.read_part(writable[i]));
+      end
+      env.chain(parts);
+      parts.delete();
+
+      // LOAD_DATA reads and writes of one lane and target, stepping LOAD_ADDR
+      env.poke(12'h020, env.load_address(round, round % 3, 100 + round));
+      repeat (6)
+        parts.push_back(env.write_part(12'h024, $urandom()));
+      env.chain(parts);
+      parts.delete();
+      env.poke(12'h020, env.load_address(round, round % 3, 100 + round));
+      repeat (6)
+        parts.push_back(env.read_part(12'h024));
+      parts.push_back(env.read_part(12'h020));
+      env.chain(parts);
+      parts.delete();
+    end
+    env.driver.ready_random = 0;
   endtask
 
   // Counter reads and clears swept across the edge of a drop, so one lands in the very cycle of it.
@@ -341,6 +479,92 @@ class frd_tests;
     env.run_write_clear_of_frames(6'h00, 6'h03);
     env.wait_paused(6'h03);
     env.core_cycles(2 * frame_length);
+    all_lanes();
+  endtask
+
+  // SIX LANES
+  // Every lane runs, with its frame starts 351 cycles after the lane below, so that the framer drains each bank
+  // long before the lane needs it again. Each lane in turn gets frames shorter than the bank hand-over, then is
+  // paused and resumed within a few cycles of a frame start.
+  task automatic all_lanes();
+    int frame_length = 2100;
+    int short_starts [LANES][2] = '{'{1, 0}, '{7, 0}, '{18, 0}, '{3, 11}, '{19, 0}, '{5, 17}};
+    int overruns [LANES];
+    longint first;
+    configure(6'h3F, 24, frame_length);
+    first = clocks.core_edge + 200;
+    for (int lane = 0; lane < LANES; lane++) begin
+      env.channelizer.cycle(lane, 24, 0);
+      env.channelizer.frames(lane, frame_length, first + 351 * lane);
+      for (int offset = 12'h0C; offset <= 12'h14; offset += 4)
+        env.poke(env.lane_register(lane, offset), 0);
+    end
+    env.run_write_clear_of_frames(6'h3F, 6'h3F);
+    env.core_cycles(frame_length + 400);
+
+    // Frames of 19 cycles or fewer: the frame after the short one finds its bank still owned by the frame
+    // before, whose hand-over is still to come, so it overruns, and so does a second short frame after it.
+    // A second short frame overruns on the other bank, so the lanes with one short frame get two in the second round.
+    for (int lane = 0; lane < LANES; lane++)
+      overruns[lane] = 0;
+    for (int round = 0; round < 2; round++)
+      for (int lane = 0; lane < LANES; lane++) begin
+        longint start = env.next_frame_start(lane, clocks.core_edge + 60);
+        if (round == 1 && short_starts[lane][1] > 0)
+          continue;
+        for (int i = 0; i < 2; i++) begin
+          int length = (round == 0) ? short_starts[lane][i] : short_starts[lane][0] + 1 + 8 * i;
+          if (length > 0) begin
+            env.channelizer.extra_starts[lane].put(start + length);
+            overruns[lane]++;
+          end
+        end
+        env.until_edge(start + frame_length - 200);
+      end
+    env.core_cycles(frame_length);
+    for (int lane = 0; lane < LANES; lane++) begin
+      check_counters(lane, -1, 0, overruns[lane]);
+      if (env.model.banks[lane].size() != 0 && env.model.banks[lane].get(0).handover_edge < clocks.core_edge - 1500)
+        frd_report::fail($sformatf("lane %0d: bank of frame %0d, handed over at edge %0d, not sent by edge %0d", lane,
+                                   env.model.banks[lane].get(0).frame, env.model.banks[lane].get(0).handover_edge,
+                                   clocks.core_edge));
+    end
+
+    // pause and resume with a frame start 0 to 6 edges after the RUN write
+    for (int round = 0; round < 2; round++) begin
+      for (int lane = 0; lane < LANES; lane++)
+        run_near_frame(lane, 0, (lane + 3 * round) % 7, round);
+      for (int lane = 0; lane < LANES; lane++)
+        run_near_frame(lane, 1, (lane + 2 + 3 * round) % 7);
+    end
+    env.core_cycles(frame_length);
+    for (int lane = 0; lane < LANES; lane++)
+      check_counters(lane, env.model.counter_exact(lane, COUNT_DROP, clocks.core_edge), 0, overruns[lane]);
+    env.run_write_clear_of_frames(6'h00, 6'h3F);
+    env.wait_paused(6'h3F);
+    env.core_cycles(frame_length);
+  endtask
+
+  // A RUN write accepted about offset edges before a frame start of the lane, followed by STATUS reads back to
+  // back through the settling of the lane. With gap, the lane has no sample from a few edges before the write
+  // up to the frame start, so that its last sample and the write fall apart.
+  task automatic run_near_frame(int lane, bit value, int offset, bit gap = 0);
+    longint start = env.next_frame_start(lane, clocks.core_edge + 30);
+    bit [5:0] bits = env.scoreboard.run_bits;
+    frd_axi_txn parts [$];
+    bits[lane] = value;
+    if (gap)
+      quiet_samples(lane, start - offset - 6 - lane % 2, offset + 6 + lane % 2);
+    env.until_edge(start - offset - 4);
+    env.poke(12'h010, {26'b0, bits});
+    frd_report::note($sformatf("lane %0d %s at edge %0d, frame start at edge %0d", lane, value ? "resumed" : "paused",
+                               env.scoreboard.last_write_edge, start));
+    env.core_cycles(lane % 4);
+    repeat (14)
+      parts.push_back(env.read_part(12'h014));
+    env.chain(parts);
+    if (!value)
+      env.wait_paused(6'(1 << lane));
   endtask
 
   // RAMP STEP
@@ -433,15 +657,62 @@ class frd_tests;
     env.tap.shift_ir(4'b1001, captured_ir);
     env.tap.shift_dr(32, 64'h0, captured);
     expect_equal("MBIST_STATUS before any run", captured[31:29], 0);
+    tap_paused_scans();
+  endtask
+
+  function automatic frd_int_list breaks(int first = -1, int second = -1, int third = -1, int fourth = -1);
+    frd_int_list list;
+    int values [4] = '{first, second, third, fourth};
+    foreach (values[i])
+      if (values[i] >= 0)
+        list.push_back(values[i]);
+    return list;
+  endfunction
+
+  // Scans through Pause-IR, Exit2-IR, Pause-DR and Exit2-DR: the instruction is loaded and the data register
+  // shifts on as if the scan had not stopped.
+  task automatic tap_paused_scans();
+    bit [3:0] codes [5] = '{4'b1111, 4'b0001, 4'b1001, 4'b0110, 4'b0001};
+    int ir_breaks [5][4] = '{'{2, -1, -1, -1}, '{0, -1, -1, -1}, '{1, 3, -1, -1}, '{0, 1, 2, 3}, '{-1, -1, -1, -1}};
+    bit [63:0] captured;
+    foreach (codes[i]) begin
+      bit [15:0] pattern = 16'($urandom());
+      env.tap.scan_paused(1, 4, {60'b0, codes[i]}, breaks(ir_breaks[i][0], ir_breaks[i][1], ir_breaks[i][2], ir_breaks[i][3]), i,
+                         i % 2 == 0, captured);
+      expect_equal($sformatf("instruction register capture through Pause-IR (scan %0d)", i), captured[3:0], 4'b0001);
+      case (codes[i])
+        4'b0001: begin
+          env.tap.scan_paused(0, 32, 64'h0, breaks(0, 5, 16, 31), 2 + i, i == 1, captured);
+          expect_equal("IDCODE shifted through Pause-DR", captured[31:0], 32'h1FD0_0001);
+          env.tap.shift_dr(32, 64'h0, captured);
+          expect_equal("IDCODE after a paused instruction scan", captured[31:0], 32'h1FD0_0001);
+        end
+        4'b1001: begin
+          env.tap.scan_paused(0, 32, 64'h0, breaks(1, 29), 1, 1, captured);
+          expect_equal("MBIST_STATUS through Pause-DR before any run", captured[31:29], 0);
+        end
+        default: begin
+          env.tap.scan_paused(0, 17, {47'b0, 1'b1, pattern}, breaks(1, 8, 16), 3, i == 0, captured);
+          expect_equal($sformatf("BYPASS path of code %b through Pause-DR", codes[i]), captured[16:0], {pattern, 1'b0});
+          env.tap.scan_paused(0, 1, 64'h1, breaks(0), 0, 1, captured);
+          expect_equal($sformatf("BYPASS capture of code %b", codes[i]), captured[0], 0);
+        end
+      endcase
+    end
   endtask
 
   // MBIST_START through the TAP from Test-Logic-Reset; returns the core edge just after its Update-DR
-  task automatic tap_start_bist(output longint edge_index);
+  task automatic tap_start_bist(output longint edge_index, input bit paused = 0);
     bit [3:0] captured_ir;
     bit [63:0] captured;
     env.tap.reset_by_tms();
-    env.tap.shift_ir(4'b1000, captured_ir);
-    env.tap.shift_dr(1, 64'h1, captured);
+    if (paused) begin
+      env.tap.scan_paused(1, 4, 64'h8, breaks(1, 3), 2, 1, captured);
+      env.tap.scan_paused(0, 1, 64'h1, breaks(0), 1, 1, captured);
+    end else begin
+      env.tap.shift_ir(4'b1000, captured_ir);
+      env.tap.shift_dr(1, 64'h1, captured);
+    end
     edge_index = clocks.core_edge;
   endtask
 
@@ -483,7 +754,7 @@ class frd_tests;
 
     // start in mid-drain
     wait (env.framer_monitor.current != null && env.framer_monitor.current.sent > 60);
-    tap_start_bist(request_edge);
+    tap_start_bist(request_edge, 1);
     bist_requested(request_edge);
     env.until_edge(request_edge + 80);
     env.lane_monitor.tc_quiet = 1;
@@ -544,6 +815,87 @@ class frd_tests;
       frd_report::fail("no bank sent after memory BIST");
     env.run_write_clear_of_frames(6'h00, 6'h07);
     env.wait_paused(6'h07);
+    bist_meets_load();
+  endtask
+
+  // MBIST_START against a LOAD_DATA access, swept over the cycles around the Update-DR of the start. An access
+  // accepted before Update-DR must answer OKAY and take effect. One accepted well after the request has crossed
+  // must answer SLVERR and change nothing. Between the two either is right, as long as the response and the
+  // effect agree, and BIST must pass every time.
+  bit bist_scan_shifting;
+
+  task automatic bist_meets_load();
+    for (int i = 0; i < 12; i++) begin
+      bit write = (i % 2 == 0);
+      int delay = 3 + (i * 5) / 4;
+      int lane = i % LANES;
+      int target = i % 3;
+      int channel = $urandom_range(0, 255);
+      longint request_edge;
+      realtime update_time;
+      bit [31:0] value;
+      bit [1:0] resp;
+      bit done;
+
+      env.poke(12'h020, env.load_address(lane, target, channel));
+      env.poke(12'h024, $urandom());
+      env.poke(12'h020, env.load_address(lane, target, channel));
+      env.scoreboard.bist_race_from = clocks.core_edge;
+      env.scoreboard.bist_race_until = clocks.core_edge + 400;
+      bist_scan_shifting = 0;
+      fork
+        begin
+          bit [3:0] captured_ir;
+          bit tdo;
+          env.tap.reset_by_tms();
+          env.tap.shift_ir(4'b1000, captured_ir);
+          env.tap.move(1);
+          env.tap.move(0);
+          env.tap.move(0);
+          bist_scan_shifting = 1;
+          env.tap.clock(1, 1, tdo);
+          env.tap.move(1);
+          update_time = $realtime;
+          env.tap.move(0);
+          request_edge = clocks.core_edge;
+        end
+        begin
+          wait (bist_scan_shifting);
+          env.core_cycles(delay);
+          if (write)
+            env.write(12'h024, $urandom(), resp, 4'($urandom_range(1, 15)));
+          else
+            env.read(12'h024, value, resp);
+        end
+      join
+      bist_requested(request_edge);
+      env.scoreboard.bist_race_until = clocks.core_edge;
+      frd_report::note($sformatf("LOAD_DATA %s accepted %0.1f clk_core cycles after the MBIST_START Update-DR: %s",
+                                 write ? "write" : "read", (env.scoreboard.load_accept_time - update_time) / clocks.core_period,
+                                 resp == 0 ? "OKAY" : "SLVERR"));
+      if (env.scoreboard.load_accept_time <= update_time && resp != 0)
+        frd_report::fail("LOAD_DATA accepted before the MBIST_START Update-DR answered SLVERR");
+      if (env.scoreboard.load_accept_time > update_time + 40.0 + 12 * clocks.core_period && resp == 0)
+        frd_report::fail("LOAD_DATA accepted 12 cycles after the MBIST_START request crossed answered OKAY");
+      env.peek(12'h020, value);
+      wait_bist_done(request_edge, done);
+      env.model.bist_finished(clocks.core_edge, 0);
+      env.scoreboard.run_bits = 0;
+      env.scoreboard.bist_race_from = -1;
+      env.scoreboard.bist_race_until = -1;
+      env.framer_monitor.bist_done();
+      env.peek(12'h014, value);
+      env.peek(12'h018, value);
+      check_mbist_status(32'h4000_0000);
+    end
+  endtask
+
+  task automatic check_mbist_status(bit [31:0] expected);
+    bit [3:0] captured_ir;
+    bit [63:0] captured;
+    env.tap.shift_ir(4'b1001, captured_ir);
+    env.tap.shift_dr(32, 64'h0, captured);
+    expect_equal("MBIST_STATUS after the run", captured[31:0], expected);
   endtask
 
   // RESETS
