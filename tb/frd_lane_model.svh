@@ -759,7 +759,7 @@ class frd_lane_model;
   // The lane reports paused from the first cycle with no accepted sample in the 18 before, once its run bit is
   // clear. While the clear may not have reached the lane yet, only a recent sample makes the bit certain.
   function void settle_paused(longint edge_index);
-    if (edge_index < LATENCY + 2 || (edge_index >= reset_edge && (in_reset || edge_index <= release_edge + 6)))
+    if (edge_index < RETURN_WINDOW + 2 || (edge_index >= reset_edge && (in_reset || edge_index <= release_edge + 6)))
       return;
     for (int lane = 0; lane < LANES; lane++) begin
       bit recent = 0;
