@@ -103,3 +103,11 @@ modes = ["bist"]
 from = ["u_framer.rd_en", "u_framer.rd_addr", "u_clkrst.u_fr_clear_sync.q"]
 to = ["gen_lane[*].u_lane.result_read_enable_q", "gen_lane[*].u_lane.result_read_address_q"]
 reason = "the parked framer issues no read during BIST, and the memory ignores its functional port-B pins while BIST_EN is 1"
+
+# POWER
+# Five TopMetal2 taps a rail on the die's horizontal centre line, 630 um
+# apart, each landing on a TopMetal1 strap; each VSS tap stands one strap
+# pitch east of its VDD tap.
+[power]
+sources.VDD = [["TopMetal1", 342.24, 1209.6], ["TopMetal1", 972.24, 1209.6], ["TopMetal1", 1602.24, 1209.6], ["TopMetal1", 2232.24, 1209.6], ["TopMetal1", 2862.24, 1209.6]]
+sources.VSS = [["TopMetal1", 420.24, 1209.6], ["TopMetal1", 1050.24, 1209.6], ["TopMetal1", 1680.24, 1209.6], ["TopMetal1", 2310.24, 1209.6], ["TopMetal1", 2940.24, 1209.6]]
