@@ -13,12 +13,12 @@ eq_view = $(firstword $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(1) $(EQ
 EQ_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 EQ_LIBS := $(call eq_view,sg13g2_stdcell_slow_1p08V_125C.lib) $(foreach macro,$(EQ_MACROS),$(call eq_view,$(macro)_slow_1p08V_125C.lib))
 
-.PHONY: eqcheck
+.PHONY: equivalence
 
 # eqcheck refuses a path through a symbolic link and inputs in its working
 # folder, so it runs in the real folder behind build with its inputs in in/.
 # Only exit 0 passes: exit 2 (no answer) fails the target like a difference.
-eqcheck: $(NETLIST) $(SYNTH_DIR)/frd.v
+equivalence: $(NETLIST) $(SYNTH_DIR)/frd.v
 	@test $(words $(EQ_LIBS)) -eq 4 || { echo "eqcheck: a Liberty view is missing: $(EQ_LIBS)"; exit 1; }
 	@mkdir -p $(EQ_RUN)/in
 	@echo "eqcheck: $(NETLIST) in $(EQ_RUN)"
