@@ -9,7 +9,7 @@ FLOW_DIR := build/flow
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(sort $(wildcard constraints/*.sdc))
 
-.PHONY: all synth synth-lane floorplan place cts route clean FORCE
+.PHONY: all synth synth-lane floorplan place cts route final clean FORCE
 
 all: place
 
@@ -42,20 +42,23 @@ $(SYNTH_DIR)/frd_lane.v: $(SYNTH_DIR)/frd_lane.key
 
 # FLOORPLAN
 # Outline, macros, pins, scan flops and power grid.
+FLOW_COMMON := flow/setup.tcl flow/stage.tcl flow/summary.tcl
+
 floorplan: $(FLOW_DIR)/floorplan.odb
 
 $(FLOW_DIR)/floorplan.key: $(SYNTH_DIR)/frd.v FORCE
-	$(call update_key,$(SYNTH_DIR)/frd.key $(SDC) flow/setup.tcl flow/stage.tcl flow/floorplan.tcl flow/scan.tcl flow/power.tcl)
+	$(call update_key,$(SYNTH_DIR)/frd.key $(SDC) $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl flow/power.tcl)
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.key
 	FLOW_FROM=netlist FLOW_STEPS="floorplan scan power" FLOW_TO=floorplan \
 	  $(LAYOUT) flow/stage.tcl > $(FLOW_DIR)/floorplan.log 2>&1
 
 # PLACEMENT
+# Placement, scan chains by location, spare cells and repair.
 place: $(FLOW_DIR)/placed.odb $(FLOW_DIR)/placed.png
 
 $(FLOW_DIR)/placed.key: $(FLOW_DIR)/floorplan.odb FORCE
-	$(call update_key,$(FLOW_DIR)/floorplan.key flow/place.tcl)
+	$(call update_key,$(FLOW_DIR)/floorplan.key flow/place.tcl flow/scan_chains.tcl flow/spares.tcl flow/route_layers.tcl)
 
 $(FLOW_DIR)/placed.odb: $(FLOW_DIR)/placed.key
 	FLOW_FROM=floorplan FLOW_STEPS="place" FLOW_TO=placed \
@@ -75,17 +78,69 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.key
 	  $(LAYOUT) flow/stage.tcl > $(FLOW_DIR)/cts.log 2>&1
 
 # ROUTING
+# Global route, decap, antenna repair, detailed route and fill cells.
 route: $(FLOW_DIR)/routed.odb
 
 $(FLOW_DIR)/routed.key: $(FLOW_DIR)/cts.odb FORCE
-	$(call update_key,$(FLOW_DIR)/cts.key flow/route.tcl)
+	$(call update_key,$(FLOW_DIR)/cts.key flow/route.tcl flow/route_layers.tcl)
 
 $(FLOW_DIR)/routed.odb: $(FLOW_DIR)/routed.key
 	FLOW_FROM=cts FLOW_STEPS="route" FLOW_TO=routed \
 	  $(LAYOUT) flow/stage.tcl > $(FLOW_DIR)/routed.log 2>&1
 
+# FINAL
+# Hand-off views, extracted timing, the merged GDS with density fill and a
+# picture of the layout.
+KLAYOUT ?= klayout
+KIT_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_VIEWS := $(FLOW_HOME)/platforms/ihp-sg13g2
+MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+macro_view = $(firstword $(wildcard $(PLATFORM_VIEWS)/$(1)/$(2) $(KIT_VIEWS)/sg13g2_sram/$(1)/$(2)))
+comma := ,
+empty :=
+space := $(empty) $(empty)
+GDS_LEF := $(PLATFORM_VIEWS)/lef/sg13g2_tech.lef $(PLATFORM_VIEWS)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(MACROS),$(call macro_view,lef,$(macro).lef))
+GDS_VIEWS := $(KIT_VIEWS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach macro,$(MACROS),$(call macro_view,gds,$(macro).gds))
+
+final: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
+
+$(FLOW_DIR)/final.key: $(FLOW_DIR)/routed.odb FORCE
+	$(call update_key,$(FLOW_DIR)/routed.key flow/final.tcl)
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.key
+	FLOW_FROM=routed FLOW_STEPS="final" FLOW_TO=final \
+	  $(LAYOUT) flow/stage.tcl > $(FLOW_DIR)/final.log 2>&1
+
+$(FLOW_DIR)/merged.gds: $(FLOW_DIR)/final.odb flow/gds.py
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(FLOW_DIR)/final.def -rd gds_file=$@ -rd top=frd \
+	  -rd layer_map=$(PLATFORM_VIEWS)/sg13g2.map -rd lef_files=$(subst $(space),$(comma),$(GDS_LEF)) \
+	  -rd gds_views=$(subst $(space),$(comma),$(GDS_VIEWS)) > $(FLOW_DIR)/merge.log 2>&1
+
+# Each layer is filled in a run of its own, eight side by side, and the parts
+# are then added to the layout.
+FILL_LAYERS := Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/merged.gds flow/fill.py
+	@mkdir -p $(FLOW_DIR)/fill
+	for layer in $(FILL_LAYERS); do \
+	  $(KLAYOUT) -zz -r flow/fill.py -rd gds_file=$< -rd macros=$(subst $(space),$(comma),$(MACROS)) \
+	    -rd layers=$$layer -rd fill_file=$(FLOW_DIR)/fill/$$layer.gds > $(FLOW_DIR)/fill/$$layer.log 2>&1 & \
+	done; wait
+	$(KLAYOUT) -zz -r flow/fill.py -rd gds_file=$< -rd filled_file=$@ -rd report=$(FLOW_DIR)/reports/density.txt \
+	  -rd parts=$(subst $(space),$(comma),$(foreach layer,$(FILL_LAYERS),$(FLOW_DIR)/fill/$(layer).gds)) > $(FLOW_DIR)/fill.log 2>&1
+
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb flow/picture.tcl
+	FLOW_DEF=$(FLOW_DIR)/final.def FLOW_PICTURE=$@ $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/final_picture.log 2>&1
+
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+
+include sims.mk
+
+include tools/equivalence.mk
+include views.mk
 
 # CHECKS
 # The landing checks: the model's tests, the sign-off command's function
@@ -95,7 +150,7 @@ SIGNOFF_CONFIG := signoff/frd.toml
 PYTHON ?= python3
 ODB_PYTHON = openroad -python -exit
 
-.PHONY: test ci model-test function-check floorplan-check early-check flow-check
+.PHONY: test ci signoff model-test function-check floorplan-check early-check flow-check
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -115,3 +170,8 @@ flow-check:
 
 test ci:
 	bash scripts/run_checks.sh
+
+# The whole sign-off from a clean checkout: every stage to the filled GDS,
+# then the sign-off command and the project's own checks.
+signoff: final
+	bash scripts/run_signoff.sh

@@ -2,32 +2,69 @@
 # Every port that switches gets its own buffer at the pin.
 buffer_ports -inputs -outputs
 
+# CHANNEL MOUTHS
+# The register block's nets cross between lanes in the gap east of the middle
+# column, where global routing overflowed Metal2 beside the state B memories.
+# Cells there are held to 40% density, so their pins leave room for the
+# vertical wires.
+foreach cell [get_cells {gen_lane[*].u_lane/u_state_b_ram/u_macro}] {
+  set box [[[ord::get_db_block] findInst [get_full_name $cell]] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x0 [expr {[$box xMax] / double($dbu) + 20.0}]
+  create_blockage -region [list $x0 [expr {[$box yMin] / double($dbu)}] [expr {$x0 + 80.0}] [expr {[$box yMax] / double($dbu)}]] \
+    -max_density 40
+}
+
 # GLOBAL PLACEMENT
 # The cells fill under half of the room left between the macro columns, so a
 # density of 0.65 keeps the lanes' logic together without crowding the
 # channels at the macros' pin edges.
 global_placement -timing_driven -routability_driven -density 0.65
 
+# SCAN AND SPARES
+source flow/scan_chains.tcl
+source flow/spares.tcl
+
 # REPAIR
+# scan_en and test_mode are held by case analysis in the func constraints,
+# so their nets are buffered on purpose.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
+
+# The port B clock select of the six result memories is a constant in every
+# mode's constraints, so no repair sees its net, which spans 900 um of the
+# east column. It gets a buffer of its own, kept through later repairs.
+set select_net [get_nets -of_objects [get_pins {gen_lane[0].u_lane/u_port_b_mux/u_mux/S}]]
+set select_buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net $select_net \
+  -buffer_name port_b_select_buffer -net_name port_b_select]
+set_dont_touch $select_buffer
+repair_timing -setup -skip_pin_swap
+detailed_placement
+
+# Legalizing moves some repair buffers by up to 250 um, which cost a lane's
+# BIST compare path 0.7 ns, so setup is repaired once more on the legal
+# placement.
 repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement
 
 # REPORTS
-set report_dir $build_dir/reports
-file mkdir $report_dir
 estimate_parasitics -placement
 report_worst_slack -max > $report_dir/place_wns.rpt
 report_tns >> $report_dir/place_wns.rpt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $report_dir/place_setup.rpt
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.rpt
+note_timing
 
 # ROUTABILITY
-# A first global route gives the overflow and where it lies.
-global_route -allow_congestion -congestion_report_file $report_dir/place_congestion.rpt -verbose
+# A first global route gives the overflow and where it lies, with the layer
+# adjustments of the routing stage.
+source flow/route_layers.tcl
+tee -variable route_text [list global_route -allow_congestion -congestion_iterations 50 -verbose \
+  -congestion_report_file $report_dir/place_congestion.rpt]
+note_figure overflow [routed_overflow $route_text]
+write_summary placed
 
 # Reports of the layout tool's own, if the make include names them.
 if {[info exists ::env(FLOW_PLACE_REPORT)]} {

@@ -1,28 +1,86 @@
 # GLOBAL ROUTE
-# Metal2 is kept lighter, since cell pins crowd it and the detailed router
-# slows most there.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
-global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/route_congestion.rpt
+source flow/route_layers.tcl
+tee -variable route_text [list global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $report_dir/route_congestion.rpt]
+note_figure overflow [routed_overflow $route_text]
 
+# Sign-off read a 1.9 mm net at 601 fF against the 577 fF that the flow
+# extracted, over the 600 fF limit of its driver, so slew and load limits are
+# kept with 10% in hand.
 estimate_parasitics -global_routing
+repair_design -cap_margin 10 -slew_margin 10
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
 
+# DECAP
+# Decap cells go in before detailed routing, where they stay clean of the
+# Metal1 spacing rules; each is weighed by its area, so the target is 4.5% of
+# the cell area.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc master_area {master} {
+  expr {[$master getWidth] * [$master getHeight] / double($::dbu) / $::dbu}
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    set cell_area [expr {$cell_area + [master_area [$inst getMaster]]}]
+  }
+}
+analyze_power_grid -net VDD
+set decap_weights {}
+foreach name {sg13g2_decap_8 sg13g2_decap_4} {
+  lappend decap_weights $name [master_area [[ord::get_db] findMaster $name]]
+}
+insert_decap -target_cap [expr {0.045 * $cell_area}] -cells $decap_weights
+global_connect
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -ratio_margin 10
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental
+
 # DETAILED ROUTE
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
-filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+set antenna_count [check_antennas -report_file $report_dir/route_antenna.rpt]
+if {$antenna_count > 0} {
+  repair_antennas sg13g2_antennanp
+  detailed_placement
+  detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+  set antenna_count [check_antennas -report_file $report_dir/route_antenna.rpt]
+}
+
+# REPAIR ON EXTRACTED WIRES
+repair_routed_timing -hold_margin 0.05 -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+set antenna_count [check_antennas -report_file $report_dir/route_antenna.rpt]
+
+# FILL CELLS
+# Plain fill cells only after routing: decap cells placed now can break the
+# Metal1 spacing rules.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 
 # REPORTS
-set report_dir $build_dir/reports
-file mkdir $report_dir
-estimate_parasitics -global_routing
+# The database is written before extraction, which drops the router's
+# patches.
+write_db $build_dir/routed.odb
+write_def $build_dir/routed.def
+set stage_written 1
+drt::check_drc -output_file $report_dir/route_drc.rpt
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_worst_slack -max > $report_dir/route_wns.rpt
 report_tns >> $report_dir/route_wns.rpt
 report_worst_slack -min >> $report_dir/route_wns.rpt
+report_checks -path_delay max -group_path_count 5 -digits 3 > $report_dir/route_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $report_dir/route_hold.rpt
+note_timing
+note_figure router_drc [count_markers $report_dir/route_drc.rpt]
+note_figure antenna_violations $antenna_count
+note_figure unrouted_nets [unrouted_net_count]
+write_summary routed

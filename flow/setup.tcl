@@ -31,9 +31,34 @@ read_lef [kit_view lef sg13g2_stdcell.lef]
 foreach master $macro_masters {
   read_lef [kit_view lef $master.lef]
 }
-read_liberty [kit_view lib sg13g2_stdcell_slow_1p08V_125C.lib]
+# Setup is closed at the slow corner and hold at both, so every stage times
+# the two together.
+define_corners slow fast
+set corner_views {slow slow_1p08V_125C fast fast_1p32V_m40C}
+foreach {corner suffix} $corner_views {
+  set view [kit_view lib sg13g2_stdcell_$suffix.lib]
+  read_liberty -corner $corner $view
+  lappend libraries($corner) $view
+}
 foreach master $macro_masters {
-  read_liberty [kit_view lib ${master}_slow_1p08V_125C.lib]
+  foreach {corner suffix} {slow slow_1p08V_125C fast fast_1p32V_m55C} {
+    set view [kit_view lib ${master}_$suffix.lib]
+    read_liberty -corner $corner $view
+    lappend libraries($corner) $view
+  }
+}
+
+# Memory BIST runs the result memories' port B on the core clock, with its
+# own hold paths into the macros, so behind the tree its mode is timed and
+# repaired beside func at both corners. The func constraints are read under a
+# mode of their own first, since the first named mode takes over the default
+# one and drops what it held.
+proc read_bist_mode {} {
+  read_sdc -mode bist constraints/frd_bist.sdc
+  set_propagated_clock [all_clocks]
+  define_scene bist_slow -mode bist -liberty $::libraries(slow)
+  define_scene bist_fast -mode bist -liberty $::libraries(fast)
+  set_scene slow
 }
 
 # Open a stage's database, or the netlist for the first stage. Behind the
@@ -45,14 +70,19 @@ proc open_stage {stage} {
   } else {
     read_db $::build_dir/$stage.odb
   }
-  if {$stage in {cts routed}} {
+  if {$stage in {cts routed final}} {
     set ::clock_tree_built 1
   }
-  read_sdc $::sdc_func
+  read_sdc -mode func $::sdc_func
   if {[info exists ::clock_tree_built]} {
     set_propagated_clock [all_clocks]
+    read_bist_mode
   }
   source $::platform/setRC.tcl
+  # Estimates then foretell extraction; with the layer values alone the clock
+  # tree read 60% slower than extracted, and hold repaired on that failed
+  # once extracted.
+  set_extraction_rules_file $::platform/rcx_patterns.rules
 }
 
 # Latches, clock gates, three-state cells and sg13g2_dfrbp_2 stay out of

@@ -44,7 +44,7 @@ step flow make "$FLOW_TARGET"
 step flow-results make flow-check
 step floorplan make floorplan-check
 step early make early-check
-step equivalence make eqcheck
+step equivalence make equivalence
 step scan-sim make scan-sim
 step xcheck make xcheck
 step bist-sim make bist-sim

@@ -1,0 +1,122 @@
+# SCAN CHAINS
+# Chains are stitched by location once the cells have their places. Chains 0
+# to 14 take the clk_core registers, clk_reg ones included, and chain 15 the
+# clk_fr registers. Each clock's registers are ordered along horizontal bands,
+# west to east and back, and cut into chains of equal length, so every chain
+# covers one compact stretch of the die.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_chains 15
+set band_height 40.0
+
+set framer_flops {}
+foreach inst [all_registers -clock [get_clocks clk_fr] -edge_triggered] {
+  dict set framer_flops [$block findInst [get_full_name $inst]] 1
+}
+
+set core_flops {}
+set fr_flops {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[dict exists $framer_flops $inst]} {
+    lappend fr_flops $inst
+  } else {
+    lappend core_flops $inst
+  }
+}
+
+proc band_order {flops} {
+  global band_height dbu
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set band [expr {int($y / $dbu / $band_height)}]
+    set along [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $along $inst]
+  }
+  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
+}
+
+# A chain never ends on the first stage of a synchronizer, so such a register
+# at the end trades places with the one before it.
+proc chain_end_fixed {chain} {
+  set last [lindex $chain end]
+  if {[string match */meta* [$last getName]]} {
+    set chain [lreplace $chain end-1 end $last [lindex $chain end-1]]
+  }
+  return $chain
+}
+
+set chains {}
+set ordered [band_order $core_flops]
+set count [llength $ordered]
+for {set index 0} {$index < $core_chains} {incr index} {
+  set first [expr {$index * $count / $core_chains}]
+  set last [expr {($index + 1) * $count / $core_chains - 1}]
+  lappend chains [list $index clk_core [chain_end_fixed [lrange $ordered $first $last]]]
+}
+lappend chains [list $core_chains clk_fr [chain_end_fixed [band_order $fr_flops]]]
+
+# STITCHING
+proc output_net {inst} {
+  set q [$inst findITerm Q]
+  set net [$q getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+    $q connect $net
+  }
+  return $net
+}
+
+set report [open $report_dir/scan_chains.txt w]
+puts $report [format "%-6s %-9s %7s  %s" chain clock length "first register / last register"]
+foreach entry $chains {
+  lassign $entry index clock flops
+  set scan_in [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set previous $scan_in
+  foreach inst $flops {
+    [$inst findITerm SCD] connect $previous
+    set previous [output_net $inst]
+  }
+
+  # scan_out leaves through its port buffer, which the RTL tied low.
+  set port_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set input [[$iterm getInst] findITerm A]
+      set tie_net [$input getNet]
+      $input disconnect
+      $input connect $previous
+      set tie_loads 0
+      foreach load [$tie_net getITerms] {
+        incr tie_loads [$load isInputSignal]
+      }
+      if {!$tie_loads} {
+        foreach driver [$tie_net getITerms] {
+          odb::dbInst_destroy [$driver getInst]
+        }
+        odb::dbNet_destroy $tie_net
+      }
+    }
+  }
+  puts $report [format "%-6d %-9s %7d  %s / %s" $index $clock [llength $flops] \
+    [string map {\\ ""} [[lindex $flops 0] getName]] [string map {\\ ""} [[lindex $flops end] getName]]]
+}
+close $report
+
+# Each scan input gets a buffer at its pin, as every other port has; it is
+# kept, since timing repair takes out a buffer that it finds no use for.
+foreach entry $chains {
+  set index [lindex $entry 0]
+  set port [get_ports "scan_in\[$index\]"]
+  set pin [lindex [[$block findBTerm "scan_in\[$index\]"] getBPins] 0]
+  set box [lindex [$pin getBoxes] 0]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMin] / double($dbu) - 4.0}]]
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_1 -net [get_nets -of_objects $port] -location $location \
+    -buffer_name scan_in_buffer_$index -net_name scan_in_net_$index]
+  set_dont_touch $buffer
+}
+
+puts "scan: [llength $core_flops] clk_core and [llength $fr_flops] clk_fr registers in [llength $chains] chains"
