@@ -105,9 +105,11 @@ to = ["gen_lane[*].u_lane.result_read_enable_q", "gen_lane[*].u_lane.result_read
 reason = "the parked framer issues no read during BIST, and the memory ignores its functional port-B pins while BIST_EN is 1"
 
 # POWER
-# Five TopMetal2 taps a rail on the die's horizontal centre line, 630 um
+# Five TopMetal2 taps a rail near the die's horizontal centre line, 630 um
 # apart, each landing on a TopMetal1 strap; each VSS tap stands one strap
-# pitch east of its VDD tap.
+# pitch east of its VDD tap. The points sit on nodes of the drop solver's
+# strap segments (VDD 4.6 um below the centre line), since a point between
+# two nodes feeds nothing.
 [power]
-sources.VDD = [["TopMetal1", 342.24, 1209.6], ["TopMetal1", 972.24, 1209.6], ["TopMetal1", 1602.24, 1209.6], ["TopMetal1", 2232.24, 1209.6], ["TopMetal1", 2862.24, 1209.6]]
-sources.VSS = [["TopMetal1", 420.24, 1209.6], ["TopMetal1", 1050.24, 1209.6], ["TopMetal1", 1680.24, 1209.6], ["TopMetal1", 2310.24, 1209.6], ["TopMetal1", 2940.24, 1209.6]]
+sources.VDD = [["TopMetal1", 342.24, 1205.02], ["TopMetal1", 972.24, 1205.02], ["TopMetal1", 1602.24, 1205.02], ["TopMetal1", 2232.24, 1205.02], ["TopMetal1", 2862.24, 1205.02]]
+sources.VSS = [["TopMetal1", 420.24, 1205.02], ["TopMetal1", 1050.24, 1209.6], ["TopMetal1", 1680.24, 1204.61], ["TopMetal1", 2310.24, 1209.6], ["TopMetal1", 2940.24, 1204.61]]
