@@ -1,42 +1,42 @@
-interface frd_axi_if (input logic aclk, input logic core_tick, input logic core_drive, input logic rst_core_n);
+interface frd_axi_if (input logic aclk, input logic core_tick, input logic core_drive, input logic rst_core_n,
+                      input bit reset_acted);
   timeunit 1ns;
   timeprecision 1ps;
 
-  logic        awvalid;
+  logic        awvalid = 1'b0;
   logic        awready;
-  logic [11:0] awaddr;
-  logic [2:0]  awprot;
-  logic        wvalid;
+  logic [11:0] awaddr = '0;
+  logic [2:0]  awprot = '0;
+  logic        wvalid = 1'b0;
   logic        wready;
-  logic [31:0] wdata;
-  logic [3:0]  wstrb;
+  logic [31:0] wdata = '0;
+  logic [3:0]  wstrb = '0;
   logic        bvalid;
-  logic        bready;
+  logic        bready = 1'b0;
   logic [1:0]  bresp;
-  logic        arvalid;
+  logic        arvalid = 1'b0;
   logic        arready;
-  logic [11:0] araddr;
-  logic [2:0]  arprot;
+  logic [11:0] araddr = '0;
+  logic [2:0]  arprot = '0;
   logic        rvalid;
-  logic        rready;
+  logic        rready = 1'b0;
   logic [31:0] rdata;
   logic [1:0]  rresp;
 
   // MASTER DRIVE
   // The driver class writes these, and the block below puts them on the pins between clk_core edges. A
   // write through a virtual interface straight onto a pin can leave the design's decode stale.
-  logic        d_awvalid, d_wvalid, d_bready, d_arvalid, d_rready;
-  logic [11:0] d_awaddr, d_araddr;
-  logic [2:0]  d_awprot, d_arprot;
-  logic [31:0] d_wdata;
-  logic [3:0]  d_wstrb;
-
-  initial begin
-    {d_awvalid, d_wvalid, d_bready, d_arvalid, d_rready} = '0;
-    {d_awaddr, d_araddr, d_awprot, d_arprot, d_wdata, d_wstrb} = '0;
-    {awvalid, wvalid, bready, arvalid, rready} = '0;
-    {awaddr, araddr, awprot, arprot, wdata, wstrb} = '0;
-  end
+  logic        d_awvalid = 1'b0;
+  logic        d_wvalid = 1'b0;
+  logic        d_bready = 1'b0;
+  logic        d_arvalid = 1'b0;
+  logic        d_rready = 1'b0;
+  logic [11:0] d_awaddr = '0;
+  logic [11:0] d_araddr = '0;
+  logic [2:0]  d_awprot = '0;
+  logic [2:0]  d_arprot = '0;
+  logic [31:0] d_wdata = '0;
+  logic [3:0]  d_wstrb = '0;
 
   always @(posedge core_drive) begin
     awvalid = d_awvalid;
@@ -55,16 +55,30 @@ interface frd_axi_if (input logic aclk, input logic core_tick, input logic core_
   // SAMPLED COPIES
   // Every pin is copied just before each clk_core edge. The copies stay still through the edge, so checks
   // clocked by the forwarded clock see the values that the edge takes, whatever the delta order inside dut.
-  logic        s_awvalid, s_awready, s_wvalid, s_wready, s_bvalid, s_bready, s_arvalid, s_arready, s_rvalid, s_rready;
-  logic [11:0] s_awaddr, s_araddr;
-  logic [31:0] s_wdata, s_rdata;
-  logic [3:0]  s_wstrb;
-  logic [1:0]  s_bresp, s_rresp;
-  logic        s_rst_core_n;
-  logic        s_in_service;
-  logic        in_service;                 // low in reset and up to the first forwarded edge after it
-  int          writes_open;
-  int          reads_open;
+  // The copies start at zero and the service window stays shut until the core reset has acted, because the
+  // first forwarded edge can come before any sampling tick.
+  logic        s_awvalid = 1'b0;
+  logic        s_awready = 1'b0;
+  logic        s_wvalid = 1'b0;
+  logic        s_wready = 1'b0;
+  logic        s_bvalid = 1'b0;
+  logic        s_bready = 1'b0;
+  logic        s_arvalid = 1'b0;
+  logic        s_arready = 1'b0;
+  logic        s_rvalid = 1'b0;
+  logic        s_rready = 1'b0;
+  logic [11:0] s_awaddr = '0;
+  logic [11:0] s_araddr = '0;
+  logic [31:0] s_wdata = '0;
+  logic [31:0] s_rdata = '0;
+  logic [3:0]  s_wstrb = '0;
+  logic [1:0]  s_bresp = '0;
+  logic [1:0]  s_rresp = '0;
+  logic        s_rst_core_n = 1'b0;
+  logic        s_in_service = 1'b0;
+  logic        in_service = 1'b0;          // low in reset and up to the first forwarded edge after it
+  int          writes_open = 0;
+  int          reads_open = 0;
 
   always @(posedge core_tick) begin
     s_awvalid = awvalid;
@@ -85,7 +99,7 @@ interface frd_axi_if (input logic aclk, input logic core_tick, input logic core_
     s_rdata = rdata;
     s_rresp = rresp;
     s_rst_core_n = rst_core_n;
-    s_in_service = in_service;
+    s_in_service = in_service && reset_acted;
   end
 
   // SERVICE WINDOW
@@ -156,10 +170,10 @@ interface frd_axi_if (input logic aclk, input logic core_tick, input logic core_
 
   // RESET RULES
   // The first forwarded edge after reset is checked too, since in_service is still low before it.
-  a_quiet_first_edge: assert property (@(posedge aclk)
+  a_quiet_first_edge: assert property (@(posedge aclk) disable iff (!reset_acted)
       !s_in_service |-> !(s_awready || s_wready || s_arready || s_bvalid || s_rvalid))
     else frd_tb_pkg::frd_report::fail("AXI ready or response at the first axi_aclk edge after reset");
-  a_quiet_in_reset: assert property (@(posedge core_tick)
+  a_quiet_in_reset: assert property (@(posedge core_tick) disable iff (!reset_acted)
       !rst_core_n |-> !(awready || wready || arready || bvalid || rvalid))
     else frd_tb_pkg::frd_report::fail("AXI ready or response while rst_core_n is low");
 endinterface

@@ -17,6 +17,10 @@ class frd_axi_monitor;
     this.clocks = clocks;
     this.out = out;
     aclk_count = 0;
+    read_accept_cycle = 0;
+    write_accept_cycle = 0;
+    accepted_writes = 0;
+    accepted_reads = 0;
   endfunction
 
   function void drop_open();

@@ -2,17 +2,19 @@ interface frd_clock_if;
   timeunit 1ns;
   timeprecision 1ps;
 
-  logic clk_core;
-  logic clk_fr;
-  logic jtag_tck;
-  logic rst_core_n;
-  logic rst_fr_n;
-  logic jtag_trst_n;
-  logic core_tick;                         // pulses just before each clk_core rising edge
-  logic fr_tick;                           // pulses just before each clk_fr rising edge
-  logic core_drive;                        // pulses 1 ns after each clk_core falling edge
-  logic fr_drive;                          // pulses 1 ns after each clk_fr falling edge
-  logic tck_drive;                         // pulses 2 ns after each jtag_tck falling edge
+  // Pins and ticks take their values before any process runs at time 0, so the design never sees an unknown
+  // or random input, and no tick makes a false edge when the simulation starts from random values.
+  logic clk_core = 1'b0;
+  logic clk_fr = 1'b0;
+  logic jtag_tck = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_fr_n = 1'b0;
+  logic jtag_trst_n = 1'b0;
+  logic core_tick = 1'b0;                  // pulses just before each clk_core rising edge
+  logic fr_tick = 1'b0;                    // pulses just before each clk_fr rising edge
+  logic core_drive = 1'b0;                 // pulses 1 ns after each clk_core falling edge
+  logic fr_drive = 1'b0;                   // pulses 1 ns after each clk_fr falling edge
+  logic tck_drive = 1'b0;                  // pulses 2 ns after each jtag_tck falling edge
   longint core_edge;                       // index of the latest clk_core rising edge
   longint tick_edge;                       // index of the clk_core rising edge that the latest core_tick precedes
   realtime tick_edge_time;                 // time of that edge
@@ -44,6 +46,41 @@ interface frd_clock_if;
 
   always @(posedge clk_fr)
     fr_edge = fr_edge + 1;
+
+  // RESETS ACTED
+  // The design starts from whatever state the simulation gives it, so no output is judged before its reset
+  // has been low at a rising edge of its own clock. Each flag rises at the next drive tick, well clear of
+  // every sampling tick and clock edge, and then stays high for the rest of the run.
+  bit core_reset_low_at_edge = 1'b0;
+  bit fr_reset_low_at_edge = 1'b0;
+  bit tap_reset_low_at_edge = 1'b0;
+  bit core_reset_acted = 1'b0;             // AXI4-Lite port, forwarded clock and lanes
+  bit fr_reset_acted = 1'b0;               // framer port
+  bit tap_reset_acted = 1'b0;              // test access port
+
+  always @(posedge clk_core)
+    if (rst_core_n === 1'b0)
+      core_reset_low_at_edge = 1'b1;
+
+  always @(posedge clk_fr)
+    if (rst_fr_n === 1'b0)
+      fr_reset_low_at_edge = 1'b1;
+
+  always @(posedge jtag_tck)
+    if (jtag_trst_n === 1'b0)
+      tap_reset_low_at_edge = 1'b1;
+
+  always @(posedge core_drive)
+    if (core_reset_low_at_edge)
+      core_reset_acted = 1'b1;
+
+  always @(posedge fr_drive)
+    if (fr_reset_low_at_edge)
+      fr_reset_acted = 1'b1;
+
+  always @(posedge tck_drive)
+    if (tap_reset_low_at_edge)
+      tap_reset_acted = 1'b1;
 
   // RESET PULSES
   // Class code only posts a request here. The pins are driven by this block, because the simulator does not

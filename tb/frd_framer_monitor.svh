@@ -150,7 +150,7 @@ class frd_framer_monitor;
       realtime now;
       @(posedge clocks.fr_tick);
       now = $realtime;
-      if (vif.rst_n !== 1'b1) begin
+      if (vif.rst_n !== 1'b1 || !clocks.fr_reset_acted) begin
         // the unfinished drain is lost and its bank is drained again from channel 0
         if (current != null)
           current.sent = 0;

@@ -101,7 +101,9 @@ class frd_lane_monitor;
       longint edge_index;
       @(posedge clocks.core_tick);
       edge_index = clocks.core_edge + 1;        // the edge about to come
-      if (clocks.rst_core_n === 1'b1)
+      if (!clocks.core_reset_acted)
+        ;
+      else if (clocks.rst_core_n === 1'b1)
         check_corrections(edge_index - 1);
       else if (lanes_vif.tc_valid != 0 && held_reset_low)
         frd_report::fail($sformatf("tc_valid %b while rst_core_n is low", lanes_vif.tc_valid));

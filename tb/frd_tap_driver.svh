@@ -9,7 +9,9 @@ class frd_tap_driver;
     this.vif = vif;
   endfunction
 
+  // No cycle, and so no TDO, is taken before jtag_trst_n has acted.
   task automatic clock(bit tms, bit tdi, output bit tdo);
+    wait (vif.reset_acted);
     @(negedge vif.tck);
     vif.d_tms = tms;
     vif.d_tdi = tdi;

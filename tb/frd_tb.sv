@@ -11,12 +11,12 @@ module frd_tb;
 
   frd_clock_if clocks ();
   frd_lane_if #(.LANES(LANES)) lanes (.core_drive(clocks.core_drive));
-  frd_tap_if tap (.tck_drive(clocks.tck_drive));
+  frd_tap_if tap (.tck_drive(clocks.tck_drive), .reset_acted(clocks.tap_reset_acted));
   logic axi_aclk;
   frd_axi_if axi (.aclk(axi_aclk), .core_tick(clocks.core_tick), .core_drive(clocks.core_drive),
-                 .rst_core_n(clocks.rst_core_n));
+                 .rst_core_n(clocks.rst_core_n), .reset_acted(clocks.core_reset_acted));
   frd_stream_if stream (.clk(clocks.clk_fr), .fr_tick(clocks.fr_tick), .fr_drive(clocks.fr_drive),
-                       .rst_n(clocks.rst_fr_n));
+                       .rst_n(clocks.rst_fr_n), .reset_acted(clocks.fr_reset_acted));
   logic [15:0] scan_out;
 
   // DESIGN
@@ -74,23 +74,13 @@ module frd_tb;
 
   // CLOCKS
   // Each sampling tick comes 0.1 ns before its clock's rising edge, when every signal has settled. Each
-  // drive tick comes just after the falling edge, and the interfaces move the bench's pins only then.
+  // drive tick comes just after the falling edge, and the interfaces move the bench's pins only then. The
+  // clocks and resets start low, as the clock interface declares them.
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("test=%s", test_name));
     clocks.core_period = core_period;
     clocks.fr_period = 10.0;
-    clocks.clk_core = 0;
-    clocks.clk_fr = 0;
-    clocks.jtag_tck = 0;
-    clocks.core_tick = 0;
-    clocks.fr_tick = 0;
-    clocks.core_drive = 0;
-    clocks.fr_drive = 0;
-    clocks.tck_drive = 0;
-    clocks.rst_core_n = 0;
-    clocks.rst_fr_n = 0;
-    clocks.jtag_trst_n = 0;
   end
 
   initial begin
@@ -142,10 +132,11 @@ module frd_tb;
   // No rising edge from the third clk_core edge after rst_core_n falls, running again within four edges after
   // it rises, and otherwise rising at every second clk_core edge. The edges of axi_aclk are numbered by
   // clocks.tick_edge, which names the clk_core edge at hand whatever the order of processes at that edge.
-  longint reset_start_edge;                // clocks.core_edge when rst_core_n fell
-  longint release_edge;
-  longint last_aclk_edge;
-  bit     aclk_restarted;
+  // Nothing is judged before the core reset has acted, since the divider starts from an arbitrary state.
+  longint reset_start_edge = 0;            // clocks.core_edge when rst_core_n fell
+  longint release_edge = 1000000;
+  longint last_aclk_edge = 0;
+  bit     aclk_restarted = 1'b0;
 
   always @(negedge clocks.rst_core_n) begin
     reset_start_edge = clocks.core_edge;
@@ -156,7 +147,7 @@ module frd_tb;
     release_edge = clocks.core_edge;
 
   always @(posedge clocks.core_tick)
-    if (clocks.rst_core_n && !aclk_restarted && clocks.core_edge >= release_edge + 4 && clocks.core_edge > 40)
+    if (clocks.core_reset_acted && clocks.rst_core_n && !aclk_restarted && clocks.core_edge >= release_edge + 4 && clocks.core_edge > 40)
       frd_report::fail($sformatf("axi_aclk not running 4 clk_core cycles after rst_core_n rose (edge %0d)",
                                  clocks.core_edge));
 
@@ -165,13 +156,15 @@ module frd_tb;
     longint edge_index;
     offset = $realtime - clocks.tick_edge_time;
     edge_index = clocks.tick_edge;
-    if (clocks.clk_core !== 1'b1 || offset > 0.0005 || offset < -0.0005)
-      frd_report::fail("axi_aclk rose away from a clk_core edge");
-    if (!clocks.rst_core_n && edge_index - reset_start_edge >= 3)
-      frd_report::fail($sformatf("axi_aclk rose at clk_core edge %0d after rst_core_n fell (edge %0d)",
-                                 edge_index - reset_start_edge, edge_index));
-    if (clocks.rst_core_n && aclk_restarted && edge_index != last_aclk_edge + 2)
-      frd_report::fail($sformatf("axi_aclk edges %0d clk_core edges apart", edge_index - last_aclk_edge));
+    if (clocks.core_reset_acted) begin
+      if (clocks.clk_core !== 1'b1 || offset > 0.0005 || offset < -0.0005)
+        frd_report::fail("axi_aclk rose away from a clk_core edge");
+      if (!clocks.rst_core_n && edge_index - reset_start_edge >= 3)
+        frd_report::fail($sformatf("axi_aclk rose at clk_core edge %0d after rst_core_n fell (edge %0d)",
+                                   edge_index - reset_start_edge, edge_index));
+      if (clocks.rst_core_n && aclk_restarted && edge_index != last_aclk_edge + 2)
+        frd_report::fail($sformatf("axi_aclk edges %0d clk_core edges apart", edge_index - last_aclk_edge));
+    end
     if (clocks.rst_core_n)
       aclk_restarted = 1;
     last_aclk_edge = edge_index;
@@ -183,10 +176,6 @@ module frd_tb;
 
   initial begin
     int sine_lines, update_lines;
-    reset_start_edge = 0;
-    aclk_restarted = 0;
-    release_edge = 1000000;
-    last_aclk_edge = 0;
     if (check_golden_vectors(sine_lines, update_lines) != 0)
       frd_report::fail("the loop arithmetic differs from the golden vectors");
     if (sine_lines == 0 || update_lines == 0)
