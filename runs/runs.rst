@@ -40,3 +40,21 @@ Runs
      -
      - 1,642,385 synthesized
      - placement.rst
+   * - b5c62ad (layout of 12:56)
+     - filled GDS, full sign-off
+     - -0.016
+     - -0.022
+     - met at every corner
+     - 0
+     - 0
+     - 2,081,701
+     - first_full_pass.rst
+   * - a7b4a19
+     - filled GDS (flow's own timing)
+     - +0.440
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 2,089,527
+     - first_full_pass.rst
