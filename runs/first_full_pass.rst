@@ -115,4 +115,22 @@ The committed flow
 The flow as committed in a7b4a19 gave, in its own timing session at the
 slow corner with nominal wires: setup WNS +0.440 ns, TNS 0, hold WNS
 +0.079 ns at the fast corner, no overflow, no router or antenna violation,
-no unrouted net.
+no unrouted net. The flow repairs against nominal wires with no setup
+margin, so the slow corner's wider wires still cost it about 0.1 ns there.
+The sign-off command's layout checks on that layout
+(``build/signoff/layout``) passed:
+
+::
+
+    PASS  placement    3 of 3 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  macros       15 of 15 items passed
+    PASS  electrical   28 of 28 items passed
+    PASS  slack        60 of 60 items passed
+    PASS  clocks       39 of 39 items passed
+    PASS  routing      6 of 6 items passed
+    figures: setup_slack_ns=0.33697 hold_slack_ns=0.051818
+
+With the bench's reset fix (fb41d92) the gate-level runs pass on the
+synthesized and the final netlist, from all ones and three random starts
+(``build/signoff/gatesim2``, 18 of 18 runs, on the snapshot layout).

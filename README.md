@@ -20,16 +20,18 @@ north.
 
 **Status: not signed off.** The first full pass reached a routed, filled GDS.
 The sign-off command's full run on it passed every check it finished except
-setup by 16 ps on one path and the gate-level runs, whose fault was in the
-bench and is fixed since; DRC and LVS of the filled GDS had not finished.
-`signoff/pending` lists every open item with its figure.
+setup by 16 ps on one path, which the committed flow now meets, and the
+gate-level runs, whose fault was in the bench and which now pass. DRC and
+LVS of the filled GDS had not finished. `signoff/pending` lists every open
+item with its figure.
 
 ## Targets and results
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV | setup met in every mode | -0.016 ns on 2 of 34,603 endpoints (func, bist) | full sign-off, layout of b5c62ad |
-| hold, slow, typical and fast | met | met in every mode and corner | full sign-off, layout of b5c62ad |
+| core clock, slow corner, 5% OCV | setup met in every mode | +0.337 ns worst setup slack | sign-off slack, layout of a7b4a19 |
+| hold, slow, typical and fast | met in every mode | +0.052 ns worst hold slack | sign-off slack, layout of a7b4a19 |
+| slew, capacitance, fanout; clock tree and port skew | met | met | sign-off electrical and clocks, layout of a7b4a19 |
 | throughput | at least 768 M channel-samples/s | 780 | bench `test=workload`, 3efa575 |
 | latency | at most 20 cycles, the same for every sample | 18 in every run, spread 0 | every bench run, 3efa575 |
 | cells | about 105,000 | 104,383 synthesized (sign-off's count), 132,076 placed with spares, decap, tree and repair | full sign-off; flow run of a7b4a19 |
