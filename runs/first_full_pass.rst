@@ -102,12 +102,29 @@ Both rails are under the 1.6% limit with about half of it to spare, so the
 grid was not resized. The power is half the plan's 310 mW estimate, which
 came from typical SRAM energies at full activity.
 
-Not finished
-------------
+DRC, LVS and what did not finish
+--------------------------------
 
-DRC with the kit's extra rules, LVS and the random-run part of the RTL check
-had not finished when this record was written. They stand open in
-``signoff/pending``.
+The whole run was stopped after 95 minutes when the machine ran out of
+memory: the drop solver's Python process held 16.5 GB while a landing check
+built the flow beside it. By then:
+
+- density (the kit's density deck): every layer within its rule but
+  TopMetal2, rule TM2.c, at 0% against 25%. TopMetal2 belongs to the chip,
+  so the block draws nothing there.
+- the kit's extra rules, first of six parts (57 minutes): 4,870 markers of
+  GFil.j, GatPoly fill over Activ fill without its 0.18 um end cap. The two
+  layers were filled in separate runs side by side, so neither saw the
+  other. A fill of GatPoly that keeps clear of the Activ fill was tried and
+  found no room for any GatPoly box; the fill has to cap Activ fill with
+  GatPoly instead, and that is not done yet. Parts two, three and five
+  found nothing.
+- LVS: the extraction of the filled GDS finished; the comparison had not
+  started.
+- The main DRC deck, the rest of the extra rules, the RTL check's random
+  runs, the goals and the record were not reached.
+
+All of these stand in ``signoff/pending``.
 
 The committed flow
 ------------------

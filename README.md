@@ -21,8 +21,10 @@ north.
 **Status: not signed off.** The first full pass reached a routed, filled GDS.
 The sign-off command's full run on it passed every check it finished except
 setup by 16 ps on one path, which the committed flow now meets, and the
-gate-level runs, whose fault was in the bench and which now pass. DRC and
-LVS of the filled GDS had not finished. `signoff/pending` lists every open
+gate-level runs, whose fault was in the bench and which now pass. The run
+ran out of memory before DRC and LVS of the filled GDS finished, and the
+part of DRC that did finish found the fill's GatPoly overlapping its Activ
+fill. `signoff/pending` lists every open
 item with its figure.
 
 ## Targets and results
@@ -39,7 +41,9 @@ item with its figure.
 | static IR drop | 1.6% at the workload's power | VDD 0.80%, VSS 0.70% at 160.6 mW | sign-off ir, 42b72a0 |
 | antenna | none | none | full sign-off, layout of b5c62ad |
 | router DRC, opens, shorts | none | none | full sign-off, layout of b5c62ad |
-| DRC and LVS of the filled GDS, density | clean | not finished | open |
+| density | within rule on every layer | every layer but TopMetal2 (0% against 25%), which the chip fills | sign-off density deck, layout of b5c62ad |
+| DRC of the filled GDS | clean | 4,870 GFil.j markers from the fill in the first sixth of the extra rules; the rest not finished | open |
+| LVS of the filled GDS | clean | not finished | open |
 | decap | at least 4% of cell area | 4.50% | flow run of a7b4a19 |
 | spare cells | 2% of cell area, within 250 um | 2.92%, farthest point 246 um | flow run of a7b4a19 |
 | TopMetal2 | nothing drawn; TM2.bR | nothing drawn | own check, a7b4a19 |
