@@ -1,0 +1,64 @@
+Bench and mutants
+=================
+
+The sign-off command's function checks judge the bench on the RTL, its
+coverage, and how many drawn mutants of the RTL the bench catches.
+
+First draw
+----------
+
+At commit 2770041 the bench's nine runs passed and coverage passed, but the
+mutants check caught 23 of 30 drawn mutants over all modules, against 26
+needed. The survivors showed what no run exercised: TAP scans through the
+pause states, single-byte strobes on the lane registers, the second term of
+the amplitude gain, frames shorter than the hand-over delay, back-to-back
+AXI4-Lite transfers, BIST requests against loads in flight, reads of a load
+word right after a write, and pauses near frame starts.
+
+The bench gained all of these (3efa575). One of them found a true
+difference: a lane reported paused 23 cycles after its last sample, not 18.
+The design keeps the early-return history of five samples past write-back,
+and its pipeline clock may only stop once that history is empty, so the
+specification and the model took the design's 23 (4e6b6a6).
+
+Latest draw
+-----------
+
+At commit fb41d92 (``build/signoff/function2``):
+
+::
+
+    PASS  bench        14 of 14 items passed, 26 s
+    PASS  coverage     3 of 3 items passed, 31 s
+    PASS  mutants      2 of 2 items passed, 315 s
+          note: survivor 13 (all): ... u_bist.gate_enable_q stuck at 0 at pin GATE
+          note: survivor 91 (control): ... u_bist.tail_q[2] inverted in '... || tail_q[2]'
+          note: survivor 100 (control): rtl/frd_mbist_ctrl.sv:102: '!ld_busy' stuck at 1
+          note: survivor 104 (control): ... 'load_phase_q == 3'd4' stuck at 1 ... ld_rdata
+          note: survivor 107 (control): ... frame_event stuck at 0 in 'frame_event && frame_live_q'
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - 2770041
+     - fb41d92
+   * - all modules (26 of 30 needed)
+     - 23
+     - 29
+   * - control logic (14 of 20 needed)
+     - 16
+     - 16
+
+The survivors still want better tests:
+
+- 13 and 91 change only when a lane's BIST compare registers are clocked.
+  Their effect shows only with a faulty memory, which the bench cannot
+  plant; the netlist BIST run plants one, but it is not a bench run.
+- 100 lets BIST start before a load already accepted has finished. The
+  sweep of BIST requests against loads did not land a load in the window
+  where that matters.
+- 104 captures a load's read data in every phase of the access rather than
+  the last; the value at the end happens to be the same.
+- 107 changes when a paused lane reports empty if a frame start sits in the
+  pipeline.
