@@ -47,7 +47,7 @@ At commit fb41d92 (``build/signoff/function2``):
      - 23
      - 29
    * - control logic (14 of 20 needed)
-     - 16
+     - passed (count not kept)
      - 16
 
 The survivors still want better tests:
