@@ -509,8 +509,12 @@ starts when the core reset synchronizer releases, so the phase of ``clk_reg``
 is not known outside. The block therefore forwards it on ``axi_aclk``, and
 the AXI4-Lite port is timed against that pin.
 
-The macros' clock pins are clocked about 0.8 ns ahead of the registers that
-drive their inputs, by a shorter branch of the tree. That covers their input
+The macros' clock pins are clocked ahead of the registers that drive their
+inputs, by a shorter branch of the tree: their clock pins are left off the
+tree while it is built and then hang on early taps. In the first routed
+layout the lead is 0.88 to 1.14 ns at the slow corner on the ``clk_core``
+pins and 0.27 to 0.47 ns on the result memories' port B, behind the clock
+mux. That covers their input
 hold (about 0.85 ns on addresses and 1.03 ns on data at the slow corner) and
 gives the read paths the same 0.8 ns. Each result memory's port B clock comes
 from ``frd_clock_mux``: ``clk_fr`` in functional use, ``clk_core`` during
@@ -665,5 +669,6 @@ The static drop limit is 2% per rail at 1.25 times that power, so the drop at
 the workload's power must stay under 1.6%.
 
 Decap of at least 4% of the standard-cell area is inserted before detailed
-routing. Spare-cell groups of 2% of the cell area stand on a grid so that no
-point of the core is farther than 250 um from one (a pitch of about 350 um).
+routing. Spare-cell groups of 2% of the cell area stand on a 250 um grid, with
+extra groups in the middle of the east column's double macro stacks, so that
+no point of the core is farther than 250 um from one.
