@@ -514,9 +514,10 @@ inputs, by a shorter branch of the tree: their clock pins are left off the
 tree while it is built and then hang on early taps. In the first routed
 layout the lead is 0.88 to 1.14 ns at the slow corner on the ``clk_core``
 pins and 0.27 to 0.47 ns on the result memories' port B, behind the clock
-mux. That covers their input
-hold (about 0.85 ns on addresses and 1.03 ns on data at the slow corner) and
-gives the read paths the same 0.8 ns. Each result memory's port B clock comes
+mux. The lead covers most of their input hold (about 0.85 ns on addresses
+and 1.03 ns on data at the slow corner, 0.35 to 0.45 ns at the fast corner),
+leaves the rest to a few hundred hold buffers, and gives the read paths the
+same time. Each result memory's port B clock comes
 from ``frd_clock_mux``: ``clk_fr`` in functional use, ``clk_core`` during
 BIST.
 
