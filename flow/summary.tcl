@@ -24,10 +24,49 @@ proc note_timing {} {
   note_figure setup_tns_ns [format %.3f [expr {1e9 * [sta::total_negative_slack_scene_cmd [scene_named slow] max]}]]
   note_figure hold_wns_ns [format %.3f [expr {1e9 * [sta::worst_slack_scene [scene_named fast] min]}]]
   note_figure hold_slow_wns_ns [format %.3f [expr {1e9 * [sta::worst_slack_scene [scene_named slow] min]}]]
-  tee -variable text -quiet {check_setup -unconstrained_endpoints}
-  set count 0
-  regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> count
-  note_figure unconstrained_endpoints $count
+  note_figure unconstrained_endpoints [llength [unconstrained_endpoints]]
+}
+
+# check_setup also lists data pins that only a set_max_delay from an unclocked
+# port constrains (the reset-clear synchronizers), and the forwarded clock's
+# port. An endpoint counts here when no path to it is constrained, and a port
+# that a clock is defined on is left out, since it carries no data.
+proc unconstrained_endpoints {} {
+  tee -variable text -quiet {check_setup -verbose -unconstrained_endpoints}
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set names {}
+  set listing 0
+  foreach line [split $text \n] {
+    if {[regexp {unconstrained endpoint} $line]} {
+      set listing 1
+      continue
+    }
+    set name [string trim $line]
+    if {!$listing || $name eq "" || ![string match "  *" $line]} {
+      set listing [expr {$listing && [string match "  *" $line]}]
+      continue
+    }
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] == 0} {
+      if {$name in $clock_ports} {
+        continue
+      }
+      set pins [get_ports $name]
+    }
+    tee -variable path -quiet [list report_checks -to $pins -unconstrained -format end]
+    if {![regexp {\s-?\d+\.\d+\s+\S+\s*$} [string trim $path]] || [regexp {unconstrained|No paths} $path]} {
+      lappend names $name
+    }
+  }
+  if {$names ne {}} {
+    puts "unconstrained endpoints: [join $names {, }]"
+  }
+  return $names
 }
 
 # Overflow is taken from the router's final congestion table (global_route
