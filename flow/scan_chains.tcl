@@ -39,14 +39,82 @@ proc band_order {flops} {
   lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
 }
 
-# A chain never ends on the first stage of a synchronizer, so such a register
-# at the end trades places with the one before it.
-proc chain_end_fixed {chain} {
-  set last [lindex $chain end]
-  if {[string match */meta* [$last getName]]} {
-    set chain [lreplace $chain end-1 end $last [lindex $chain end-1]]
+# A register whose reset pin a reset drives, rather than a tie cell. Repair
+# may have buffered the tie, so the driver is traced back through buffers and
+# inverters.
+proc reset_cleared {inst} {
+  set pin [$inst findITerm RESET_B]
+  if {$pin eq "NULL"} {
+    return 0
   }
-  return $chain
+  set net [$pin getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [expr {[llength [$net getBTerms]] > 0}]
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      return 0
+    }
+    if {![string match sg13g2_buf* $master] && ![string match sg13g2_inv* $master]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+proc distance {first second} {
+  lassign [$first getLocation] x1 y1
+  lassign [$second getLocation] x2 y2
+  expr {abs($x1 - $x2) + abs($y1 - $y2)}
+}
+
+# A chain ends on a register that a reset clears, so that scan_out is known
+# after reset outside scan. The one that adds the least wire moves to the end.
+# Neither the first stage of a synchronizer nor a BIST engine register may end
+# a chain, since the BIST compare registers load memory data that is unknown
+# after reset.
+proc chain_end_fixed {chain port} {
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set port_x [$pin_box xMin]
+  set port_y [$pin_box yMin]
+  set length [llength $chain]
+  set best -1
+  set best_cost 0
+  for {set index 0} {$index < $length} {incr index} {
+    set inst [lindex $chain $index]
+    set name [$inst getName]
+    if {[string match *meta* $name] || [string match *u_bist* $name] || ![reset_cleared $inst]} {
+      continue
+    }
+    if {$index == $length - 1} {
+      return $chain
+    }
+    lassign [$inst getLocation] x y
+    set last [lindex $chain end]
+    set cost [expr {[distance $last $inst] + abs($x - $port_x) + abs($y - $port_y)}]
+    if {$index > 0} {
+      set previous [lindex $chain [expr {$index - 1}]]
+      set next [lindex $chain [expr {$index + 1}]]
+      incr cost [expr {[distance $previous $next] - [distance $previous $inst] - [distance $inst $next]}]
+    }
+    if {$best < 0 || $cost < $best_cost} {
+      set best $index
+      set best_cost $cost
+    }
+  }
+  if {$best < 0} {
+    error "chain of [$port getName] holds no register that a reset clears"
+  }
+  set inst [lindex $chain $best]
+  return [concat [lreplace $chain $best $best] [list $inst]]
 }
 
 set chains {}
@@ -55,9 +123,11 @@ set count [llength $ordered]
 for {set index 0} {$index < $core_chains} {incr index} {
   set first [expr {$index * $count / $core_chains}]
   set last [expr {($index + 1) * $count / $core_chains - 1}]
-  lappend chains [list $index clk_core [chain_end_fixed [lrange $ordered $first $last]]]
+  set port [$block findBTerm "scan_out\[$index\]"]
+  lappend chains [list $index clk_core [chain_end_fixed [lrange $ordered $first $last] $port]]
 }
-lappend chains [list $core_chains clk_fr [chain_end_fixed [band_order $fr_flops]]]
+set port [$block findBTerm "scan_out\[$core_chains\]"]
+lappend chains [list $core_chains clk_fr [chain_end_fixed [band_order $fr_flops] $port]]
 
 # STITCHING
 proc output_net {inst} {
