@@ -384,7 +384,8 @@ Run and pause
 ~~~~~~~~~~~~~
 
 A ``RUN`` write accepted at ``clk_core`` edge ``m`` acts from the sample
-taken at edge ``m + 1``: a pause still processes the sample of edge ``m``,
+taken at edge ``m + 1``: a pause still processes the sample and the frame
+start of edge ``m`` (a frame start counts there with or without a sample),
 and a resume counts a frame start taken at ``m + 1`` but not one at ``m``.
 A ``STATUS`` read accepted at edge ``m`` returns the state just before ``m``.
 
@@ -477,8 +478,8 @@ leaves reset. A core reset during a run ends it, and a TAP reset does not. From 
   frame count restarts at 0, so the first frame after a resume is frame 1
 - ``STATUS`` and MBIST_STATUS show done and the fail bits when the run ends
 
-The lanes stay paused after BIST, because the memories then hold test
-patterns. A run takes about 6,000 core cycles from the request.
+The lanes stay paused after BIST, because every word of every memory then
+holds zero, the background on which March C- ends. A run takes about 6,000 core cycles from the request.
 
 Where requests meet
 -------------------

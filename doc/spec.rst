@@ -389,7 +389,9 @@ writes. The bank of the unfinished frame is discarded: it is not handed over,
 and it is free again at the next resume. The lane reports paused from the
 first cycle with no accepted sample in the 23 cycles before, once the last
 sample has left both the pipeline and the early-return window, and its
-pipeline clock gate then stops. A
+pipeline clock gate then stops. A frame start in that window ends its frame
+with a hand-over, so the lane reports paused no earlier than that
+hand-over. A
 resume while the pipeline is still draining goes straight to waiting for a
 frame start. ``run`` at 0 wins over a frame start in the same cycle. Samples that arrive
 while a lane is paused or waiting for a frame start are dropped and counted,
@@ -469,7 +471,8 @@ Entry and exit run in ``frd_mbist_ctrl``:
 No ``tc_valid`` or ``fr_valid`` is raised during BIST.
 The framer abandons a drain whenever the synchronized request of the bank
 that it is draining falls, which serves BIST exit and the core reset alike. The lanes stay paused
-after it, because the memories then hold test patterns.
+after it, because every word of every memory then holds zero, the
+background on which March C- ends.
 
 Clocks
 ------

@@ -169,11 +169,13 @@ class frd_axi_driver;
       end
       if (part != null && part.kind == AXI_READ && vif.s_arvalid && vif.s_arready) begin
         part.handshakes++;
+        part.accept_edge = clocks.tick_edge;
         open_reads.push_back(part);
         next++;
       end
       if (part != null && part.kind == AXI_WRITE && vif.s_awvalid && vif.s_awready && vif.s_wvalid && vif.s_wready) begin
         part.handshakes++;
+        part.accept_edge = clocks.tick_edge;
         open_writes.push_back(part);
         next++;
       end

@@ -136,6 +136,7 @@ class frd_lane_model;
   // dropped, and STATUS reads are judged only after that.
   localparam int SETTLED = 20;
   bit        accepted_ring [LANES][RING];
+  bit [1:0]  handover_ring [LANES][RING]; // a frame start that ends a frame with a bank: 1 sure, 2 may overrun
   frd_lane_mode mode_ring [LANES][RING];
   bit        settle_ring [LANES][RING];   // the paused bit of that edge can be settled
   bit [31:0] status_value [RING];
@@ -339,6 +340,24 @@ class frd_lane_model;
     end
   endfunction
 
+  // A finished March C- run leaves every word of every memory at its last background, all zeros.
+  function void march_pattern();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int ch = 0; ch < 256; ch++) begin
+        reference[lane][ch] = 0;
+        reference_known[lane][ch] = 2'b11;
+        state_a[lane][ch] = 0;
+        state_a_known[lane][ch] = 1;
+        state_b[lane][ch] = 0;
+        state_b_known[lane][ch] = 1;
+      end
+      for (int word = 0; word < 512; word++) begin
+        result[lane][word] = 0;
+        result_known[lane][word] = 1;
+      end
+    end
+  endfunction
+
   // RAMP STEP
   function void ramp_write(int lane, bit [15:0] value, longint edge_index);
     bit [15:0] position;
@@ -500,6 +519,7 @@ class frd_lane_model;
       done.handover_time = edge_time + HANDOVER * clocks.core_period;
       done.optional = frame_maybe[lane];
       done.discardable = bist_busy;
+      handover_ring[lane][edge_index % RING] = frame_maybe[lane] ? 2'd2 : 2'd1;
       for (int ch = 0; ch < 256; ch++) begin
         done.words[ch] = result[lane][{frame_bank[lane][0], 8'(ch)}];
         done.known[ch] = result_known[lane][{frame_bank[lane][0], 8'(ch)}];
@@ -680,6 +700,7 @@ class frd_lane_model;
       history_ramp[lane][k] = ramp[lane];
       history_item[lane][k] = null;
       accepted_ring[lane][edge_index % RING] = 0;
+      handover_ring[lane][edge_index % RING] = 0;
       settle_ring[lane][edge_index % RING] = 0;
       if (reset_low || (edge_index >= reset_edge && (in_reset || edge_index < release_edge)))
         continue;
@@ -698,8 +719,10 @@ class frd_lane_model;
       if (mode[lane] == LANE_STOPPING && edge_index > settle_edge[lane])
         mode[lane] = LANE_PAUSED;
       // A frame start inside a RUN write's settling window counts only if its own sample is processed, which
-      // shows 18 edges later.
-      if (fs && (mode[lane] == LANE_RESUMING || mode[lane] == LANE_STOPPING || mode[lane] == LANE_UNDECIDED)) begin
+      // shows 18 edges later. A pause still takes the frame start of its own edge, sample or not.
+      if (fs && mode[lane] == LANE_STOPPING && edge_index == stop_edge[lane] && !v) begin
+        start_frame(lane, edge_index, clocks.core_edge_time);
+      end else if (fs && (mode[lane] == LANE_RESUMING || mode[lane] == LANE_STOPPING || mode[lane] == LANE_UNDECIDED)) begin
         if (!v || mode[lane] == LANE_UNDECIDED || (mode[lane] == LANE_STOPPING && edge_index < stop_edge[lane]))
           frd_report::fail($sformatf("bench: frame start on lane %0d at edge %0d inside a RUN write's settling window, with no sample or a decision open",
                                      lane, edge_index));
@@ -756,18 +779,29 @@ class frd_lane_model;
     settle_paused(edge_index - SETTLED);
   endfunction
 
-  // The lane reports paused from the first cycle with no accepted sample in the 18 before, once its run bit is
-  // clear. While the clear may not have reached the lane yet, only a recent sample makes the bit certain.
+  // The lane reports paused from the first cycle with no accepted sample in the 23 before, once its run bit is
+  // clear. While the clear may not have reached the lane yet, only a recent sample makes the bit certain. A
+  // paused lane hands nothing over, so a frame start that ends a frame with a bank also holds the bit low until
+  // its hand-over.
   function void settle_paused(longint edge_index);
     if (edge_index < RETURN_WINDOW + 2 || (edge_index >= reset_edge && (in_reset || edge_index <= release_edge + 6)))
       return;
     for (int lane = 0; lane < LANES; lane++) begin
       bit recent = 0;
+      bit unsure = 0;
       int k = edge_index % RING;
       if (!settle_ring[lane][k])
         continue;
       for (longint t = edge_index - RETURN_WINDOW; t < edge_index; t++)
         recent |= accepted_ring[lane][t % RING];
+      for (longint t = edge_index - HANDOVER + 1; t < edge_index; t++) begin
+        recent |= handover_ring[lane][t % RING] == 2'd1;
+        unsure |= handover_ring[lane][t % RING] == 2'd2;
+      end
+      if (unsure && !recent) begin
+        status_mask[k][lane] = 0;
+        continue;
+      end
       if (mode_ring[lane][k] == LANE_PAUSED || recent) begin
         status_value[k][lane] = !recent;
         status_mask[k][lane] = 1;

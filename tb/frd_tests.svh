@@ -480,6 +480,7 @@ class frd_tests;
     env.wait_paused(6'h03);
     env.core_cycles(2 * frame_length);
     all_lanes();
+    pause_on_frame_start();
   endtask
 
   // SIX LANES
@@ -543,6 +544,78 @@ class frd_tests;
     env.run_write_clear_of_frames(6'h00, 6'h3F);
     env.wait_paused(6'h3F);
     env.core_cycles(frame_length);
+  endtask
+
+  // PAUSE ON A FRAME START
+  // Every lane is paused by a RUN write accepted at the very edge m of a frame start, with no sample in the 30
+  // edges before. The lanes still take that frame start, so the frame it ends is handed over at m + 19, and as a
+  // paused lane hands nothing over, STATUS must show them running up to that edge and paused from the next one.
+  // Reads are accepted on axi_aclk edges only, so one round reads at m + 20 and the other at m + 18.
+  function bit clear_of_frames(longint edge_index, int margin);
+    for (int lane = 0; lane < LANES; lane++)
+      if (env.next_frame_start(lane, edge_index - margin) <= edge_index + margin)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic pause_on_frame_start();
+    int frame_length = 2100;
+    int handover = frd_lane_model::HANDOVER;
+    bit before_seen = 0;
+    bit after_seen = 0;
+    for (int round = 0; round < 2; round++) begin
+      longint pause_edge;
+      frd_axi_txn parts [$];
+      env.run_write_clear_of_frames(6'h3F, 6'h3F);
+      env.core_cycles(frame_length + 100);
+
+      @(posedge env.axi_vif.aclk);
+      pause_edge = clocks.tick_edge + 60;
+      while (!clear_of_frames(pause_edge, 40))
+        pause_edge += 2;
+      for (int lane = 0; lane < LANES; lane++) begin
+        quiet_samples(lane, pause_edge - 30, 32);
+        env.channelizer.extra_starts[lane].put(pause_edge);
+      end
+
+      // An idle driver offered a transfer at an axi_aclk edge raises valid at the next falling edge, and the
+      // port accepts it two axi_aclk edges later.
+      parts.push_back(env.write_part(12'h010, 0));
+      parts.push_back(env.read_part(12'h014));
+      if (round == 0) begin
+        parts.push_back(env.write_part(12'h008, $urandom()));
+        parts.push_back(env.read_part(12'h014));
+        parts.push_back(env.write_part(12'h008, $urandom()));
+        parts.push_back(env.read_part(12'h014));
+      end else begin
+        parts.push_back(env.read_part(12'h014));
+        parts.push_back(env.write_part(12'h008, $urandom()));
+        parts.push_back(env.read_part(12'h014));
+      end
+      parts.push_back(env.read_part(12'h014));
+      env.until_edge(pause_edge - 4);
+      env.chain(parts);
+      if (parts[0].accept_edge != pause_edge)
+        frd_report::fail($sformatf("bench: RUN write accepted at edge %0d, not at the frame start of edge %0d",
+                                   parts[0].accept_edge, pause_edge));
+      foreach (parts[i])
+        if (parts[i].kind == AXI_READ) begin
+          longint offset = parts[i].accept_edge - pause_edge;
+          bit [5:0] expected = (offset > handover) ? 6'h3F : 6'h00;
+          if (offset == handover - 1)
+            before_seen = 1;
+          if (offset == handover + 1)
+            after_seen = 1;
+          if (parts[i].rdata[5:0] != expected)
+            frd_report::fail($sformatf("STATUS read %0d edges after a pause on a frame start: paused %b, expected %b",
+                                       offset, parts[i].rdata[5:0], expected));
+        end
+      env.wait_paused(6'h3F);
+      env.core_cycles(frame_length);
+    end
+    if (!before_seen || !after_seen)
+      frd_report::fail($sformatf("bench: no STATUS read at edge %0d or %0d after a pause on a frame start",
+                                 handover - 1, handover + 1));
   endtask
 
   // A RUN write accepted about offset edges before a frame start of the lane, followed by STATUS reads back to
@@ -787,6 +860,7 @@ class frd_tests;
     wait_bist_done(request_edge, done);
     done_edge = clocks.core_edge;
     env.model.bist_finished(done_edge, 0);
+    env.model.march_pattern();
     env.scoreboard.run_bits = 0;
     env.framer_monitor.bist_done();
     if (done_edge - request_edge > 8000)
@@ -804,6 +878,11 @@ class frd_tests;
     env.lane_monitor.tc_quiet = 0;
     env.framer_monitor.quiet = 0;
 
+    // every memory holds the last March background, also the words loaded before
+    for (int lane = 0; lane < LANES; lane++)
+      for (int target = 0; target < 3; target++)
+        expect_march_pattern(lane, target, 5);
+
     // loads and resumes work again
     for (int lane = 0; lane < 3; lane++)
       env.load_channels(lane, 0, 24);
@@ -818,6 +897,19 @@ class frd_tests;
     bist_meets_load();
   endtask
 
+  // a memory word after BIST, both halves of a reference
+  task automatic expect_march_pattern(int lane, int target, int channel);
+    bit [31:0] value;
+    bit [1:0] resp;
+    env.poke(12'h020, env.load_address(lane, target, channel));
+    repeat ((target == 0) ? 2 : 1) begin
+      env.read(12'h024, value, resp);
+      if (resp != 0 || value != 0)
+        frd_report::fail($sformatf("lane %0d target %0d channel %0d after memory BIST: word %h, response %0d, expected 0",
+                                   lane, target, channel, value, resp));
+    end
+  endtask
+
   // MBIST_START against a LOAD_DATA access, swept over the cycles around the Update-DR of the start. An access
   // accepted before Update-DR must answer OKAY and take effect. One accepted well after the request has crossed
   // must answer SLVERR and change nothing. Between the two either is right, as long as the response and the
@@ -825,6 +917,9 @@ class frd_tests;
   bit bist_scan_shifting;
 
   task automatic bist_meets_load();
+    int loaded_lane [12];
+    int loaded_target [12];
+    int loaded_channel [12];
     for (int i = 0; i < 12; i++) begin
       bit write = (i % 2 == 0);
       int delay = 3 + (i * 5) / 4;
@@ -840,6 +935,9 @@ class frd_tests;
       env.poke(12'h020, env.load_address(lane, target, channel));
       env.poke(12'h024, $urandom());
       env.poke(12'h020, env.load_address(lane, target, channel));
+      loaded_lane[i] = lane;
+      loaded_target[i] = target;
+      loaded_channel[i] = channel;
       env.scoreboard.bist_race_from = clocks.core_edge;
       env.scoreboard.bist_race_until = clocks.core_edge + 400;
       bist_scan_shifting = 0;
@@ -880,6 +978,7 @@ class frd_tests;
       env.peek(12'h020, value);
       wait_bist_done(request_edge, done);
       env.model.bist_finished(clocks.core_edge, 0);
+      env.model.march_pattern();
       env.scoreboard.run_bits = 0;
       env.scoreboard.bist_race_from = -1;
       env.scoreboard.bist_race_until = -1;
@@ -888,6 +987,10 @@ class frd_tests;
       env.peek(12'h018, value);
       check_mbist_status(32'h4000_0000);
     end
+
+    // each word loaded before a run was overwritten by it
+    for (int i = 0; i < 12; i++)
+      expect_march_pattern(loaded_lane[i], loaded_target[i], loaded_channel[i]);
   endtask
 
   task automatic check_mbist_status(bit [31:0] expected);
