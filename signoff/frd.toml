@@ -94,8 +94,8 @@ reason = "the BIST compare registers load only while BIST runs, when the port-B 
 scheme = "static"
 modes = ["bist"]
 from = ["gen_lane[*].u_lane.fr_rd_data"]
-to = ["u_framer.buffer", "scan_out"]
-reason = "the framer is parked through BIST and takes no read data while the port-B registers run on clk_core; scan_out only matters in shift mode"
+to = ["u_framer.buffer"]
+reason = "the framer is parked through BIST and takes no read data while the port-B registers run on clk_core"
 
 [[crossing]]
 scheme = "static"
