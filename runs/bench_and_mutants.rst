@@ -62,3 +62,45 @@ The survivors still want better tests:
   the last; the value at the end happens to be the same.
 - 107 changes when a paused lane reports empty if a frame start sits in the
   pipeline.
+
+Third draw
+----------
+
+The same draw at commit 45e854a (``build/signoff/mut_all``):
+
+::
+
+    PASS  mutants      2 of 2 items passed, 270 s
+          all: 100 % (at least 85), 30 of 30 caught (2 others proved equivalent, 3 set aside)
+          control: 85 % (at least 70), 17 of 20 caught
+          note: survivor 91 (control) ... u_bist.tail_q[2] inverted ...
+          note: survivor 100 (control) ... '!ld_busy' stuck at 1 ...
+          note: survivor 104 (control) ... 'load_phase_q == 3'd4' stuck at 1 ...
+
+Two runs gained checks. ``lanes`` pauses every lane with a ``RUN`` write
+accepted at the edge of a frame start and reads ``STATUS`` edge-exactly; the
+lane must stay running until that frame's hand-over 19 cycles later, which
+catches 107. ``bist`` reads loaded words back after each BIST run and
+expects zeros, which catches 13: with the compare clock gate stuck off, the
+lane's engine never writes its memories at all, so the old words survive.
+Coverage stayed at 99.63% of lines and 97.74% of branches.
+
+Three survivors remain, and we found no stimulus within the bench's rules
+that shows them:
+
+- 91 leaves a lane's BIST engine clock running while idle. Its only effect
+  on a result is that the compare of the last read of the final March
+  element misses the fail map, which needs a faulty memory cell. The bench
+  may not reach inside the design to plant one. The netlist BIST run does
+  plant one, but it runs on the final netlist, not on mutants.
+- 100 lets BIST start before an accepted load finishes. The request sweep
+  does land loads one cycle before and at the edge where BIST becomes
+  busy, but a load's memory access ends about 3 cycles after its request
+  and the BIST enables rise about 13 cycles after it, with or without the
+  mutant. The mutant only asks the framer to park 2 to 3 cycles earlier,
+  which the two synchronizers of the park handshake hide.
+- 104 captures a load's read data in every phase of the access. The
+  register block reads the lane's read-data register only at the register
+  clock edge right after the last-phase capture, so the extra captures are
+  never seen at the ports.
+
