@@ -118,9 +118,9 @@ $(FLOW_DIR)/merged.gds: $(FLOW_DIR)/final.odb flow/gds.py
 	  -rd layer_map=$(PLATFORM_VIEWS)/sg13g2.map -rd lef_files=$(subst $(space),$(comma),$(GDS_LEF)) \
 	  -rd gds_views=$(subst $(space),$(comma),$(GDS_VIEWS)) > $(FLOW_DIR)/merge.log 2>&1
 
-# Each layer is filled in a run of its own, eight side by side, and the parts
+# Each layer is filled in a run of its own, seven side by side, and the parts
 # are then added to the layout.
-FILL_LAYERS := Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+FILL_LAYERS := Activ Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/merged.gds flow/fill.py
 	@mkdir -p $(FLOW_DIR)/fill
@@ -156,7 +156,7 @@ model-test:
 	$(PYTHON) -m pytest -q model
 
 function-check:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 floorplan-check: $(FLOW_DIR)/placed.odb
 	$(ODB_PYTHON) scripts/check_floorplan.py -- $(FLOW_DIR)/floorplan.def --stage floorplan

@@ -10,23 +10,29 @@
 # gets nothing.
 import pya
 
-# Layer: (number, box width and height, gap between boxes, keep-out from
-# own shapes, whether macros and whether standard cells are solid for it), in
-# um. Metal fill is small and long in the layer's routing direction, since
-# routed wires leave narrow gaps along their tracks.
+# Layer: (number, fill boxes as width and height, gap between boxes,
+# keep-out from own shapes, whether macros and whether standard cells are
+# solid for it), in um. Each box fills what the ones before it left. Metal
+# takes large squares in open areas first, then bars along the layer's routing
+# direction for the narrow gaps between routed wires, then the smallest
+# square. The kit's filler rules ask at least 1.0 um of width, 0.42 um between
+# fill boxes and from the layer's own shapes, and at most 5.0 um on a side.
+HORIZONTAL = [(4.9, 4.9), (4.9, 1.0), (1.0, 1.0)]
+VERTICAL = [(4.9, 4.9), (1.0, 4.9), (1.0, 1.0)]
 FILL = {
-    "Activ": (1, 3.4, 3.4, 1.6, 1.1, True, True),
-    "GatPoly": (5, 2.0, 2.0, 3.6, 1.1, True, True),
-    "Metal1": (8, 2.0, 0.8, 0.3, 0.45, True, False),
-    "Metal2": (10, 0.8, 2.0, 0.3, 0.45, True, False),
-    "Metal3": (30, 2.0, 0.8, 0.3, 0.45, True, False),
-    "Metal4": (50, 0.8, 2.0, 0.3, 0.45, True, False),
-    "Metal5": (67, 2.0, 0.8, 0.3, 0.45, False, False),
-    "TopMetal1": (126, 5.0, 5.0, 3.0, 3.0, False, False),
+    "Activ": (1, [(3.4, 3.4)], 1.6, 1.1, True, True),
+    "Metal1": (8, HORIZONTAL, 0.42, 0.42, True, False),
+    "Metal2": (10, VERTICAL, 0.42, 0.42, True, False),
+    "Metal3": (30, HORIZONTAL, 0.42, 0.42, True, False),
+    "Metal4": (50, VERTICAL, 0.42, 0.42, True, False),
+    "Metal5": (67, HORIZONTAL, 0.42, 0.42, False, False),
+    "TopMetal1": (126, [(5.0, 5.0)], 3.0, 3.0, False, False),
 }
-# GatPoly filler keeps 1.1 um from Activ and its filler, and both keep clear
-# of contacts and wells.
-ALSO_CLEAR = {"Activ": [(5, 0), (6, 0), (31, 0)], "GatPoly": [(1, 0), (1, 22), (6, 0), (31, 0)]}
+# Activ filler keeps clear of GatPoly, contacts and wells. GatPoly gets no
+# filler: the cells alone cover about a fifth of the die, above the kit's
+# global minimum, and filler next to the Activ filler would need end caps
+# over it.
+ALSO_CLEAR = {"Activ": [(5, 0), (6, 0), (31, 0)]}
 FILLER = 22
 NOFILL = 23
 
@@ -63,7 +69,7 @@ def fill_layers():
     output.dbu = dbu
     output_top = output.create_cell(top.name)
     for name in layers.split(","):
-        number, width, height, gap, keepout, macro_solid, cell_solid = FILL[name]
+        number, boxes, gap, keepout, macro_solid, cell_solid = FILL[name]
         blocked = pya.Region()
         for layer_number, datatype in [(number, 0), (number, 2), (number, NOFILL)] + ALSO_CLEAR.get(name, []):
             if cell_solid:
@@ -83,14 +89,19 @@ def fill_layers():
             blocked += macro_boxes.sized(um(keepout))
         free = pya.Region(die.enlarged(-um(2.0), -um(2.0))) - blocked
 
-        fill_cell = output.create_cell(f"fill_{name}")
-        fill_cell.shapes(output.layer(number, FILLER)).insert(pya.Box(0, 0, um(width), um(height)))
-        # Several passes, each on the grid that suits what the one before
-        # left, a gap away from the fill already placed.
-        output_top.fill_region_multi(free, fill_cell.cell_index(), pya.Box(0, 0, um(width + gap), um(height + gap)),
-                                     pya.Vector(um(width + gap), 0), pya.Vector(0, um(height + gap)),
-                                     pya.Vector(um(gap), um(gap)), None, pya.Box())
-        output_top.flatten(-1, True)
+        for index, (box_width, box_height) in enumerate(boxes):
+            if index > 0:
+                placed = pya.Region(output_top.shapes(output.layer(number, FILLER)))
+                free -= placed.sized(um(gap))
+            fill_cell = output.create_cell(f"fill_{name}_{index}")
+            fill_cell.shapes(output.layer(number, FILLER)).insert(pya.Box(0, 0, um(box_width), um(box_height)))
+            # Several passes, each on the grid that suits what the one before
+            # left, a gap away from the fill already placed.
+            output_top.fill_region_multi(free, fill_cell.cell_index(),
+                                         pya.Box(0, 0, um(box_width + gap), um(box_height + gap)),
+                                         pya.Vector(um(box_width + gap), 0), pya.Vector(0, um(box_height + gap)),
+                                         pya.Vector(um(gap), um(gap)), None, pya.Box())
+            output_top.flatten(-1, True)
         fill = output_top.shapes(output.layer(number, FILLER))
         print(f"fill: {name} {fill.size()} shapes over {free.area() * dbu * dbu / 1e6:.2f} mm2 of free area", flush=True)
         drawn = pya.Region(top.begin_shapes_rec(layer(number, 0))) + pya.Region(fill)
