@@ -20,7 +20,8 @@ run() {
   grep -E "^SIGNOFF |checks:|check: " "build/checks/signoff-$name.log" | tail -n 1 | sed 's/^/    /'
 }
 
-run command signoff run signoff/frd.toml -D "layout=$LAYOUT" -j 8
+# SIGNOFF_ARGS adds options, such as --record for the run whose figures are kept.
+run command signoff run signoff/frd.toml -D "layout=$LAYOUT" -j 8 ${SIGNOFF_ARGS:-}
 run scan-sim make scan-sim
 run xcheck make xcheck
 run bist-sim make bist-sim
