@@ -1,0 +1,72 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit 89be2db, its last change (the BIST compare
+registered beside each macro, for a setup miss of 0.42 ns at placement).
+From here on an RTL change needs a reason from a report, a review or a
+failing test, and CI runs the coverage check on every landing.
+
+What the reports asked of the RTL
+---------------------------------
+
+We read the synthesis log, the first full sign-off run
+(``first_full_pass.rst``) and the mutants draw (``bench_and_mutants.rst``)
+for anything that called for a change.
+
+- Synthesis warns of 20 reads that can pass the end of an array, in
+  ``frd_regs``, ``frd_framer`` and ``frd_sine``. We read each one. Every
+  index is bounded by the logic around it: register reads and writes of lane
+  6 and 7 decode to no register, the framer's lane and buffer indices wrap
+  below six and five, and the sine table's folded index is at most 64. The
+  reads stay as they are, and the equivalence proof treats the unknown value
+  of such a read as free.
+- The mutants that survive want better tests, not RTL changes.
+- Sign-off's slack, crossings, structure and equiv checks found nothing in
+  the RTL.
+
+No RTL change was made for the freeze.
+
+Figures at freeze
+-----------------
+
+The outline is derived in the floorplan script from the measured cell area:
+cells and macros at 62% of the core, a die 1.3 times as wide as tall, and a
+margin of 30.24 um (63 sites, 8 rows) all round. The figures come from the
+floorplan stage as committed in a7b4a19, whose inputs the freeze leaves
+unchanged (``build/flow/floorplan.log``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - synthesized cells (sign-off's count, buffers and ties aside)
+     - 104,383
+   * - synthesized standard-cell area
+     - 1,642,385 um2
+   * - standard-cell area with the scan flops, at the floorplan
+     - 1,868,469 um2
+   * - macro area (24 SRAMs)
+     - 2,618,184 um2
+   * - core
+     - 3,084.48 x 2,358.72 um (7.275 mm2), 61.7% used at the floorplan
+   * - die
+     - 3,144.96 x 2,419.20 um, 7,608,287 um2
+   * - lane slice height
+     - 393.12 um
+
+The supply taps, five a rail on the die's horizontal centre line at
+y = 1,209.6 um, stand on the TopMetal1 straps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - tap x (um)
+   * - VDD
+     - 342.24, 972.24, 1,602.24, 2,232.24, 2,862.24
+   * - VSS
+     - 420.24, 1,050.24, 1,680.24, 2,310.24, 2,940.24
+
+The drop solver takes each tap as a point on a node of its strap, within
+5 um of the centre line (see ``first_full_pass.rst``).
