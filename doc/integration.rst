@@ -31,6 +31,11 @@ routed and filled layout.
    * - constraints
      - ``frd.sdc``
 
+The layout's density fill stands on datatype 22 of Activ, Metal1 to
+Metal5 and TopMetal1, in the block's top cell. GatPoly has no fill, since
+the cells alone cover about 19.6% of the die against the kit's 15%. The
+chip's own fill must keep the kit's filler spacing from the block's edge.
+
 The block is not signed off until the README says so. Views built before
 that carry the figures of the run that made them, and nothing more.
 

@@ -58,3 +58,12 @@ Runs
      - 0
      - 2,089,527
      - first_full_pass.rst
+   * - f5ec3e9
+     - filled GDS, whole sign-off
+     - +0.454
+     - 0
+     - +0.069
+     - 0
+     - 1 (TM2.c)
+     - 2,108,491
+     - full_signoff.rst

@@ -13,45 +13,63 @@ blocks, so no flat timing across levels applies.
 
 ![routed and filled layout](runs/final.png)
 
-The routed and filled layout of the first full pass (runs/first_full_pass.rst):
+The routed and filled layout of commit f5ec3e9 (runs/full_signoff.rst):
 reference and loop-state A memories in the west column, loop-state B in the
 middle and the result memories in the east, six lane slices from south to
 north.
 
-**Status: not signed off.** The first full pass reached a routed, filled GDS.
-The sign-off command's full run on it passed every check it finished except
-setup by 16 ps on one path, which the committed flow now meets, and the
-gate-level runs, whose fault was in the bench and which now pass. The run
-ran out of memory before DRC and LVS of the filled GDS finished, and the
-part of DRC that did finish found the fill's GatPoly overlapping its Activ
-fill. `signoff/pending` lists every open
-item with its figure.
+**Status: not signed off; one item open.** The sign-off command's whole run
+on the layout of f5ec3e9 passed every check except TM2.c, the kit's 25%
+minimum density of TopMetal2. The block draws nothing on TopMetal2, which
+belongs to the chip, so this locked check cannot pass at the block's level
+and stays open in `signoff/pending`. The run's only other failures were
+pending rows of checks that had never finished before, since removed.
+The RTL is frozen at 89be2db (runs/rtl_freeze.rst).
 
 ## Targets and results
 
+Figures from the whole sign-off run on the layout of f5ec3e9
+(`build/signoff/frd`, recorded in runs/signoff.csv) unless the row says
+otherwise.
+
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV | setup met in every mode | +0.337 ns worst setup slack | sign-off slack, layout of a7b4a19 |
-| hold, slow, typical and fast | met in every mode | +0.052 ns worst hold slack | sign-off slack, layout of a7b4a19 |
-| slew, capacitance, fanout; clock tree and port skew | met | met | sign-off electrical and clocks, layout of a7b4a19 |
-| throughput | at least 768 M channel-samples/s | 780 | bench `test=workload`, 3efa575 |
-| latency | at most 20 cycles, the same for every sample | 18 in every run, spread 0 | every bench run, 3efa575 |
-| cells | about 105,000 | 104,383 synthesized (sign-off's count), 132,076 placed with spares, decap, tree and repair | full sign-off; flow run of a7b4a19 |
-| outline | 1.3:1, 62% at the start | 3,144.96 x 2,419.20 um, 61.7% at the floorplan | floorplan check, a7b4a19 |
-| static IR drop | 1.6% at the workload's power | VDD 0.80%, VSS 0.70% at 160.6 mW | sign-off ir, 42b72a0 |
-| antenna | none | none | full sign-off, layout of b5c62ad |
-| router DRC, opens, shorts | none | none | full sign-off, layout of b5c62ad |
-| density | within rule on every layer | every layer but TopMetal2 (0% against 25%), which the chip fills | sign-off density deck, layout of b5c62ad |
-| DRC of the filled GDS | clean | 4,870 GFil.j markers from the fill in the first sixth of the extra rules; the rest not finished | open |
-| LVS of the filled GDS | clean | not finished | open |
-| decap | at least 4% of cell area | 4.50% | flow run of a7b4a19 |
-| spare cells | 2% of cell area, within 250 um | 2.92%, farthest point 246 um | flow run of a7b4a19 |
-| TopMetal2 | nothing drawn; TM2.bR | nothing drawn | own check, a7b4a19 |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass | sign-off function checks, 3efa575 |
-| equivalence | final netlist equal to RTL | proved | sign-off equiv on the layout of b5c62ad; own proof, aee5087 |
+| core clock, slow corner, 5% OCV | setup met in every mode | +0.454 ns worst setup slack | sign-off slack, f5ec3e9 |
+| hold, slow, typical and fast | met in every mode | +0.069 ns worst hold slack | sign-off slack, f5ec3e9 |
+| slew, capacitance, fanout; clock tree and port skew | met | met | sign-off electrical and clocks, f5ec3e9 |
+| throughput | at least 768 M channel-samples/s | 780 | bench `test=workload`, f5ec3e9 |
+| latency | at most 20 cycles, the same for every sample | 18 in every run, spread 0 | every bench run, f5ec3e9 |
+| cells | about 105,000 | 104,383 synthesized (sign-off's count), 133,366 placed with spares, decap, tree and repair | sign-off size and placement, f5ec3e9 |
+| outline | 1.3:1, 62% at the start | 3,144.96 x 2,419.20 um, 61.7% at the floorplan, 65.0% routed | floorplan check and sign-off placement, f5ec3e9 |
+| static IR drop | 1.6% at the workload's power | VDD 0.65%, VSS 0.71% at 162.3 mW (estimate) | sign-off ir, f5ec3e9 |
+| antenna | none | none | sign-off antenna, f5ec3e9 |
+| router DRC, opens, shorts | none | none | sign-off routing, f5ec3e9 |
+| DRC of the filled GDS | clean | main and extra rules clean; TM2.c open (TopMetal2 0% against 25%, which the chip fills) | sign-off drc, f5ec3e9 |
+| density | within rule on every layer | Activ 37.1%, Metal1 to Metal5 41.6 to 51.0%, TopMetal1 36.8%, GatPoly from the cells alone | sign-off drc and the flow's report, f5ec3e9 |
+| LVS of the filled GDS | clean | clean | sign-off lvs, f5ec3e9 |
+| final netlist against the RTL | equal | proved, but for 1,285 register next states covered by 64 random runs of 20,000 cycles | sign-off rtl and equiv, f5ec3e9 |
+| gate-level simulation | every run on both netlists | 18 of 18 | sign-off gatesim, f5ec3e9 |
+| decap | at least 4% of cell area | 4.50% | flow run of f5ec3e9 |
+| spare cells | 2% of cell area, within 250 um | 2.88%, farthest point 246 um | flow run of f5ec3e9 |
+| TopMetal2 | nothing drawn; TM2.bR | nothing drawn | own check, f5ec3e9 |
+| scan, reset, BIST on the final netlist | chains shift, outputs known, faults found | pass | own checks, f5ec3e9 |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.6% and 97.7%; 30 of 30 and 17 of 20 | sign-off function checks, f5ec3e9 |
 
 Figures that rest on the SRAMs' typical Liberty (power, and with it the
 drop) are estimates.
+
+## Open items and known weaknesses
+
+- TM2.c stays open, as above. It is the only row in `signoff/pending`.
+- Three mutants survive the bench (91, 100 and 104). None shows at the
+  ports under a stimulus that the bench may apply; runs/bench_and_mutants.rst
+  gives the reason for each.
+- The rtl check covers 1,285 register next states by random runs alone,
+  not by proof.
+- Synthesis warns of 20 reads that can pass an array's end. Each index is
+  bounded by the logic around it (runs/rtl_freeze.rst), so the RTL keeps
+  them.
+- The worst hold slack is 69 ps, at the fast corner.
 
 ## Layout of the repository
 
@@ -78,7 +96,10 @@ which judges every result. `make synth`, `floorplan`, `place`, `cts`,
 `route` and `final` build the layout stage by stage under `build/`; a stage
 reruns when the content of its inputs changes. `make views` writes the
 hand-off views, and `make signoff` rebuilds everything from a clean checkout
-and runs the sign-off command and the project's own checks.
+and runs the sign-off command and the project's own checks
+(`make signoff SIGNOFF_ARGS=--record` also rewrites runs/signoff.csv). A
+whole run takes about an hour and up to about 30 GB, so it is best run
+alone.
 
 The test command, which CI runs, is
 
