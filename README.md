@@ -18,12 +18,11 @@ reference and loop-state A memories in the west column, loop-state B in the
 middle and the result memories in the east, six lane slices from south to
 north.
 
-**Status: not signed off; one item open.** The sign-off command's whole run
-on the layout of f5ec3e9 passed every check except TM2.c, the kit's 25%
-minimum density of TopMetal2. The block draws nothing on TopMetal2, which
-belongs to the chip, so this locked check cannot pass at the block's level
-and stays open in `signoff/pending`. The run's only other failures were
-pending rows of checks that had never finished before, since removed.
+**Status: SIGNOFF OPEN, not signed off.** The sign-off command's whole run
+on the layout of f5ec3e9 (`make signoff` at 369f233) passed 29 checks and
+left one item open: TM2.c, the kit's 25% minimum density of TopMetal2. The
+block draws nothing on TopMetal2, which belongs to the chip, so this locked
+check cannot pass at the block's level and stays open in `signoff/pending`.
 The RTL is frozen at 89be2db (runs/rtl_freeze.rst).
 
 ## Targets and results
