@@ -110,7 +110,11 @@ What is not checked
 - The rtl check proves every output, clock, reset and macro input, and
   14,264 of 15,549 registers' next states, against the RTL. The other
   1,285 (the first named are lane 0's amplitude registers) rest on 64
-  random runs of 20,000 cycles, with no difference found.
+  random runs of 20,000 cycles, with no difference found. The project's
+  own equivalence proof of the final netlist against the RTL (``make
+  equivalence``, run in a clean checkout of 369f233, whose flow rebuilt
+  the same layout) ends EQUIVALENT with scan held off, registers matched
+  freely and an unknown RTL value taken as any value.
 - Power and with it the drop rest on the SRAMs' typical views, and are
   estimates.
 - Inside the 24 SRAMs, DRC and LVS see only the kit's black boxes.

@@ -63,8 +63,11 @@ drop) are estimates.
 - Three mutants survive the bench (91, 100 and 104). None shows at the
   ports under a stimulus that the bench may apply; runs/bench_and_mutants.rst
   gives the reason for each.
-- The rtl check covers 1,285 register next states by random runs alone,
-  not by proof.
+- Sign-off's rtl check covers 1,285 register next states by random runs
+  alone. The project's own equivalence proof (`make equivalence`, in CI)
+  proves the same final netlist equal to the RTL with scan held off,
+  registers matched freely and an unknown RTL value taken as any value
+  (run of 369f233 in a clean checkout).
 - Synthesis warns of 20 reads that can pass an array's end. Each index is
   bounded by the logic around it (runs/rtl_freeze.rst), so the RTL keeps
   them.
