@@ -4,13 +4,13 @@ Whole sign-off run
 The sign-off command ran every check on the layout of commit f5ec3e9, alone
 on the machine (``make signoff SIGNOFF_ARGS=--record``, 8 cores, 61 minutes,
 ``build/signoff/frd``). It is the first whole run to finish. Three changes
-since the first full pass made it possible.
+since the first full pass went into it.
 
 - The metal fill broke the kit's filler rules on every box: 0.8 um bars
   against a minimum width of 1.0 um, 0.3 um apart against 0.42 um. The
-  extra rules marked 12.0 million boxes on Metal1 to Metal5, and the
-  command's reader of that report took 40 GB, which is what stopped both
-  earlier whole runs. Metal now takes 4.9 um squares in open areas, then
+  extra rules marked 11.9 million boxes on Metal1 to Metal5 in a DRC run
+  on the previous layout, and the command's reader of that 3.4 GB report
+  grew to 40 GB and was stopped by the machine running out of memory. Metal now takes 4.9 um squares in open areas, then
   1.0 um bars along the routing direction, then 1.0 um squares.
 - The GatPoly fill overlapped the Activ fill without its end cap (GFil.j,
   4,870 markers), because the two were filled in separate runs. The cells
