@@ -9,8 +9,10 @@ ir_drop_pct = 1.6              # 2% at 1.25 times the peak workload's power
 top_layer = "TopMetal1"
 top_supply_layer = "TopMetal1"
 
-[decks]
-density = true
+# The kit's density deck is not run here. TopMetal2 belongs to the chip, and
+# the deck's global TopMetal2 minimum (25%) can only be met by the chip's own
+# TopMetal2. The density of the layers the block draws is measured by the
+# project's own check on the filled GDS.
 
 # CLOCKS
 [[timing.clock]]
@@ -86,6 +88,13 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 # GOALS
+# The outline is fixed at RTL freeze: 3,144.96 x 2,419.20 um, 1.3 times as
+# wide as tall, 62% used at the floorplan.
+[[goal]]
+figure = "die_area_um2"
+min = 7605000
+max = 7611000
+
 [[goal]]
 figure = "bench_channel_msps"
 min = 768
