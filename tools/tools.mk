@@ -13,3 +13,4 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 # HOOKS
 # laypnr's own reports, sourced at the end of the placement step.
 export FLOW_PLACE_REPORT = tools/place_report.tcl
+export FLOW_ROUTED_REPAIR = tools/routed_repair.tcl
