@@ -71,7 +71,7 @@ $(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.odb flow/picture.tcl
 cts: $(FLOW_DIR)/cts.odb
 
 $(FLOW_DIR)/cts.key: $(FLOW_DIR)/placed.odb FORCE
-	$(call update_key,$(FLOW_DIR)/placed.key flow/cts.tcl)
+	$(call update_key,$(FLOW_DIR)/placed.key flow/cts.tcl flow/scan_order.tcl)
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.key
 	FLOW_FROM=placed FLOW_STEPS="cts" FLOW_TO=cts \
@@ -82,7 +82,7 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.key
 route: $(FLOW_DIR)/routed.odb
 
 $(FLOW_DIR)/routed.key: $(FLOW_DIR)/cts.odb FORCE
-	$(call update_key,$(FLOW_DIR)/cts.key flow/route.tcl flow/route_layers.tcl)
+	$(call update_key,$(FLOW_DIR)/cts.key flow/route.tcl flow/route_layers.tcl $(FLOW_ROUTED_REPAIR))
 
 $(FLOW_DIR)/routed.odb: $(FLOW_DIR)/routed.key
 	FLOW_FROM=cts FLOW_STEPS="route" FLOW_TO=routed \
@@ -133,6 +133,14 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/merged.gds flow/fill.py
 
 $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb flow/picture.tcl
 	FLOW_DEF=$(FLOW_DIR)/final.def FLOW_PICTURE=$@ $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/final_picture.log 2>&1
+
+# LAYOUT FIGURES
+# Placed cells by class, and hold buffers by path class and clock branch.
+.PHONY: layout-figures
+layout-figures: $(FLOW_DIR)/final.odb
+	python3 scripts/placed_cells.py $(FLOW_DIR)/final.def $(subst $(space),$(comma),$(MACROS)) \
+	  > $(FLOW_DIR)/reports/placed_cells.txt
+	FLOW_BUILD=$(FLOW_DIR) $(LAYOUT) scripts/hold_buffers.tcl > $(FLOW_DIR)/reports/hold_buffers.log 2>&1
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

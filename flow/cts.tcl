@@ -236,6 +236,8 @@ lassign [hang_early [list $axi_input] [tap_candidates $root clk_reg] $mean [get_
 puts $tap_report [format "%-44s %-9s %7.3f %7.3f %7.3f %7.0f %7.3f" axi_aclk clk_reg $mean $mean $arrival $distance $at]
 close $tap_report
 
+source flow/scan_order.tcl
+
 # REPAIR
 # Hold is repaired with 0.1 ns in hand, which the SRAM inputs need at
 # sign-off.

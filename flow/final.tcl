@@ -80,8 +80,8 @@ note_figure antenna_violations [check_antennas -report_file $report_dir/final_an
 note_figure unrouted_nets [unrouted_net_count]
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-report_checks -path_delay max -group_path_count 5 -digits 3 > $report_dir/final_setup.rpt
-report_checks -path_delay min -group_path_count 5 -digits 3 > $report_dir/final_hold.rpt
+read_corner_parasitics
+report_checks -path_delay max -group_path_count 5 -digits 3 -scenes [corner_scenes slow] > $report_dir/final_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 -scenes [corner_scenes fast] > $report_dir/final_hold.rpt
 note_timing
 write_summary final

@@ -56,7 +56,9 @@ if {$antenna_count > 0} {
 }
 
 # REPAIR ON EXTRACTED WIRES
-repair_routed_timing -hold_margin 0.05 -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+# The layout tool's own repair on extracted wires stands in its make include.
+set_cut_resistances
+source $::env(FLOW_ROUTED_REPAIR)
 set antenna_count [check_antennas -report_file $report_dir/route_antenna.rpt]
 
 # FILL CELLS
@@ -73,12 +75,12 @@ write_db $build_dir/routed.odb
 write_def $build_dir/routed.def
 set stage_written 1
 drt::check_drc -output_file $report_dir/route_drc.rpt
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_corner_parasitics
 report_worst_slack -max > $report_dir/route_wns.rpt
 report_tns >> $report_dir/route_wns.rpt
 report_worst_slack -min >> $report_dir/route_wns.rpt
-report_checks -path_delay max -group_path_count 5 -digits 3 > $report_dir/route_setup.rpt
-report_checks -path_delay min -group_path_count 5 -digits 3 > $report_dir/route_hold.rpt
+report_checks -path_delay max -group_path_count 5 -digits 3 -scenes [corner_scenes slow] > $report_dir/route_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 -scenes [corner_scenes fast] > $report_dir/route_hold.rpt
 note_timing
 note_figure router_drc [count_markers $report_dir/route_drc.rpt]
 note_figure antenna_violations $antenna_count

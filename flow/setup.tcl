@@ -85,6 +85,54 @@ proc open_stage {stage} {
   set_extraction_rules_file $::platform/rcx_patterns.rules
 }
 
+# EXTRACTED WIRES
+# The extraction takes each cut's resistance from the technology, where
+# sign-off sets these values too.
+proc set_cut_resistances {} {
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+}
+
+# Sign-off extracts once and times the slow corner at 1.12 times the nominal
+# capacitance and the fast one at 0.88. The router's extraction reads about
+# 4% more capacitance than sign-off's on the same rules, and its nominal
+# wires put the slow corner within 7 ps of sign-off's setup slack, where 1.12
+# made it 125 ps worse. So the slow corner takes the wires as extracted, and
+# the fast corner sign-off's factor.
+proc read_corner_parasitics {} {
+  set_cut_resistances
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  set nominal $::build_dir/extracted.spef
+  write_spef $nominal
+  set scenes [lmap scene [sta::scenes] { $scene name }]
+  foreach {corner factor} {slow 1 fast 0.88} {
+    set scaled $::build_dir/extracted_$corner.spef
+    set source [open $nominal r]
+    set target [open $scaled w]
+    while {[gets $source line] >= 0} {
+      if {[string match {\*C_UNIT *} $line]} {
+        if {$line ne "*C_UNIT 1 PF"} {
+          error "unexpected capacitance unit: $line"
+        }
+        puts $target "*C_UNIT $factor PF"
+        break
+      }
+      puts $target $line
+    }
+    fcopy $source $target
+    close $source
+    close $target
+    foreach scene [list $corner bist_$corner] {
+      if {$scene in $scenes} {
+        read_spef -corner $scene $scaled
+      }
+    }
+    file delete $scaled
+  }
+  file delete $nominal
+}
+
 # Latches, clock gates, three-state cells and sg13g2_dfrbp_2 stay out of
 # repair, as they stay out of synthesis.
 set_dont_use {sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_ebufn* sg13g2_einvn* sg13g2_sighold sg13g2_dfrbp_2}

@@ -1,7 +1,8 @@
 # STAGE FIGURES
 # Each stage ends with reports/STAGE.summary, one 'name value' a line, which
-# the flow check reads. Slacks are in ns at the func constraints: setup at the
-# slow corner, hold at the fast one and, as a second line, at the slow one.
+# the flow check reads. Slacks are in ns, over the func and BIST modes: setup
+# at the slow corner, hold at the fast one and, as a second line, at the slow
+# one.
 set report_dir $build_dir/reports
 file mkdir $report_dir
 set ::stage_figures {}
@@ -19,11 +20,22 @@ proc note_figure {name value} {
   dict set ::stage_figures $name $value
 }
 
+# Behind the tree the BIST mode's scenes count too.
+proc corner_scenes {corner} {
+  set names [lmap scene [sta::scenes] { $scene name }]
+  lmap name [list $corner bist_$corner] { if {$name in $names} { set name } else continue }
+}
+
+proc worst_over {corner side} {
+  tcl::mathfunc::min {*}[lmap name [corner_scenes $corner] { sta::worst_slack_scene [scene_named $name] $side }]
+}
+
 proc note_timing {} {
-  note_figure setup_wns_ns [format %.3f [expr {1e9 * [sta::worst_slack_scene [scene_named slow] max]}]]
-  note_figure setup_tns_ns [format %.3f [expr {1e9 * [sta::total_negative_slack_scene_cmd [scene_named slow] max]}]]
-  note_figure hold_wns_ns [format %.3f [expr {1e9 * [sta::worst_slack_scene [scene_named fast] min]}]]
-  note_figure hold_slow_wns_ns [format %.3f [expr {1e9 * [sta::worst_slack_scene [scene_named slow] min]}]]
+  note_figure setup_wns_ns [format %.3f [expr {1e9 * [worst_over slow max]}]]
+  note_figure setup_tns_ns [format %.3f [expr {1e9 * [tcl::mathfunc::min {*}[lmap name [corner_scenes slow] {
+    sta::total_negative_slack_scene_cmd [scene_named $name] max }]]}]]
+  note_figure hold_wns_ns [format %.3f [expr {1e9 * [worst_over fast min]}]]
+  note_figure hold_slow_wns_ns [format %.3f [expr {1e9 * [worst_over slow min]}]]
   note_figure unconstrained_endpoints [llength [unconstrained_endpoints]]
 }
 

@@ -1,0 +1,77 @@
+import re
+import sys
+from collections import Counter
+
+# Instance name patterns of the cells that the flow adds, first match wins.
+ADDED = [
+    ("spare cells", r"^spare_"),
+    ("decap", r"^DECAP_"),
+    ("fill", r"^FILLER_"),
+    ("antenna diodes", r"^ANTENNA_"),
+    ("clock tree", r"^(clkbuf_|macro_clock_|axi_aclk_tap_buffer|port_b_select_buffer)"),
+    ("hold buffers", r"^hold\d+$"),
+    ("setup and load repair", r"^(rebuffer|fanout|load_slew|max_cap|max_length|split|gate_clone)\d+$"),
+    ("port buffers", r"^(input\d+|output\d+|scan_in_buffer_\d+)$"),
+]
+
+
+def components(def_path):
+    listing = False
+    with open(def_path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                listing = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                return
+            if listing and line.lstrip().startswith("- "):
+                fields = line.split()
+                yield fields[1], fields[2]
+
+
+def classify(name, master, macros):
+    if master in macros:
+        return "macros"
+    for label, pattern in ADDED:
+        if re.match(pattern, name):
+            return label
+    if master.startswith("sg13g2_tie"):
+        return "tie cells"
+    if master.startswith("sg13g2_sdf"):
+        return "scan flops (swapped from synthesis flops)"
+    if "/" in name or re.match(r"^_\d+_$", name):
+        return "logic from synthesis"
+    return "other"
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit("usage: placed_cells.py FINAL.def MACRO1,MACRO2,...")
+    macros = set(sys.argv[2].split(","))
+    counts = Counter()
+    unknown = []
+    for name, master in components(sys.argv[1]):
+        label = classify(name, master, macros)
+        counts[label] += 1
+        if label == "other":
+            unknown.append(f"{name} {master}")
+    if not counts:
+        sys.exit(f"no components in {sys.argv[1]}")
+    if unknown:
+        print("cells of no known class:", *unknown[:20], sep="\n  ")
+        sys.exit(1)
+
+    order = ["logic from synthesis", "scan flops (swapped from synthesis flops)", "tie cells", "port buffers",
+             "clock tree", "hold buffers", "setup and load repair", "spare cells", "antenna diodes"]
+    placed = 0
+    print(f"{'class':<44} {'cells':>8}")
+    for label in order:
+        print(f"{label:<44} {counts[label]:>8}")
+        placed += counts[label]
+    print(f"{'placed cells, without decap and fill':<44} {placed:>8}")
+    print(f"{'decap':<44} {counts['decap']:>8}")
+    print(f"{'fill':<44} {counts['fill']:>8}")
+    print(f"{'macros':<44} {counts['macros']:>8}")
+
+
+main()
