@@ -2,7 +2,7 @@
 # Written from the routed and filled layout into build/views. Each view is
 # rebuilt when the checksums of its inputs change, as the flow's stages are.
 FLOW_DIR ?= build/flow
-VIEWS_DIR := build/views
+VIEWS_DIR ?= build/views
 VIEWS_SCRIPT := flow/views.tcl
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 SPEF_CORNERS := slow_1p08V_125C fast_1p32V_m40C
@@ -13,13 +13,18 @@ SPEF_VIEWS := $(VIEW_CORNERS:%=$(VIEWS_DIR)/frd_%.spef)
 LIBERTY_VIEWS := $(VIEW_CORNERS:%=$(VIEWS_DIR)/frd_%.lib)
 VIEW_SDC := $(VIEWS_DIR)/constraints/frd_func.sdc $(VIEWS_DIR)/constraints/frd_common.sdc
 
-.PHONY: views FORCE
+.PHONY: views view-check FORCE
 
 # One layout session runs at a time, each on the flow's eight threads.
 .NOTPARALLEL: views
 
 views: $(COPIED_VIEWS) $(VIEWS_DIR)/frd.lef $(SPEF_CORNERS:%=$(VIEWS_DIR)/frd_%.spef) \
-  $(LIBERTY_VIEWS) $(VIEWS_DIR)/frd.sdc
+  $(LIBERTY_VIEWS) $(VIEWS_DIR)/frd.sdc $(VIEWS_DIR)/frd_scan.txt $(VIEWS_DIR)/frd_bist.rst
+
+# Each view opens with the commit of the checkout that wrote it and the
+# stage that it was written from. GDS has no comment, so it goes without.
+STAMP_SCRIPT := scripts/stamp_view.py
+STAMP = $(PYTHON) $(STAMP_SCRIPT) --stage final --database $(FLOW_DIR)/final.odb
 
 # LAYOUT AND NETLIST
 # The netlist is written with the final database, which has the rule.
@@ -27,27 +32,33 @@ $(VIEWS_DIR)/frd.gds.key: $(FLOW_DIR)/final.gds FORCE
 	$(call update_key,$(FLOW_DIR)/final.gds)
 
 $(VIEWS_DIR)/frd.v.key: $(FLOW_DIR)/final.odb FORCE
-	$(call update_key,$(FLOW_DIR)/final.v)
+	$(call update_key,$(FLOW_DIR)/final.v $(STAMP_SCRIPT))
 
-$(COPIED_VIEWS): $(VIEWS_DIR)/frd.%: $(VIEWS_DIR)/frd.%.key
-	cp $(FLOW_DIR)/final.$* $@
+$(VIEWS_DIR)/frd.gds: $(VIEWS_DIR)/frd.gds.key
+	cp $(FLOW_DIR)/final.gds $@
+
+$(VIEWS_DIR)/frd.v: $(VIEWS_DIR)/frd.v.key
+	cp $(FLOW_DIR)/final.v $@
+	$(STAMP) $@
 
 # ABSTRACT
 $(VIEWS_DIR)/frd.lef.key: $(FLOW_DIR)/final.odb FORCE
-	$(call update_key,$(FLOW_DIR)/final.odb $(VIEWS_SCRIPT))
+	$(call update_key,$(FLOW_DIR)/final.odb $(VIEWS_SCRIPT) $(STAMP_SCRIPT))
 
 $(VIEWS_DIR)/frd.lef: $(VIEWS_DIR)/frd.lef.key
 	VIEWS_TASK=abstract $(LAYOUT) $(VIEWS_SCRIPT) > $(VIEWS_DIR)/abstract.log 2>&1
+	$(STAMP) $@
 
 # PARASITICS
 # One extraction serves every corner. The typical file is kept for the
 # typical timing view.
 $(VIEWS_DIR)/parasitics.key: $(FLOW_DIR)/final.odb FORCE
-	$(call update_key,$(FLOW_DIR)/final.odb $(VIEWS_SCRIPT) $(EXTRACTION_RULES))
+	$(call update_key,$(FLOW_DIR)/final.odb $(VIEWS_SCRIPT) $(EXTRACTION_RULES) $(STAMP_SCRIPT))
 
 $(SPEF_VIEWS) &: $(VIEWS_DIR)/parasitics.key
 	VIEWS_TASK=parasitics VIEWS_CORNERS="$(VIEW_CORNERS)" $(LAYOUT) $(VIEWS_SCRIPT) \
 	  > $(VIEWS_DIR)/parasitics.log 2>&1
+	for view in $(SPEF_VIEWS); do $(STAMP) $$view || exit 1; done
 
 # TIMING MODELS AND CONSTRAINTS
 # The driving cells name the slow library, and write_timing_model would count
@@ -58,16 +69,65 @@ $(VIEW_SDC): $(VIEWS_DIR)/constraints/%.sdc: constraints/%.sdc
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 
 $(LIBERTY_VIEWS:%=%.key): $(VIEWS_DIR)/frd_%.lib.key: $(VIEWS_DIR)/frd_%.spef $(VIEW_SDC) FORCE
-	$(call update_key,$(FLOW_DIR)/final.odb $(VIEWS_DIR)/frd_$*.spef $(VIEW_SDC) $(VIEWS_SCRIPT))
+	$(call update_key,$(FLOW_DIR)/final.odb $(VIEWS_DIR)/frd_$*.spef $(VIEW_SDC) $(VIEWS_SCRIPT) $(STAMP_SCRIPT))
 
 # Each corner is written in a session of its own.
 $(LIBERTY_VIEWS): $(VIEWS_DIR)/frd_%.lib: $(VIEWS_DIR)/frd_%.lib.key
 	VIEWS_TASK=timing VIEWS_CORNER=$* $(LAYOUT) $(VIEWS_SCRIPT) > $(VIEWS_DIR)/timing_$*.log 2>&1
+	$(STAMP) $@
 
 # The integrator's constraints: the func mode as read at the slow corner,
 # each port budget referred to a register clock pin, and no driving cells.
 $(VIEWS_DIR)/frd.sdc.key: $(VIEWS_DIR)/frd_slow_1p08V_125C.spef $(VIEW_SDC) FORCE
-	$(call update_key,$(FLOW_DIR)/final.odb $(VIEWS_DIR)/frd_slow_1p08V_125C.spef $(VIEW_SDC) $(VIEWS_SCRIPT))
+	$(call update_key,$(FLOW_DIR)/final.odb $(VIEWS_DIR)/frd_slow_1p08V_125C.spef $(VIEW_SDC) $(VIEWS_SCRIPT) \
+	  $(STAMP_SCRIPT))
 
 $(VIEWS_DIR)/frd.sdc: $(VIEWS_DIR)/frd.sdc.key
 	VIEWS_TASK=constraints VIEWS_CORNER=slow_1p08V_125C $(LAYOUT) $(VIEWS_SCRIPT) > $(VIEWS_DIR)/constraints.log 2>&1
+	$(STAMP) $@
+
+# SCAN DESCRIPTION
+# The chains are traced in the database from each scan_in port to its
+# scan_out port. Their clocks, lengths and end registers must be those of the
+# chain report that the scan shift testbench reads, and the pin settings
+# those that it holds.
+SCAN_VIEW_SCRIPT := flow/scan_view.tcl
+SCAN_TESTBENCH := tests/netlist/frd_scan_tb.sv
+
+$(VIEWS_DIR)/frd_scan.txt.key: $(FLOW_DIR)/final.odb FORCE
+	$(call update_key,$(FLOW_DIR)/final.odb $(SCAN_VIEW_SCRIPT) constraints/frd_shift.sdc constraints/frd_common.sdc \
+	  $(SCAN_CHAINS) $(SCAN_TESTBENCH) scripts/check_scan_view.py $(STAMP_SCRIPT))
+
+$(VIEWS_DIR)/frd_scan.txt: $(VIEWS_DIR)/frd_scan.txt.key
+	VIEWS_DIR=$(VIEWS_DIR) FLOW_BUILD=$(FLOW_DIR) $(LAYOUT) $(SCAN_VIEW_SCRIPT) > $(VIEWS_DIR)/scan.log 2>&1
+	$(PYTHON) scripts/check_scan_view.py $@ $(SCAN_CHAINS) $(SCAN_TESTBENCH)
+	$(STAMP) $@
+
+# BIST DESCRIPTION
+# The macro of every fail map bit is traced in the database, and the rest is
+# read from the RTL. The bit of the macro that the fault simulation breaks
+# must be the one that it expects, and its figure for the length of a run is
+# quoted when the simulation has run on this netlist.
+BIST_VIEW_SCRIPT := flow/bist_view.tcl
+BIST_LOG := $(SIM_DIR)/bist/bist.log
+
+$(VIEWS_DIR)/frd_bist.rst.key: $(FLOW_DIR)/final.odb FORCE
+	$(call update_key,$(FLOW_DIR)/final.odb $(BIST_VIEW_SCRIPT) scripts/bist_description.py $(RTL) \
+	  $(wildcard $(BIST_LOG)) $(STAMP_SCRIPT))
+
+$(VIEWS_DIR)/frd_bist.rst: $(VIEWS_DIR)/frd_bist.rst.key
+	VIEWS_DIR=$(VIEWS_DIR) FLOW_BUILD=$(FLOW_DIR) $(LAYOUT) $(BIST_VIEW_SCRIPT) > $(VIEWS_DIR)/bist.log 2>&1
+	$(PYTHON) scripts/bist_description.py $(VIEWS_DIR)/bist_map.txt $@ --fault-instance '$(BIST_FAULT_INSTANCE)' \
+	  --fault-map $(BIST_FAULT_MAP) --simulation-log $(BIST_LOG) --netlist $(FLOW_DIR)/final.v
+	$(STAMP) $@
+
+# TIMING VIEW CHECK
+# Each Liberty view in a wrapper against the flat timing of the netlist view
+# with its corner's parasitics, by port group, one corner to a session. The
+# views are checked as they stand and are not rebuilt first.
+VIEW_CHECK_DIR ?= build/view_check
+STA ?= sta
+
+view-check:
+	$(PYTHON) scripts/view_check.py --views $(VIEWS_DIR) --out $(VIEW_CHECK_DIR) --corners "$(VIEW_CORNERS)" \
+	  --sta $(STA) --threads 4

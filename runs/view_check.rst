@@ -1,0 +1,121 @@
+Timing views against flat timing
+================================
+
+We held each Liberty view to the flat timing of the routed block, port group
+by port group, at the three corners of the views. The layout is that of
+commit f5ec3e9, the one in ``build/flow`` and ``build/views``. For the check
+``make views`` wrote a second set of views into ``build/views_dev`` from the
+same ``final.odb``, with the new first-line stamp, at checkout 89ea5a1 with
+uncommitted changes. These views differ from ``build/views`` in their first
+line alone, and the check ran on them:
+
+::
+
+    make view-check VIEWS_DIR=build/views_dev VIEW_CHECK_DIR=build/views_dev/view_check
+
+Each corner takes two OpenSTA sessions. The flat one reads the netlist view
+with the corner's SPEF, the other a wrapper with the cell ``frd`` from the
+corner's Liberty view. Both read ``frd.sdc`` with every ``-reference_pin``
+taken out, so each port budget counts from the clock edge at the port. The
+sign-off counts it from the mean register clock arrival, for ``clk_core``
+about 2.5 ns later at the slow corner, which is why the inputs show negative
+hold and ``tc_`` negative setup here. The wrapper's constraints leave out what names
+the block's inside (``clk_reg`` and the case analysis on the BIST control
+registers). A flat session takes 29 to 40 s on 4 threads, a wrapper session
+under a second, and the whole check 1 min 39 s.
+
+Register clock
+--------------
+
+The views have no ``clk_reg``, so the AXI4-Lite registers meet ``clk_core``
+at the model's pins. The first wrapper run captured the AXI4-Lite inputs at
+the next core edge and came out about a core period short (-6.72 ns against
+0.93 ns at the slow corner). With a multicycle of 2
+(hold at the launch edge) the setup figures came within the core period, but
+the model stayed optimistic, because its capture clock brought the core
+clock's setup uncertainty (0.231 ns) where the flat path has the register
+clock's (0.462 ns). The wrapper now gives the paths from ``axi_aclk`` to
+``clk_core`` the register clock's uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``axi_`` setup, model minus flat (ns)
+     - slow
+     - typ
+     - fast
+   * - multicycle alone
+     - +0.038
+     - +0.111
+     - +0.153
+   * - with the register clock's uncertainty
+     - -0.193
+     - -0.120
+     - -0.078
+
+What is left is the clock reconvergence credit. The forwarded ``axi_aclk``
+and the register block's clock leave one clock gate
+(``u_clkrst/u_reg_gate/u_icg``), so the flat timing takes back the derate on
+their common path, and the model, whose arcs are separate, cannot. From the
+hold path of ``axi_awvalid`` at the slow corner:
+
+::
+
+    flat:   -0.19    2.45   clock reconvergence pessimism     slack 0.44
+    model:   0.000   0.050  clock reconvergence pessimism     slack 0.247
+
+Result
+------
+
+The model is within 5 ps of the flat timing in every group but ``axi_``, which
+is pessimistic by the reconvergence credit at every corner, beyond the
+check's 50 ps. ``make view-check`` therefore fails.
+
+::
+
+    group  corner           timing view              setup flat  model   diff    hold flat  model   diff    verdict
+    ch_    slow_1p08V_125C  frd_slow_1p08V_125C.lib  5.531       5.531   +0.000  -2.294     -2.294  +0.000  ok
+    tc_    slow_1p08V_125C  frd_slow_1p08V_125C.lib  -0.494      -0.496  -0.002  2.813      2.812   -0.001  ok
+    fr_    slow_1p08V_125C  frd_slow_1p08V_125C.lib  1.106       1.106   -0.001  -1.196     -1.197  -0.000  ok
+    axi_   slow_1p08V_125C  frd_slow_1p08V_125C.lib  0.932       0.739   -0.193  0.440      0.247   -0.193  OFF
+    jtag_  slow_1p08V_125C  frd_slow_1p08V_125C.lib  6.936       6.936   +0.000  -0.058     -0.059  -0.001  ok
+    scan_  slow_1p08V_125C  frd_slow_1p08V_125C.lib  0.489       0.484   -0.005  -1.903     -1.903  -0.000  ok
+    ch_    typ_1p20V_25C    frd_typ_1p20V_25C.lib    5.057       5.057   +0.000  -1.375     -1.375  -0.000  ok
+    tc_    typ_1p20V_25C    frd_typ_1p20V_25C.lib    1.150       1.150   +0.000  1.707      1.707   +0.000  ok
+    fr_    typ_1p20V_25C    frd_typ_1p20V_25C.lib    2.721       2.721   -0.000  -0.735     -0.735  +0.000  ok
+    axi_   typ_1p20V_25C    frd_typ_1p20V_25C.lib    3.487       3.367   -0.120  0.265      0.146   -0.119  OFF
+    jtag_  typ_1p20V_25C    frd_typ_1p20V_25C.lib    7.653       7.653   -0.000  -0.101     -0.101  +0.000  ok
+    scan_  typ_1p20V_25C    frd_typ_1p20V_25C.lib    2.489       2.488   -0.001  -1.207     -1.207  -0.000  ok
+    ch_    fast_1p32V_m40C  frd_fast_1p32V_m40C.lib  4.768       4.767   -0.000  -0.867     -0.867  -0.000  ok
+    tc_    fast_1p32V_m40C  frd_fast_1p32V_m40C.lib  2.088       2.088   -0.000  1.079      1.079   -0.000  ok
+    fr_    fast_1p32V_m40C  frd_fast_1p32V_m40C.lib  3.632       3.632   +0.000  -0.478     -0.478  +0.000  ok
+    axi_   fast_1p32V_m40C  frd_fast_1p32V_m40C.lib  4.929       4.851   -0.078  0.162      0.085   -0.077  OFF
+    jtag_  fast_1p32V_m40C  frd_fast_1p32V_m40C.lib  8.067       8.067   +0.000  -0.101     -0.100  +0.001  ok
+    scan_  fast_1p32V_m40C  frd_fast_1p32V_m40C.lib  3.629       3.628   -0.000  -0.803     -0.804  -0.000  ok
+    view check FAIL: 3 of 18 group figures beyond 50 ps or without a path (ns, slack)
+
+A wrong input fails as it should. The fast corner's view against the slow
+corner's flat timing puts every group out, by 0.04 to 3.9 ns:
+
+::
+
+    python3 scripts/view_check.py --views build/views_dev --out build/views_dev/view_check_wrong_corner \
+      --corners slow_1p08V_125C --liberty build/views_dev/frd_fast_1p32V_m40C.lib
+
+    ch_    slow_1p08V_125C  frd_fast_1p32V_m40C.lib  5.531       4.767  -0.763  -2.294     -0.867  +1.427  OFF
+    tc_    slow_1p08V_125C  frd_fast_1p32V_m40C.lib  -0.494      2.088  +2.582  2.813      1.079   -1.733  OFF
+    axi_   slow_1p08V_125C  frd_fast_1p32V_m40C.lib  0.932       4.851  +3.919  0.440      0.085   -0.355  OFF
+    view check FAIL: 6 of 6 group figures beyond 50 ps or without a path (ns, slack)
+
+Open
+----
+
+- ``axi_`` stays beyond 50 ps. The error is on the safe side, and a model
+  that carries the common clock path would need a generated clock inside the
+  Liberty view, which the timing model writer does not give.
+- The figures count from the port clock edge, not from the sign-off's
+  reference pins, so this check compares the models and does not restate
+  the port budgets.
+- ``rst_core_n`` and ``rst_fr_n`` are in no group and were not compared.
+  ``jtag_trst_n`` is in ``jtag_`` with its maximum delay, but its paths are
+  not the group's worst.
