@@ -158,7 +158,7 @@ SIGNOFF_CONFIG := signoff/frd.toml
 PYTHON ?= python3
 ODB_PYTHON = openroad -python -exit
 
-.PHONY: test ci signoff model-test function-check floorplan-check early-check flow-check
+.PHONY: test ci signoff model-test function-check floorplan-check early-check flow-check density-check
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -175,6 +175,9 @@ early-check: $(FLOW_DIR)/placed.odb
 
 flow-check:
 	$(PYTHON) scripts/check_flow.py $(FLOW_DIR)
+
+density-check:
+	$(PYTHON) scripts/check_density.py $(FLOW_DIR)/final.gds --out build/density
 
 test ci:
 	bash scripts/run_checks.sh

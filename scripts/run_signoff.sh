@@ -20,6 +20,11 @@ run() {
   grep -E "^SIGNOFF |checks:|check: " "build/checks/signoff-$name.log" | tail -n 1 | sed 's/^/    /'
 }
 
+# The density deck takes about ten minutes on a few cores, so it runs beside
+# the sign-off command, and its verdict is read after the others.
+run density python3 scripts/check_density.py "$LAYOUT/final.gds" --out build/density > build/checks/density.out &
+density=$!
+
 # SIGNOFF_ARGS adds options, such as --record for the run whose figures are kept.
 run command signoff run signoff/frd.toml -D "layout=$LAYOUT" -j 8 ${SIGNOFF_ARGS:-}
 run scan-sim make scan-sim
@@ -28,6 +33,15 @@ run bist-sim make bist-sim
 run topmetal2 "$PYTHON_KLAYOUT" scripts/check_topmetal2.py "$LAYOUT/final.gds"
 run physical python3 scripts/check_physical.py "$LAYOUT/reports/physical.txt"
 run flow-results python3 scripts/check_flow.py "$LAYOUT"
+
+# Figures for the record: the worst paths of each mode, the placed cells by
+# class and the hold buffers by path class.
+run worst-paths python3 scripts/worst_paths.py build/signoff/frd
+run layout-figures make layout-figures FLOW_DIR="$LAYOUT"
+
+wait "$density" || true
+cat build/checks/density.out
+grep -q "^PASS density" build/checks/density.out || failed=$((failed + 1))
 
 echo "signoff scripts: $failed failed"
 [ "$failed" -eq 0 ]
