@@ -1,16 +1,18 @@
 Integration notes
 =================
 
-``frd`` is handed to chip integration as one hardened block. This note gives
-what the chip needs around it. Ports and registers are in *MAPUTO-FRD
-interface*, and the reasons behind the numbers in *MAPUTO-FRD
-specification*.
+``frd`` is handed to chip integration as one hardened block. These notes give
+what the chip must place, supply, time and test around it. Ports and
+registers are in *MAPUTO-FRD interface*, and the reasons behind the numbers
+in *MAPUTO-FRD specification*.
 
 Views
 -----
 
 ``make views`` writes the hand-off views into ``build/views/`` from the
-routed and filled layout.
+routed and filled layout. Every view but the GDS opens with a comment that
+names the commit of the checkout that wrote it and the flow stage that it was
+written from.
 
 .. list-table::
    :header-rows: 1
@@ -30,36 +32,66 @@ routed and filled layout.
      - ``frd_slow_1p08V_125C.spef``, ``frd_fast_1p32V_m40C.spef``
    * - constraints
      - ``frd.sdc``
+   * - scan chains, traced in the layout
+     - ``frd_scan.txt``
+   * - memory BIST, with the macro of each fail bit
+     - ``frd_bist.rst``
 
-The layout's density fill stands on datatype 22 of Activ, Metal1 to
-Metal5 and TopMetal1, in the block's top cell. GatPoly has no fill, since
-the cells alone cover about 19.6% of the die against the kit's 15%. The
-chip's own fill must keep the kit's filler spacing from the block's edge.
-
-The block is not signed off until the README says so. Views built before
-that carry the figures of the run that made them, and nothing more.
+Each timing view was written in a session with only its own corner's
+libraries loaded, from the func constraints without their driving cells, so
+that no view carries another corner's clock-to-output or a driver's delay.
 
 Outline and pins
 ----------------
 
-The die is 3,144.96 x 2,419.20 um. Signals and the supply grid use Metal1 to
-TopMetal1. TopMetal2 holds nothing of the block and belongs to the chip.
+The die is 3,144.96 x 2,419.20 um, and the origin is its lower left corner.
+Signals and the supply grid use Metal1 to TopMetal1. TopMetal2 holds
+nothing of the block and belongs to the chip.
 
-- West edge: the channelizer ports of each lane, inside that lane's sixth of
-  the height, lane 0 at the south, in bit order.
-- East edge: the tone-correction ports of each lane, likewise, and the
-  framer port at the middle of the edge.
-- North edge: scan and test, the TAP, clocks and resets, then the AXI4-Lite
-  port.
+.. list-table::
+   :header-rows: 1
 
-Every port expects a driver no weaker than ``sg13g2_buf_4`` and a load of at
-most 20 fF, as the constraints assume.
+   * - edge
+     - ports
+     - layer
+   * - west
+     - ``ch_*`` (156), each lane inside its sixth of the height, lane 0 at
+       the south, in bit order
+     - Metal3
+   * - east
+     - ``tc_*`` (150), likewise by lane, and ``fr_*`` (46) at the middle of
+       the edge
+     - Metal3
+   * - north
+     - scan and test (34), ``jtag_*`` (5), ``clk_core``, ``clk_fr``,
+       ``rst_core_n``, ``rst_fr_n``, then ``axi_*`` (113, ``axi_aclk``
+       among them)
+     - Metal2
 
-Supply
-------
+The LEF closes every layer from Metal1 to TopMetal1 over the whole die
+(one obstruction a layer), so the chip routes over the block on TopMetal2
+alone and reaches the supply pins from above. VDD and VSS are pins on the
+TopMetal1 straps: 35 each, 8 um wide at a 90 um pitch, VDD and VSS 12 um
+apart, running north to south between y = 30.02 and 2,389.18 um.
 
-VDD and VSS enter from TopMetal2 taps that the chip draws over the block's
-TopMetal1 straps, five per rail on the die's horizontal centre line:
+Every input expects a driver no weaker than ``sg13g2_buf_4`` and every
+output a load of at most 20 fF, as the constraints assume.
+
+TopMetal2 over the block
+------------------------
+
+The chip draws on TopMetal2 over the block:
+
+- the supply taps, one strap of its grid over each of the block's tap
+  positions, five a rail on the die's horizontal centre line (table below)
+- its own TopMetal2 fill, which the block leaves to it, up to the kit's
+  density rules for TopMetal2 (TM2.c asks 25% over the chip)
+- its signal wires across the block
+
+TopMetal2 lines wider than 5 um that run side by side for more than 50 um
+must stand 5 um apart (the kit's TM2.bR), straps and rings included. Each
+VSS tap stands 78 um east of its VDD tap, so straps over the two of a pair
+have room for that spacing at any width up to 73 um.
 
 .. list-table::
    :header-rows: 1
@@ -71,40 +103,185 @@ TopMetal1 straps, five per rail on the die's horizontal centre line:
    * - VSS
      - 420.24, 1,050.24, 1,680.24, 2,310.24, 2,940.24
 
-The TopMetal1 straps are 8 um wide at a 90 um pitch, VDD and VSS 12 um
-apart. The block's static drop is judged at these taps alone. The chip's own
-drop adds to it, so the chip's share of the supply budget must leave the
-block's 1.6% at the workload's power. TopMetal2 lines over the block must
-keep 5 um between lines wider than 5 um that run side by side for more than
-50 um (the kit's TM2.bR).
+The block's density fill stands on datatype 22 of Activ, Metal1 to Metal5
+and TopMetal1, in its top cell. GatPoly has no fill, since the cells alone
+cover about 19.6% of the die against the kit's 15%. The chip's own fill must
+keep the kit's filler spacing from the block's edge. The densities of the
+layers the block draws, from the kit's density deck on the filled GDS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - density
+   * - Activ
+     - 37.1%
+   * - GatPoly
+     - 19.6%
+   * - Metal1
+     - 41.6%
+   * - Metal2
+     - 38.2%
+   * - Metal3
+     - 40.3%
+   * - Metal4
+     - 47.7%
+   * - Metal5
+     - 51.0%
+   * - TopMetal1
+     - 36.8%
+
+Supply and drop
+---------------
+
+The static drop limit is 2% of the supply per rail at 1.25 times the peak
+power, for the block and the chip together, since their drops add. The peak
+case is the testbench's workload (every lane at one sample per cycle, loops
+slewing, the framer draining). The block's own drop is measured from the
+five taps a rail, with the taps held at the supply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - block, at the workload
+     - block, at 1.25 times
+     - left for the chip, at 1.25 times
+   * - VDD
+     - 0.65%
+     - 0.81%
+     - 1.19%
+   * - VSS
+     - 0.71%
+     - 0.89%
+     - 1.11%
+
+The workload's power is 162.3 mW at the typical corner. It rests on the
+SRAMs' typical Liberty views, which are the only ones with power, so it and
+the drop are estimates. The figures are from sign-off's whole run on the
+layout of f5ec3e9.
 
 Clocks
 ------
 
-- ``clk_core`` (130 MHz) and ``clk_fr`` (100 MHz) are asynchronous to each
-  other. ``jtag_tck`` runs at up to 25 MHz.
-- The AXI4-Lite master must be clocked by ``axi_aclk``, which the block
-  forwards from its internal register clock. Its phase against ``clk_core``
-  is set by when the core reset is released, so the master may not use a
-  divided ``clk_core`` of its own.
-- AXI4-Lite inputs are due 7.7 ns after the ``axi_aclk`` pin's rising edge
-  and outputs are valid 7.7 ns before the next, as the limits give.
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period (ns)
+     - notes
+   * - ``clk_core``
+     - input ``clk_core``
+     - 7.6923
+     - lanes, BIST, result memories' port A
+   * - register clock
+     - output ``axi_aclk``
+     - 15.3846
+     - gated from ``clk_core`` inside the block and forwarded; the SoC's
+       AXI4-Lite master must run on ``axi_aclk``
+   * - ``clk_fr``
+     - input ``clk_fr``
+     - 10.0
+     - framer, asynchronous to ``clk_core``
+   * - ``jtag_tck``
+     - input ``jtag_tck``
+     - 40.0
+     - TAP, asynchronous to both
+
+The phase of the register clock against ``clk_core`` is set by when the core
+reset is released, so the master may not use a divided ``clk_core`` of its
+own.
+
+Port budgets, in ns, leave the rest of each period to the chip. Each counts
+from the reference pin that ``frd.sdc`` names: for the channelizer,
+tone-correction, framer and TAP ports a register clock pin at the mean clock
+arrival of its domain, and for AXI4-Lite the ``axi_aclk`` pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+   * - ``ch_*``
+     - ``clk_core``
+     - 3.1
+     -
+   * - ``tc_*``
+     - ``clk_core``
+     -
+     - 3.8
+   * - ``fr_*``
+     - ``clk_fr``
+     - 4.5
+     - 4.5
+   * - ``axi_*``
+     - ``axi_aclk``
+     - 7.7
+     - 7.7
+   * - ``jtag_*``
+     - ``jtag_tck``
+     - 10.0
+     - 10.0
+   * - ``scan_*``
+     - ``clk_core`` (chain 15: ``clk_fr``)
+     - a quarter period
+     - a quarter period
+
+The timing views have no register clock, so the AXI4-Lite inputs and
+outputs meet ``clk_core`` at the model's pins. A chip-level run must give
+those paths a multicycle of 2 (hold at the launch edge) and the inputs the
+register clock's uncertainty. On these paths a view stays pessimistic by the
+clock reconvergence credit that flat timing takes between ``axi_aclk`` and
+the register clock, up to 0.19 ns at the slow corner. ``make view-check``
+holds each view to the flat timing of the routed block by port group; the
+other groups agree within 5 ps (runs/view_check.rst).
 
 Resets
 ------
 
-Each reset is asserted asynchronously and released inside the block. The
-minimum lengths (16 ``clk_core`` cycles, 8 ``clk_fr`` cycles and 2
-``jtag_tck`` cycles) and what each reset does alone are in the
-specification's "Resets".
+Each reset is asserted asynchronously and released inside the block through
+a two-flop synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it does alone
+   * - ``rst_core_n``
+     - 16 ``clk_core`` cycles with ``clk_core`` running
+     - clears the lanes, the register block and BIST; ``axi_aclk`` stops
+       while it is low; memory contents are kept
+   * - ``rst_fr_n``
+     - 8 ``clk_fr`` cycles with ``clk_fr`` running
+     - clears the framer; a drain in progress is lost and drained again
+       from its first word
+   * - ``jtag_trst_n``
+     - 2 ``jtag_tck`` cycles
+     - puts the TAP in Test-Logic-Reset; a BIST run goes on
+
+The AXI4-Lite port may take a transfer from the second ``axi_aclk`` rising
+edge after the clock restarts. The specification's Resets gives what the
+ports show during and after each reset.
 
 Test
 ----
 
-- Scan: 16 chains, ``scan_in[i]`` to ``scan_out[i]``, with ``test_mode`` and
-  ``scan_en`` at 1. Chains 0 to 14 shift on ``clk_core`` and chain 15 on
-  ``clk_fr``, each at up to 25 MHz. The chain order is in the flow's
-  ``reports/scan_chains.txt``.
-- Memory BIST: TAP instruction MBIST_START (1000), status through
-  MBIST_STATUS (1001) or the register ``STATUS`` and ``BIST_FAIL``.
-- ``test_mode`` must be held at 0 in functional use.
+Scan is full scan in 16 chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
+14 shift on ``clk_core`` and chain 15 on ``clk_fr``, each at up to 25 MHz.
+Shift holds ``test_mode`` and ``scan_en`` at 1, and capture holds
+``test_mode`` at 1 with ``scan_en`` at 0. ``frd_scan.txt`` gives each chain's
+ports, clock, length and cells in order, and the pin settings. It is traced
+from the final database, and its lengths are held to the chain report that
+the scan shift simulation of the final netlist reads.
+
+Memory BIST is started by the TAP instruction MBIST_START (1000) and read
+through MBIST_STATUS (1001), or through the registers ``STATUS`` and
+``BIST_FAIL``. ``frd_bist.rst`` gives the sequence, its length in core
+cycles, the March algorithm, each macro with its fail bit, and what a pass
+and a fail look like at the TAP and in the registers.
+
+``test_mode`` must be held at 0 in functional use.
