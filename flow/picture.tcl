@@ -10,5 +10,16 @@ foreach master {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist 
 }
 read_def $::env(FLOW_DEF)
 
+# A small picture shows the macros and Metal1 to Metal3 alone, the lanes'
+# west-to-east buses among them, since the grid on Metal5 and TopMetal1
+# would hide them at a few hundred pixels.
 set width [expr {[info exists ::env(FLOW_PICTURE_WIDTH)] ? $::env(FLOW_PICTURE_WIDTH) : 1600}]
-save_image -width $width $::env(FLOW_PICTURE)
+set options {}
+if {$width < 800} {
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] in {ROUTING CUT} && [$layer getName] ni {Metal1 Metal2 Metal3}} {
+      lappend options -display_option [list "Layers/[$layer getName]" false]
+    }
+  }
+}
+save_image -width $width {*}$options $::env(FLOW_PICTURE)
