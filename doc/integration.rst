@@ -121,15 +121,15 @@ layers the block draws, from the kit's density deck on the filled GDS:
    * - Metal1
      - 41.6%
    * - Metal2
-     - 38.2%
+     - 38.3%
    * - Metal3
-     - 40.3%
+     - 40.4%
    * - Metal4
-     - 47.7%
+     - 47.5%
    * - Metal5
-     - 51.0%
+     - 50.9%
    * - TopMetal1
-     - 36.8%
+     - 36.6%
 
 Supply and drop
 ---------------
@@ -148,18 +148,18 @@ five taps a rail, with the taps held at the supply.
      - block, at 1.25 times
      - left for the chip, at 1.25 times
    * - VDD
-     - 0.65%
-     - 0.81%
-     - 1.19%
+     - 0.64%
+     - 0.80%
+     - 1.20%
    * - VSS
-     - 0.71%
-     - 0.89%
-     - 1.11%
+     - 0.69%
+     - 0.87%
+     - 1.13%
 
-The workload's power is 162.3 mW at the typical corner. It rests on the
+The workload's power is 161.5 mW at the typical corner. It rests on the
 SRAMs' typical Liberty views, which are the only ones with power, so it and
-the drop are estimates. The figures are from sign-off's whole run on the
-layout of f5ec3e9.
+the drop are estimates. The figures are from sign-off's whole run of
+661d7b7, and the densities from the density check of the same run.
 
 Clocks
 ------
@@ -237,7 +237,7 @@ register clock's uncertainty. On these paths a view stays pessimistic by the
 clock reconvergence credit that flat timing takes between ``axi_aclk`` and
 the register clock, up to 0.19 ns at the slow corner. ``make view-check``
 holds each view to the flat timing of the routed block by port group; the
-other groups agree within 5 ps (runs/view_check.rst).
+other groups agree within 6 ps (runs/view_check.rst).
 
 Resets
 ------

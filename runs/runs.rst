@@ -67,3 +67,30 @@ Runs
      - 1 (TM2.c)
      - 2,108,491
      - full_signoff.rst
+   * - trial, uncommitted (chains ordered along the tree as a whole)
+     - filled GDS (flow's own timing)
+     - +0.332
+     - 0
+     - -0.002
+     - 0
+     - 0
+     - 2,091,406
+     - closure.rst
+   * - trial, uncommitted (tree order in 150 um stretches, hold margin 0.05)
+     - filled GDS, sign-off slack only
+     - +0.455
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 2,088,264
+     - closure.rst
+   * - 661d7b7
+     - filled GDS, whole sign-off, SIGNOFF PASS
+     - +0.455
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 2,088,576
+     - closure.rst

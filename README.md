@@ -11,67 +11,72 @@ BIST for all 24 SRAMs and a JTAG test access port. The block is one flat
 hardened level, `frd`, in IHP SG13G2. There is no hierarchy of hardened
 blocks, so no flat timing across levels applies.
 
-![routed and filled layout](runs/final.png)
+![frd: macros and Metal1 to Metal3](runs/frd_small.png)
 
-The routed and filled layout of commit f5ec3e9 (runs/full_signoff.rst):
-reference and loop-state A memories in the west column, loop-state B in the
-middle and the result memories in the east, six lane slices from south to
-north.
+The layout of commit 661d7b7, with Metal1 to Metal3 alone: reference and
+loop-state A memories in the west column, loop-state B in the middle and the
+result memories in the east, six lane slices from south to north, and the
+lanes' buses running west to east between them. runs/final.png shows every
+layer.
 
-**Status: SIGNOFF OPEN, not signed off.** The sign-off command's whole run
-on the layout of f5ec3e9 (`make signoff` at 369f233) passed 29 checks and
-left one item open: TM2.c, the kit's 25% minimum density of TopMetal2. The
-block draws nothing on TopMetal2, which belongs to the chip, so this locked
-check cannot pass at the block's level and stays open in `signoff/pending`.
-The RTL is frozen at 89be2db (runs/rtl_freeze.rst).
+**Status: signed off.** `make signoff` from a clean checkout of 661d7b7
+ended `SIGNOFF PASS frd: 29 passed` with every own script passing
+(runs/closure.rst). `signoff/pending` is empty. The RTL is frozen at 89be2db
+(runs/rtl_freeze.rst).
 
 ## Targets and results
 
-Figures from the whole sign-off run on the layout of f5ec3e9
-(`build/signoff/frd`, recorded in runs/signoff.csv) unless the row says
-otherwise.
+Figures from that run (`build/signoff/frd`, recorded in runs/signoff.csv)
+unless the row says otherwise.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV | setup met in every mode | +0.454 ns worst setup slack | sign-off slack, f5ec3e9 |
-| hold, slow, typical and fast | met in every mode | +0.069 ns worst hold slack | sign-off slack, f5ec3e9 |
-| slew, capacitance, fanout; clock tree and port skew | met | met | sign-off electrical and clocks, f5ec3e9 |
-| throughput | at least 768 M channel-samples/s | 780 | bench `test=workload`, f5ec3e9 |
-| latency | at most 20 cycles, the same for every sample | 18 in every run, spread 0 | every bench run, f5ec3e9 |
-| cells | about 105,000 | 104,383 synthesized (sign-off's count), 133,366 placed with spares, decap, tree and repair | sign-off size and placement, f5ec3e9 |
-| outline | 1.3:1, 62% at the start | 3,144.96 x 2,419.20 um, 61.7% at the floorplan, 65.0% routed | floorplan check and sign-off placement, f5ec3e9 |
-| static IR drop | 1.6% at the workload's power | VDD 0.65%, VSS 0.71% at 162.3 mW (estimate) | sign-off ir, f5ec3e9 |
-| antenna | none | none | sign-off antenna, f5ec3e9 |
-| router DRC, opens, shorts | none | none | sign-off routing, f5ec3e9 |
-| DRC of the filled GDS | clean | main and extra rules clean; TM2.c open (TopMetal2 0% against 25%, which the chip fills) | sign-off drc, f5ec3e9 |
-| density | within rule on every layer | Activ 37.1%, Metal1 to Metal5 41.6 to 51.0%, TopMetal1 36.8%, GatPoly from the cells alone | sign-off drc and the flow's report, f5ec3e9 |
-| LVS of the filled GDS | clean | clean | sign-off lvs, f5ec3e9 |
-| final netlist against the RTL | equal | proved, but for 1,285 register next states covered by 64 random runs of 20,000 cycles | sign-off rtl and equiv, f5ec3e9 |
-| gate-level simulation | every run on both netlists | 18 of 18 | sign-off gatesim, f5ec3e9 |
-| decap | at least 4% of cell area | 4.50% | flow run of f5ec3e9 |
-| spare cells | 2% of cell area, within 250 um | 2.88%, farthest point 246 um | flow run of f5ec3e9 |
-| TopMetal2 | nothing drawn; TM2.bR | nothing drawn | own check, f5ec3e9 |
-| scan, reset, BIST on the final netlist | chains shift, outputs known, faults found | pass | own checks, f5ec3e9 |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.6% and 97.7%; 30 of 30 and 17 of 20 | sign-off function checks, f5ec3e9 |
+| core clock, slow corner, 5% OCV | setup met in every mode | +0.455 ns worst setup slack (BIST mode), +0.512 ns in func | sign-off slack, 661d7b7 |
+| hold, slow, typical and fast | met in every mode | +0.085 ns worst hold slack, at the fast corner | sign-off slack, 661d7b7 |
+| slew, capacitance, fanout; clock tree and port skew | met | met; clock skew 0.246 ns, port skew 0.149 ns | sign-off electrical and clocks, 661d7b7 |
+| throughput | at least 768 M channel-samples/s | 780 | bench `test=workload`, 661d7b7 |
+| latency | at most 20 cycles, the same for every sample | 18 in every run, spread 0 | every bench run, 661d7b7 |
+| cells | about 105,000 as placed | 104,383 synthesized; 131,531 placed: 102,629 logic and scan registers, 3,584 ties, 3,735 clock tree, 562 hold buffers, 15,793 repair buffers, 481 port buffers, 4,704 spares, 43 diodes | sign-off size, layout figures, 661d7b7 |
+| outline | 1.3:1, 62% at the start, fixed at RTL freeze | 3,144.96 x 2,419.20 um, 61.7% at the floorplan, 64.7% routed | sign-off goals and placement, 661d7b7 |
+| static IR drop | 1.6% at the workload's power | VDD 0.64%, VSS 0.69% at 161.5 mW (estimate) | sign-off ir, 661d7b7 |
+| antenna | none | none | sign-off antenna, 661d7b7 |
+| router DRC, opens, shorts | none | none | sign-off routing, 661d7b7 |
+| DRC of the filled GDS | clean, no waiver | clean | sign-off drc, 661d7b7 |
+| density | within rule on every layer | Activ 37.1%, GatPoly 19.6%, Metal1 to Metal5 38.3 to 50.9%, TopMetal1 36.6%; TopMetal2 is the chip's | own density check, 661d7b7 |
+| LVS of the filled GDS | clean | clean | sign-off lvs, 661d7b7 |
+| final netlist against the RTL | equal | proved, but for 1,286 of 54,143 compare points covered by 64 random runs of 20,000 cycles; own proof EQUIVALENT | sign-off rtl and equiv, own equivalence, 661d7b7 |
+| gate-level simulation | every run on both netlists | 18 of 18 | sign-off gatesim, 661d7b7 |
+| decap | at least 4% of cell area | 4.50% | flow run of 661d7b7 |
+| spare cells | 2% of cell area, within 250 um | 2.91%, farthest point 246 um | flow run of 661d7b7 |
+| TopMetal2 | nothing drawn; TM2.bR | nothing drawn | own check, 661d7b7 |
+| scan, reset, BIST on the final netlist | chains shift, outputs known, faults found | pass | own checks, 661d7b7 |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.6% and 97.7%; 30 of 30 and 17 of 20 | sign-off function checks, 661d7b7 |
 
 Figures that rest on the SRAMs' typical Liberty (power, and with it the
-drop) are estimates.
+drop) are estimates. The flow's own timing comes within 2 ps of sign-off's
+on this layout (+0.457 ns setup, +0.083 ns hold); runs/closure.rst gives how,
+the hold buffers by class and the worst paths.
 
 ## Open items and known weaknesses
 
-- TM2.c stays open, as above. It is the only row in `signoff/pending`.
+- The Liberty views' check (`make view-check`) fails on the AXI4-Lite
+  group: the views are 77 to 196 ps pessimistic there against the flat
+  timing, the clock reconvergence credit between `axi_aclk` and the register
+  clock that a timing model cannot carry. The other five groups agree within
+  6 ps (runs/view_check.rst).
 - Three mutants survive the bench (91, 100 and 104). None shows at the
   ports under a stimulus that the bench may apply; runs/bench_and_mutants.rst
   gives the reason for each.
-- Sign-off's rtl check covers 1,285 register next states by random runs
-  alone. The project's own equivalence proof (`make equivalence`, in CI)
-  proves the same final netlist equal to the RTL with scan held off,
-  registers matched freely and an unknown RTL value taken as any value
-  (run of 369f233 in a clean checkout).
+- Sign-off's rtl check covers 1,286 of 54,143 compare points (register next
+  states of the lanes' datapaths) by random runs alone. The project's own equivalence proof (`make
+  equivalence`, in CI) proves the final netlist of 661d7b7 equal to the RTL
+  with scan held off, registers matched freely and an unknown RTL value
+  taken as any value.
 - Synthesis warns of 20 reads that can pass an array's end. Each index is
   bounded by the logic around it (runs/rtl_freeze.rst), so the RTL keeps
-  them.
-- The worst hold slack is 69 ps, at the fast corner.
+  them; the equivalence proof takes the unknown value of such a read as any
+  value.
+- Power and drop rest on the SRAMs' typical views and are estimates.
 
 ## Layout of the repository
 
