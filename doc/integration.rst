@@ -28,8 +28,9 @@ written from.
        ``frd_fast_1p32V_m40C.lib``
    * - netlist, with scan
      - ``frd.v``
-   * - parasitics
-     - ``frd_slow_1p08V_125C.spef``, ``frd_fast_1p32V_m40C.spef``
+   * - parasitics, one corner each
+     - ``frd_slow_1p08V_125C.spef``, ``frd_typ_1p20V_25C.spef``,
+       ``frd_fast_1p32V_m40C.spef``
    * - constraints
      - ``frd.sdc``
    * - scan chains, traced in the layout

@@ -94,3 +94,12 @@ Runs
      - 0
      - 2,088,576
      - closure.rst
+   * - 466bc14 (release 1.0)
+     - filled GDS, release sign-off, SIGNOFF PASS
+     - +0.455
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 2,088,576
+     - release.rst

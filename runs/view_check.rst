@@ -107,6 +107,21 @@ corner's flat timing puts every group out, by 0.04 to 3.9 ns:
     axi_   slow_1p08V_125C  frd_fast_1p32V_m40C.lib  0.932       4.851  +3.919  0.440      0.085   -0.355  OFF
     view check FAIL: 6 of 6 group figures beyond 50 ps or without a path (ns, slack)
 
+Layout of 661d7b7
+-----------------
+
+The same check on views written from the layout of 661d7b7 (a clean
+checkout, ``make views VIEWS_DIR=build/views_test`` and ``make view-check``)
+gave the same picture: five groups within 6 ps at every corner, and
+``axi_`` off by the reconvergence credit.
+
+::
+
+    axi_   slow_1p08V_125C  frd_slow_1p08V_125C.lib  1.136       0.940   -0.196  0.433      0.238   -0.194  OFF
+    axi_   typ_1p20V_25C    frd_typ_1p20V_25C.lib    3.607       3.486   -0.122  0.261      0.141   -0.120  OFF
+    axi_   fast_1p32V_m40C  frd_fast_1p32V_m40C.lib  5.014       4.935   -0.079  0.160      0.082   -0.077  OFF
+    view check FAIL: 3 of 18 group figures beyond 50 ps or without a path (ns, slack)
+
 Open
 ----
 

@@ -19,15 +19,19 @@ result memories in the east, six lane slices from south to north, and the
 lanes' buses running west to east between them. runs/final.png shows every
 layer.
 
-**Status: signed off.** `make signoff` from a clean checkout of 661d7b7
-ended `SIGNOFF PASS frd: 29 passed` with every own script passing
-(runs/closure.rst). `signoff/pending` is empty. The RTL is frozen at 89be2db
+**Release 1.0 is commit 466bc14, signed off.** From a clean checkout of it,
+`make signoff SIGNOFF_ARGS=--release` ended `SIGNOFF PASS frd: 30 passed`
+with nothing open and every own script passing, and `make views` wrote the
+hand-off views (runs/release.rst). The layout is the one that `make signoff`
+signed off at 661d7b7 (`SIGNOFF PASS frd: 29 passed`, runs/closure.rst).
+`signoff/pending` is empty. The RTL is frozen at 89be2db
 (runs/rtl_freeze.rst).
 
 ## Targets and results
 
-Figures from that run (`build/signoff/frd`, recorded in runs/signoff.csv)
-unless the row says otherwise.
+Figures from the whole run of 661d7b7, recorded in runs/signoff.csv, unless
+the row says otherwise. The release run of 466bc14 matched that record in
+all 19 of its figures.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
@@ -101,12 +105,19 @@ The flow needs the IHP SG13G2 kit under `$PDK_ROOT`, OpenROAD and KLayout,
 the tools named in `tools/README.rst`, and the sign-off command `signoff`,
 which judges every result. `make synth`, `floorplan`, `place`, `cts`,
 `route` and `final` build the layout stage by stage under `build/`; a stage
-reruns when the content of its inputs changes. `make views` writes the
-hand-off views, and `make signoff` rebuilds everything from a clean checkout
-and runs the sign-off command and the project's own checks
+reruns when the content of its inputs changes. `make signoff` rebuilds
+everything from a clean checkout and runs the sign-off command and the
+project's own checks, the density of the block's layers among them
 (`make signoff SIGNOFF_ARGS=--record` also rewrites runs/signoff.csv). A
-whole run takes about an hour and up to about 30 GB, so it is best run
+whole run takes about 75 minutes and up to about 30 GB, so it is best run
 alone.
+
+`make views` writes the hand-off views into `build/views/`: the filled GDS,
+the LEF abstract, Liberty at the slow, typical and fast corners, the netlist
+with scan, SPEF at each of the three corners, the integrator's SDC, the scan
+description `frd_scan.txt` and the BIST description `frd_bist.rst`.
+`make view-check` holds the Liberty views to the flat timing of the routed
+block. doc/integration.rst tells the chip team how to use them.
 
 The test command, which CI runs, is
 
