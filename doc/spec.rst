@@ -625,7 +625,10 @@ Scan is full scan of every core and framer register, with clock gating, in
 one on ``clk_fr``, balanced within each clock. The TAP registers are left out
 of scan, because they drive test control. No chain ends on a synchronizer's
 first stage. The scan ports stand in the RTL, with ``scan_out`` tied low, and
-the chains are stitched after placement.
+the chains are stitched by location after placement. Once the clock tree is
+built, each chain is ordered again along the tree within short stretches,
+keeping its registers and its last register, so that a shift seldom crosses
+between clock branches.
 
 Floorplan
 ---------
