@@ -4,7 +4,11 @@
 # file left from an earlier run never stands in for the current flow.
 EQ_CANDIDATES := $(wildcard $(FLOW_DIR)/final.v $(FLOW_DIR)/routed.v $(FLOW_DIR)/cts.v $(FLOW_DIR)/placed.v $(SYNTH_DIR)/frd.v)
 NETLIST ?= $(firstword $(if $(EQ_CANDIDATES),$(shell ls -t $(EQ_CANDIDATES))) $(SYNTH_DIR)/frd.v)
-EQ_RUN := build/eq/$(basename $(notdir $(NETLIST)))
+EQ_RUN ?= build/eq/$(basename $(notdir $(NETLIST)))
+# The RTL and the synthesis stages that guide the check; an ECO gives its
+# patched copy of the RTL.
+EQ_RTL ?= $(RTL)
+EQ_STAGES ?= $(SYNTH_DIR)/frd_stages
 
 # Libraries
 # The same views as synthesis: the reference platform's first, then the kit's.
@@ -24,10 +28,10 @@ equivalence: $(NETLIST) $(SYNTH_DIR)/frd.v
 	@echo "eqcheck: $(NETLIST) in $(EQ_RUN)"
 	set -e; run=$$(realpath $(EQ_RUN)); \
 	gatesyn ref --top frd $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
-	  --findings $$run/in/ref.findings -o $$run/in/ref.v $(RTL) > $$run/ref.log 2>&1 \
+	  --findings $$run/in/ref.findings -o $$run/in/ref.v $(EQ_RTL) > $$run/ref.log 2>&1 \
 	  || { tail -n 20 $$run/ref.log; exit 1; }; \
 	$(PYTHON) tools/eqcheck_job.py --run $$run --netlist $(NETLIST) \
-	  --stages $(SYNTH_DIR)/frd_stages $(addprefix --lib ,$(EQ_LIBS)); \
+	  --stages $(EQ_STAGES) $(addprefix --lib ,$(EQ_LIBS)); \
 	cd $$run; rm -f report.json difference.vcd; \
 	status=0; eqcheck --config job.yaml > run.log 2>&1 || status=$$?; \
 	grep -h "Verdict:" run.log || tail -n 5 run.log; \
