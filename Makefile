@@ -149,6 +149,7 @@ include sims.mk
 
 include tools/equivalence.mk
 include views.mk
+include eco.mk
 
 # CHECKS
 # The landing checks: the model's tests, the sign-off command's function
@@ -182,7 +183,8 @@ density-check:
 test ci:
 	bash scripts/run_checks.sh
 
-# The whole sign-off from a clean checkout: every stage to the filled GDS,
-# then the sign-off command and the project's own checks.
-signoff: final
+# The whole sign-off from a clean checkout: every stage to the filled GDS of
+# release 1.0, the ECO of revision 2 on it, then the sign-off command and the
+# project's own checks on both.
+signoff: final eco-final eco-synth
 	bash scripts/run_signoff.sh
