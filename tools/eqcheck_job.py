@@ -32,7 +32,7 @@ def strip_outputs(text, names):
     return text
 
 
-def job_lines(run, libraries, hints):
+def job_lines(run, libraries, hints, wall_seconds):
     def listed(items):
         return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
@@ -56,7 +56,7 @@ def job_lines(run, libraries, hints):
         lines.append(f"hints: {listed(hints)}")
     lines += [
         f"threads: {THREADS}",
-        f"budget_wall_s: {WALL_SECONDS}",
+        f"budget_wall_s: {wall_seconds}",
         f"budget_rss_gb: {MEMORY_GB}",
         f"report_json: '{run / 'report.json'}'",
         f"log_file: '{run / 'eqcheck.log'}'",
@@ -69,7 +69,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", required=True, type=Path, help="working folder, free of symbolic links")
     parser.add_argument("--netlist", required=True, type=Path)
-    parser.add_argument("--stages", type=Path, help="inner stages of the synthesis run")
+    parser.add_argument("--stages", type=Path, action="append", default=[],
+                        help="inner stages of a synthesis run; more than one guides the search with each")
+    parser.add_argument("--wall", type=int, default=WALL_SECONDS, help="wall-clock budget in seconds")
     parser.add_argument("--lib", action="append", default=[], help="Liberty files, cells first")
     arguments = parser.parse_args()
 
@@ -81,16 +83,18 @@ def main():
     (inputs / "net.v").write_text(strip_outputs(text, REMOVED_OUTPUTS))
 
     hints = []
-    stages = inputs / "stages"
-    shutil.rmtree(stages, ignore_errors=True)
-    if arguments.stages and arguments.stages.is_dir():
-        shutil.copytree(arguments.stages, stages)
-        hints.append("in/stages")
-    else:
-        print(f"no stages at {arguments.stages}: the check runs without hints")
+    for old in inputs.glob("stages*"):
+        shutil.rmtree(old, ignore_errors=True)
+    for number, source in enumerate(arguments.stages):
+        stages = inputs / ("stages" if number == 0 else f"stages{number + 1}")
+        if source.is_dir():
+            shutil.copytree(source, stages)
+            hints.append(f"in/{stages.name}")
+        else:
+            print(f"no stages at {source}: the check runs without them")
 
     libraries = [str(Path(library).resolve()) for library in arguments.lib]
-    (run / "job.yaml").write_text("\n".join(job_lines(run, libraries, hints)) + "\n")
+    (run / "job.yaml").write_text("\n".join(job_lines(run, libraries, hints, arguments.wall)) + "\n")
 
 
 if __name__ == "__main__":
