@@ -34,13 +34,17 @@ $(ECO_SRC)/ready: $(ECO_SRC)/key
 # values in unreachable states its own way (runs/eco_revision2.rst).
 eco-synth: $(ECO_SYNTH)/frd.v $(ECO_SYNTH)/frd_patched.v
 
-$(ECO_SYNTH)/frd_patched.v: $(SYNTH_DIR)/frd.v $(FLOW_COMMON) flow/eco_edits.tcl flow/eco_revision2_patch.tcl flow/eco_netlist.tcl
-	@mkdir -p $(ECO_SYNTH)
+$(ECO_SYNTH)/patched.key: $(SYNTH_DIR)/frd.v FORCE
+	$(call update_key,$(SYNTH_DIR)/frd.key $(FLOW_COMMON) flow/eco_edits.tcl flow/eco_revision2_patch.tcl flow/eco_netlist.tcl)
+
+$(ECO_SYNTH)/frd_patched.v: $(ECO_SYNTH)/patched.key
 	FLOW_BUILD=$(ECO_SYNTH) FLOW_NETLIST=$(SYNTH_DIR)/frd.v FLOW_ECO_NETLIST=$@ $(LAYOUT) flow/eco_netlist.tcl \
 	  > $(ECO_SYNTH)/frd_patched.log 2>&1
 
-$(ECO_SYNTH)/frd.v: $(ECO_SRC)/ready tools/synth.tcl
-	@mkdir -p $(ECO_SYNTH)
+$(ECO_SYNTH)/frd.key: $(ECO_SRC)/ready FORCE
+	$(call update_key,$(ECO_SRC)/key tools/synth.tcl)
+
+$(ECO_SYNTH)/frd.v: $(ECO_SYNTH)/frd.key
 	cd $(ECO_SRC) && $(SYNTHESIZE_AT) frd $(CURDIR)/$(ECO_SYNTH) > $(CURDIR)/$(ECO_SYNTH)/frd.log 2>&1
 	tclsh flow/count_cells.tcl $@ > $(ECO_SYNTH)/frd_cells.rpt
 
@@ -101,11 +105,15 @@ ECO_SIMS := SIM_DIR=build/sims/eco SIM_NETLIST=$(ECO_LAYOUT)/final.v \
 
 .PHONY: eco-equivalence eco-sims eco-scan-sim eco-xcheck eco-bist-sim eco-density
 
-# The patched synthesis guides the proof: its reference names follow the
-# patched RTL, and its netlist keeps release 1.0's names outside the register
-# block.
+# Two syntheses guide the proof: the patched RTL's, whose stages follow the
+# patched reference, and release 1.0's, whose stages follow the netlist that
+# the ECO layout keeps. With either alone, 600 of 7,540 compare points in the
+# lanes' datapaths were still open after 15 minutes, with both 108.
+ECO_EQ_WALL ?= 3600
+
 eco-equivalence: $(ECO_LAYOUT)/final.odb $(ECO_SYNTH)/frd.v
-	$(MAKE) equivalence NETLIST=$(ECO_LAYOUT)/final.v EQ_RTL="$(ECO_RTL)" EQ_STAGES=$(ECO_SYNTH)/frd_stages EQ_RUN=build/eq/eco
+	$(MAKE) equivalence NETLIST=$(ECO_LAYOUT)/final.v EQ_RTL="$(ECO_RTL)" \
+	  EQ_STAGES="$(ECO_SYNTH)/frd_stages $(SYNTH_DIR)/frd_stages" EQ_WALL=$(ECO_EQ_WALL) EQ_RUN=build/eq/eco
 
 eco-sims: eco-scan-sim eco-xcheck eco-bist-sim
 

@@ -1,7 +1,12 @@
 # HAND-OFF VIEWS
-# Written from the routed and filled layout into build/views. Each view is
-# rebuilt when the checksums of its inputs change, as the flow's stages are.
-FLOW_DIR ?= build/flow
+# Written from the routed and filled layout of the current revision (the ECO
+# layout of revision 2) into build/views. Each view is rebuilt when the
+# checksums of its inputs change, as the flow's stages are. Release 1.0's
+# views come from its own layout with VIEW_LAYOUT=build/flow VIEW_STAGE=final
+# VIEW_SIM_DIR=build/sims.
+VIEW_LAYOUT ?= build/eco/layout
+VIEW_STAGE ?= eco
+VIEW_SIM_DIR ?= build/sims/eco
 VIEWS_DIR ?= build/views
 VIEWS_SCRIPT := flow/views.tcl
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -24,39 +29,39 @@ views: $(COPIED_VIEWS) $(VIEWS_DIR)/frd.lef $(SPEF_CORNERS:%=$(VIEWS_DIR)/frd_%.
 # Each view opens with the commit of the checkout that wrote it and the
 # stage that it was written from. GDS has no comment, so it goes without.
 STAMP_SCRIPT := scripts/stamp_view.py
-STAMP = $(PYTHON) $(STAMP_SCRIPT) --stage final --database $(FLOW_DIR)/final.odb
+STAMP = $(PYTHON) $(STAMP_SCRIPT) --stage $(VIEW_STAGE) --database $(VIEW_LAYOUT)/final.odb
 
 # LAYOUT AND NETLIST
 # The netlist is written with the final database, which has the rule.
-$(VIEWS_DIR)/frd.gds.key: $(FLOW_DIR)/final.gds FORCE
-	$(call update_key,$(FLOW_DIR)/final.gds)
+$(VIEWS_DIR)/frd.gds.key: $(VIEW_LAYOUT)/final.gds FORCE
+	$(call update_key,$(VIEW_LAYOUT)/final.gds)
 
-$(VIEWS_DIR)/frd.v.key: $(FLOW_DIR)/final.odb FORCE
-	$(call update_key,$(FLOW_DIR)/final.v $(STAMP_SCRIPT))
+$(VIEWS_DIR)/frd.v.key: $(VIEW_LAYOUT)/final.odb FORCE
+	$(call update_key,$(VIEW_LAYOUT)/final.v $(STAMP_SCRIPT))
 
 $(VIEWS_DIR)/frd.gds: $(VIEWS_DIR)/frd.gds.key
-	cp $(FLOW_DIR)/final.gds $@
+	cp $(VIEW_LAYOUT)/final.gds $@
 
 $(VIEWS_DIR)/frd.v: $(VIEWS_DIR)/frd.v.key
-	cp $(FLOW_DIR)/final.v $@
+	cp $(VIEW_LAYOUT)/final.v $@
 	$(STAMP) $@
 
 # ABSTRACT
-$(VIEWS_DIR)/frd.lef.key: $(FLOW_DIR)/final.odb FORCE
-	$(call update_key,$(FLOW_DIR)/final.odb $(VIEWS_SCRIPT) $(STAMP_SCRIPT))
+$(VIEWS_DIR)/frd.lef.key: $(VIEW_LAYOUT)/final.odb FORCE
+	$(call update_key,$(VIEW_LAYOUT)/final.odb $(VIEWS_SCRIPT) $(STAMP_SCRIPT))
 
 $(VIEWS_DIR)/frd.lef: $(VIEWS_DIR)/frd.lef.key
-	VIEWS_TASK=abstract $(LAYOUT) $(VIEWS_SCRIPT) > $(VIEWS_DIR)/abstract.log 2>&1
+	VIEWS_TASK=abstract FLOW_BUILD=$(VIEW_LAYOUT) $(LAYOUT) $(VIEWS_SCRIPT) > $(VIEWS_DIR)/abstract.log 2>&1
 	$(STAMP) $@
 
 # PARASITICS
 # One extraction serves every corner. The typical file is kept for the
 # typical timing view.
-$(VIEWS_DIR)/parasitics.key: $(FLOW_DIR)/final.odb FORCE
-	$(call update_key,$(FLOW_DIR)/final.odb $(VIEWS_SCRIPT) $(EXTRACTION_RULES) $(STAMP_SCRIPT))
+$(VIEWS_DIR)/parasitics.key: $(VIEW_LAYOUT)/final.odb FORCE
+	$(call update_key,$(VIEW_LAYOUT)/final.odb $(VIEWS_SCRIPT) $(EXTRACTION_RULES) $(STAMP_SCRIPT))
 
 $(SPEF_VIEWS) &: $(VIEWS_DIR)/parasitics.key
-	VIEWS_TASK=parasitics VIEWS_CORNERS="$(VIEW_CORNERS)" $(LAYOUT) $(VIEWS_SCRIPT) \
+	VIEWS_TASK=parasitics VIEWS_CORNERS="$(VIEW_CORNERS)" FLOW_BUILD=$(VIEW_LAYOUT) $(LAYOUT) $(VIEWS_SCRIPT) \
 	  > $(VIEWS_DIR)/parasitics.log 2>&1
 	for view in $(SPEF_VIEWS); do $(STAMP) $$view || exit 1; done
 
@@ -69,21 +74,21 @@ $(VIEW_SDC): $(VIEWS_DIR)/constraints/%.sdc: constraints/%.sdc
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 
 $(LIBERTY_VIEWS:%=%.key): $(VIEWS_DIR)/frd_%.lib.key: $(VIEWS_DIR)/frd_%.spef $(VIEW_SDC) FORCE
-	$(call update_key,$(FLOW_DIR)/final.odb $(VIEWS_DIR)/frd_$*.spef $(VIEW_SDC) $(VIEWS_SCRIPT) $(STAMP_SCRIPT))
+	$(call update_key,$(VIEW_LAYOUT)/final.odb $(VIEWS_DIR)/frd_$*.spef $(VIEW_SDC) $(VIEWS_SCRIPT) $(STAMP_SCRIPT))
 
 # Each corner is written in a session of its own.
 $(LIBERTY_VIEWS): $(VIEWS_DIR)/frd_%.lib: $(VIEWS_DIR)/frd_%.lib.key
-	VIEWS_TASK=timing VIEWS_CORNER=$* $(LAYOUT) $(VIEWS_SCRIPT) > $(VIEWS_DIR)/timing_$*.log 2>&1
+	VIEWS_TASK=timing VIEWS_CORNER=$* FLOW_BUILD=$(VIEW_LAYOUT) $(LAYOUT) $(VIEWS_SCRIPT) > $(VIEWS_DIR)/timing_$*.log 2>&1
 	$(STAMP) $@
 
 # The integrator's constraints: the func mode as read at the slow corner,
 # each port budget referred to a register clock pin, and no driving cells.
 $(VIEWS_DIR)/frd.sdc.key: $(VIEWS_DIR)/frd_slow_1p08V_125C.spef $(VIEW_SDC) FORCE
-	$(call update_key,$(FLOW_DIR)/final.odb $(VIEWS_DIR)/frd_slow_1p08V_125C.spef $(VIEW_SDC) $(VIEWS_SCRIPT) \
+	$(call update_key,$(VIEW_LAYOUT)/final.odb $(VIEWS_DIR)/frd_slow_1p08V_125C.spef $(VIEW_SDC) $(VIEWS_SCRIPT) \
 	  $(STAMP_SCRIPT))
 
 $(VIEWS_DIR)/frd.sdc: $(VIEWS_DIR)/frd.sdc.key
-	VIEWS_TASK=constraints VIEWS_CORNER=slow_1p08V_125C $(LAYOUT) $(VIEWS_SCRIPT) > $(VIEWS_DIR)/constraints.log 2>&1
+	VIEWS_TASK=constraints VIEWS_CORNER=slow_1p08V_125C FLOW_BUILD=$(VIEW_LAYOUT) $(LAYOUT) $(VIEWS_SCRIPT) > $(VIEWS_DIR)/constraints.log 2>&1
 	$(STAMP) $@
 
 # SCAN DESCRIPTION
@@ -94,13 +99,13 @@ $(VIEWS_DIR)/frd.sdc: $(VIEWS_DIR)/frd.sdc.key
 SCAN_VIEW_SCRIPT := flow/scan_view.tcl
 SCAN_TESTBENCH := tests/netlist/frd_scan_tb.sv
 
-$(VIEWS_DIR)/frd_scan.txt.key: $(FLOW_DIR)/final.odb FORCE
-	$(call update_key,$(FLOW_DIR)/final.odb $(SCAN_VIEW_SCRIPT) constraints/frd_shift.sdc constraints/frd_common.sdc \
-	  $(SCAN_CHAINS) $(SCAN_TESTBENCH) scripts/check_scan_view.py $(STAMP_SCRIPT))
+$(VIEWS_DIR)/frd_scan.txt.key: $(VIEW_LAYOUT)/final.odb FORCE
+	$(call update_key,$(VIEW_LAYOUT)/final.odb $(SCAN_VIEW_SCRIPT) constraints/frd_shift.sdc constraints/frd_common.sdc \
+	  $(VIEW_LAYOUT)/reports/scan_chains.txt $(SCAN_TESTBENCH) scripts/check_scan_view.py $(STAMP_SCRIPT))
 
 $(VIEWS_DIR)/frd_scan.txt: $(VIEWS_DIR)/frd_scan.txt.key
-	VIEWS_DIR=$(VIEWS_DIR) FLOW_BUILD=$(FLOW_DIR) $(LAYOUT) $(SCAN_VIEW_SCRIPT) > $(VIEWS_DIR)/scan.log 2>&1
-	$(PYTHON) scripts/check_scan_view.py $@ $(SCAN_CHAINS) $(SCAN_TESTBENCH)
+	VIEWS_DIR=$(VIEWS_DIR) FLOW_BUILD=$(VIEW_LAYOUT) $(LAYOUT) $(SCAN_VIEW_SCRIPT) > $(VIEWS_DIR)/scan.log 2>&1
+	$(PYTHON) scripts/check_scan_view.py $@ $(VIEW_LAYOUT)/reports/scan_chains.txt $(SCAN_TESTBENCH)
 	$(STAMP) $@
 
 # BIST DESCRIPTION
@@ -109,16 +114,16 @@ $(VIEWS_DIR)/frd_scan.txt: $(VIEWS_DIR)/frd_scan.txt.key
 # must be the one that it expects, and its figure for the length of a run is
 # quoted when the simulation has run on this netlist.
 BIST_VIEW_SCRIPT := flow/bist_view.tcl
-BIST_LOG := $(SIM_DIR)/bist/bist.log
+BIST_LOG := $(VIEW_SIM_DIR)/bist/bist.log
 
-$(VIEWS_DIR)/frd_bist.rst.key: $(FLOW_DIR)/final.odb FORCE
-	$(call update_key,$(FLOW_DIR)/final.odb $(BIST_VIEW_SCRIPT) scripts/bist_description.py $(RTL) \
+$(VIEWS_DIR)/frd_bist.rst.key: $(VIEW_LAYOUT)/final.odb FORCE
+	$(call update_key,$(VIEW_LAYOUT)/final.odb $(BIST_VIEW_SCRIPT) scripts/bist_description.py $(RTL) \
 	  $(wildcard $(BIST_LOG)) $(STAMP_SCRIPT))
 
 $(VIEWS_DIR)/frd_bist.rst: $(VIEWS_DIR)/frd_bist.rst.key
-	VIEWS_DIR=$(VIEWS_DIR) FLOW_BUILD=$(FLOW_DIR) $(LAYOUT) $(BIST_VIEW_SCRIPT) > $(VIEWS_DIR)/bist.log 2>&1
+	VIEWS_DIR=$(VIEWS_DIR) FLOW_BUILD=$(VIEW_LAYOUT) $(LAYOUT) $(BIST_VIEW_SCRIPT) > $(VIEWS_DIR)/bist.log 2>&1
 	$(PYTHON) scripts/bist_description.py $(VIEWS_DIR)/bist_map.txt $@ --fault-instance '$(BIST_FAULT_INSTANCE)' \
-	  --fault-map $(BIST_FAULT_MAP) --simulation-log $(BIST_LOG) --netlist $(FLOW_DIR)/final.v
+	  --fault-map $(BIST_FAULT_MAP) --simulation-log $(BIST_LOG) --netlist $(VIEW_LAYOUT)/final.v
 	$(STAMP) $@
 
 # TIMING VIEW CHECK

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Full sign-off of the final layout: the sign-off command in every check, then
-# the project's own checks that it does not make. Each prints one verdict line.
+# Full sign-off of release 1.0's layout and of the revision 2 ECO on it: the
+# sign-off command in every check, then the project's own checks that it does
+# not make. Each prints one verdict line.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/checks
@@ -42,6 +43,26 @@ run layout-figures make layout-figures FLOW_DIR="$LAYOUT"
 wait "$density" || true
 cat build/checks/density.out
 grep -q "^PASS density" build/checks/density.out || failed=$((failed + 1))
+
+# REVISION 2
+# The ECO layout has its own configuration, and the same own checks on its
+# netlist and GDS, with the equivalence proof against the patched RTL.
+ECO_LAYOUT=build/eco/layout
+run eco-density make eco-density > build/checks/eco-density.out &
+density=$!
+run eco-command signoff run signoff/frd_eco1.toml -j 8 ${SIGNOFF_ARGS:-}
+run eco-equivalence make eco-equivalence
+run eco-scan-sim make eco-scan-sim
+run eco-xcheck make eco-xcheck
+run eco-bist-sim make eco-bist-sim
+run eco-topmetal2 "$PYTHON_KLAYOUT" scripts/check_topmetal2.py "$ECO_LAYOUT/final.gds"
+run eco-physical python3 scripts/check_physical.py "$ECO_LAYOUT/reports/physical.txt"
+run eco-flow-results python3 scripts/check_flow.py "$ECO_LAYOUT"
+run eco-worst-paths python3 scripts/worst_paths.py build/signoff/frd_eco1
+
+wait "$density" || true
+cat build/checks/eco-density.out
+grep -q "^PASS eco-density" build/checks/eco-density.out || failed=$((failed + 1))
 
 echo "signoff scripts: $failed failed"
 [ "$failed" -eq 0 ]
