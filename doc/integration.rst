@@ -6,13 +6,26 @@ what the chip must place, supply, time and test around it. Ports and
 registers are in *MAPUTO-FRD interface*, and the reasons behind the numbers
 in *MAPUTO-FRD specification*.
 
+Revision
+--------
+
+The block to integrate is revision 2 (release 1.1). It is the layout of
+release 1.0 with a metal-only change in the register block: offsets that the
+register table does not name answer OKAY, and ``ID`` reads 0x46524402.
+Cells, pins, outline, the clock tree and every base layer are those of
+release 1.0, so a chip that placed release 1.0 takes the new GDS, netlist
+and views in place of the old ones with no change to its floorplan, supply,
+constraints or test set-up. Software tells the revisions apart by the low
+byte of ``ID`` (01 for revision 1, 02 for revision 2); *MAPUTO-FRD
+interface*, section Revisions, lists what differs.
+
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views/`` from the
-routed and filled layout. Every view but the GDS opens with a comment that
-names the commit of the checkout that wrote it and the flow stage that it was
-written from.
+``make views`` writes the hand-off views of revision 2 into
+``build/views/`` from the routed and filled ECO layout. Every view but the
+GDS opens with a comment that names the commit of the checkout that wrote it
+and the flow stage that it was written from (``eco``).
 
 .. list-table::
    :header-rows: 1

@@ -291,7 +291,11 @@ Registers
 ---------
 
 Addresses are byte offsets. Reserved bits read 0 and ignore writes. An
-address not in the table answers SLVERR.
+access to an offset that the table does not name answers OKAY: a read
+returns 0 and a write changes nothing, so that a dump of the whole 4 KB
+window runs through the gaps. SLVERR comes only where the block refuses an
+access (a ``LOAD_DATA`` access that cannot reach its memory, and a ``RUN``
+write that would set a bit during BIST), as described below.
 
 .. list-table::
    :header-rows: 1
@@ -304,8 +308,8 @@ address not in the table answers SLVERR.
    * - 0x000
      - ``ID``
      - RO
-     - 0x46524401
-     - block identifier
+     - 0x46524402
+     - block identifier; the low byte is the revision
    * - 0x004
      - ``CONFIG``
      - RO
@@ -513,3 +517,28 @@ Where requests meet
      - the framer finishes the word on its port and abandons that drain
    * - ``rst_fr_n`` during a drain
      - the drain is lost and the bank is drained again from channel 0
+
+Revisions
+---------
+
+Revision 2 is release 1.1, a metal-only change on the layout of release 1.0
+(revision 1). Software tells them apart by the low byte of ``ID``. Ports,
+timing, the other registers, the lanes, the framer, BIST and the TAP are the
+same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - behaviour
+     - revision 1 (release 1.0)
+     - revision 2 (release 1.1)
+   * - ``ID``
+     - 0x46524401
+     - 0x46524402
+   * - read of an offset that the table does not name
+     - SLVERR, data 0
+     - OKAY, data 0
+   * - write to an offset that the table does not name
+     - SLVERR, nothing changes
+     - OKAY, nothing changes
+
