@@ -21,10 +21,13 @@ run() {
   grep -E "^SIGNOFF |checks:|check: " "build/checks/signoff-$name.log" | tail -n 1 | sed 's/^/    /'
 }
 
-# The density deck takes about ten minutes on a few cores, so it runs beside
-# the sign-off command, and its verdict is read after the others.
+# The density deck takes about ten minutes on a few cores and the ECO's
+# equivalence proof up to an hour, so both run beside the sign-off command,
+# and their verdicts are read after the others.
 run density python3 scripts/check_density.py "$LAYOUT/final.gds" --out build/density > build/checks/density.out &
 density=$!
+run eco-equivalence make eco-equivalence > build/checks/eco-equivalence.out &
+equivalence=$!
 
 # SIGNOFF_ARGS adds options, such as --record for the run whose figures are kept.
 run command signoff run signoff/frd.toml -D "layout=$LAYOUT" -j 8 ${SIGNOFF_ARGS:-}
@@ -51,7 +54,6 @@ ECO_LAYOUT=build/eco/layout
 run eco-density make eco-density > build/checks/eco-density.out &
 density=$!
 run eco-command signoff run signoff/frd_eco1.toml -j 8 ${SIGNOFF_ARGS:-}
-run eco-equivalence make eco-equivalence
 run eco-scan-sim make eco-scan-sim
 run eco-xcheck make eco-xcheck
 run eco-bist-sim make eco-bist-sim
@@ -63,6 +65,9 @@ run eco-worst-paths python3 scripts/worst_paths.py build/signoff/frd_eco1
 wait "$density" || true
 cat build/checks/eco-density.out
 grep -q "^PASS eco-density" build/checks/eco-density.out || failed=$((failed + 1))
+wait "$equivalence" || true
+cat build/checks/eco-equivalence.out
+grep -q "^PASS eco-equivalence" build/checks/eco-equivalence.out || failed=$((failed + 1))
 
 echo "signoff scripts: $failed failed"
 [ "$failed" -eq 0 ]
