@@ -108,12 +108,14 @@ ECO_SIMS := SIM_DIR=build/sims/eco SIM_NETLIST=$(ECO_LAYOUT)/final.v \
 # Two syntheses guide the proof: the patched RTL's, whose stages follow the
 # patched reference, and release 1.0's, whose stages follow the netlist that
 # the ECO layout keeps. With either alone, 600 of 7,540 compare points in the
-# lanes' datapaths were still open after 15 minutes, with both 108.
-ECO_EQ_WALL ?= 3600
+# lanes' datapaths were still open after 15 minutes, with both 108. Without
+# the resets the search found no relation between the registers.
+ECO_EQ_WALL ?= 5400
 
 eco-equivalence: $(ECO_LAYOUT)/final.odb $(ECO_SYNTH)/frd.v
 	$(MAKE) equivalence NETLIST=$(ECO_LAYOUT)/final.v EQ_RTL="$(ECO_RTL)" \
-	  EQ_STAGES="$(ECO_SYNTH)/frd_stages $(SYNTH_DIR)/frd_stages" EQ_WALL=$(ECO_EQ_WALL) EQ_RUN=build/eq/eco
+	  EQ_STAGES="$(ECO_SYNTH)/frd_stages $(SYNTH_DIR)/frd_stages" EQ_WALL=$(ECO_EQ_WALL) \
+	  EQ_RESETS="rst_core_n rst_fr_n jtag_trst_n" EQ_RUN=build/eq/eco
 
 eco-sims: eco-scan-sim eco-xcheck eco-bist-sim
 

@@ -10,6 +10,8 @@ HELD = {"scan_en": 0, "test_mode": 0}
 REMOVED_OUTPUTS = ["scan_out"]
 THREADS = 8
 WALL_SECONDS = 900
+# The reset synchronizers need two edges of their clocks; four leave room.
+RESET_CYCLES = 4
 MEMORY_GB = 16
 
 
@@ -32,7 +34,7 @@ def strip_outputs(text, names):
     return text
 
 
-def job_lines(run, libraries, hints, wall_seconds):
+def job_lines(run, libraries, hints, wall_seconds, resets):
     def listed(items):
         return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
@@ -52,6 +54,9 @@ def job_lines(run, libraries, hints, wall_seconds):
         "control_rule: off",
         f"constants: {{{held}}}",
     ]
+    if resets:
+        lines.append("reset: {" + ", ".join(f"{name}: 0" for name in resets) + "}")
+        lines.append(f"reset_cycles: {RESET_CYCLES}")
     if hints:
         lines.append(f"hints: {listed(hints)}")
     lines += [
@@ -72,6 +77,8 @@ def main():
     parser.add_argument("--stages", type=Path, action="append", default=[],
                         help="inner stages of a synthesis run; more than one guides the search with each")
     parser.add_argument("--wall", type=int, default=WALL_SECONDS, help="wall-clock budget in seconds")
+    parser.add_argument("--reset", action="append", default=[],
+                        help="active-low reset input held low at the start, so that only states reached from reset count")
     parser.add_argument("--lib", action="append", default=[], help="Liberty files, cells first")
     arguments = parser.parse_args()
 
@@ -94,7 +101,7 @@ def main():
             print(f"no stages at {source}: the check runs without them")
 
     libraries = [str(Path(library).resolve()) for library in arguments.lib]
-    (run / "job.yaml").write_text("\n".join(job_lines(run, libraries, hints, arguments.wall)) + "\n")
+    (run / "job.yaml").write_text("\n".join(job_lines(run, libraries, hints, arguments.wall, arguments.reset)) + "\n")
 
 
 if __name__ == "__main__":

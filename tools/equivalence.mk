@@ -10,6 +10,7 @@ EQ_RUN ?= build/eq/$(basename $(notdir $(NETLIST)))
 EQ_RTL ?= $(RTL)
 EQ_STAGES ?= $(SYNTH_DIR)/frd_stages
 EQ_WALL ?= 900
+EQ_RESETS ?=
 
 # Libraries
 # The same views as synthesis: the reference platform's first, then the kit's.
@@ -32,7 +33,7 @@ equivalence: $(NETLIST) $(SYNTH_DIR)/frd.v
 	  --findings $$run/in/ref.findings -o $$run/in/ref.v $(EQ_RTL) > $$run/ref.log 2>&1 \
 	  || { tail -n 20 $$run/ref.log; exit 1; }; \
 	$(PYTHON) tools/eqcheck_job.py --run $$run --netlist $(NETLIST) \
-	  $(addprefix --stages ,$(EQ_STAGES)) --wall $(EQ_WALL) $(addprefix --lib ,$(EQ_LIBS)); \
+	  $(addprefix --stages ,$(EQ_STAGES)) --wall $(EQ_WALL) $(addprefix --reset ,$(EQ_RESETS)) $(addprefix --lib ,$(EQ_LIBS)); \
 	cd $$run; rm -f report.json difference.vcd; \
 	status=0; eqcheck --config job.yaml > run.log 2>&1 || status=$$?; \
 	grep -h "Verdict:" run.log || tail -n 5 run.log; \
