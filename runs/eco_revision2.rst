@@ -127,3 +127,195 @@ nets that gain or lose a load (``u_regs/_0169_``, ``u_regs/_0096_``,
 cell changes. Every other net keeps its wires: while the 15 are routed, the
 nets with wire near the change are held as special wiring, which the router
 does not move.
+
+Run
+---
+
+``make eco-final`` ran the script on the final database of release 1.0
+(``build/flow/final.odb``, rebuilt by ``make`` with the same final DEF as
+release 1.0's). It took about 3 minutes to the routed database and 8 more to
+the filled GDS:
+
+::
+
+    eco: u_regs/_3520_/A_N from u_regs/_0169_ to u_regs/_0096_
+    eco: u_regs/_3590_/A2 from u_regs/_0088_ to net18056
+    eco: spare_7_5_12 (sg13g2_nand3_1) drives eco_id_read_n, 116 um from the register block's logic
+    eco: spare_7_5_11 (sg13g2_and2_1) drives eco_rdata0_term, 122 um from the register block's logic
+    eco: spare_7_5_15 (sg13g2_nand2_1) drives eco_rdata1_term_n, 94 um from the register block's logic
+    eco: spare_7_5_18 (sg13g2_inv_4) drives eco_rdata1_term, 88 um from the register block's logic
+    eco: 5718 nets held in (1780 1348) to (1987 2227)
+    summary final: router_drc 0 antenna_violations 0 unrouted_nets 0 setup_wns_ns 0.457 hold_wns_ns 0.083
+
+The first tries routed the touched nets with every other wire free. The
+router then moved two to four neighbouring nets to clear four spacing
+markers of its first pass (a via of ``_0102_`` next to the spare group, a
+jog of ``gen_lane[4]...angle_h2_q[10]`` beside the long read-fire net), so
+the rerouted nets came to 19 against the planned 15. Marking the other nets
+``dont_touch`` changed nothing, and putting the neighbours' old wires back
+left three shorts and spacing markers. The script now holds every other net
+with wire in the box of the change (5,718 nets): their wires are set aside
+and their shapes put in as special wiring, which the router does not move,
+while the 15 nets are routed; afterwards the wires go back. The first pass
+then had no marker, and the final check of the whole database found none.
+
+Metal fill was redone only in 10 um windows around the changed wires; the
+rest of each metal layer keeps release 1.0's fill, and the Activ fill is
+release 1.0's part file:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - changed wire area (um2)
+     - windows
+     - fill shapes removed
+     - fill shapes added
+   * - Metal1
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Metal2
+     - 33.4
+     - 4
+     - 313
+     - 226
+   * - Metal3
+     - 95.1
+     - 5
+     - 80
+     - 52
+   * - Metal4
+     - 479.5
+     - 4
+     - 337
+     - 265
+   * - Metal5
+     - 94.8
+     - 7
+     - 108
+     - 47
+   * - TopMetal1
+     - 0
+     - 0
+     - 0
+     - 0
+
+Densities after the ECO are those of release 1.0 to the first decimal
+(Metal1 41.6%, Metal2 38.3%, Metal3 40.4%, Metal4 47.5%, Metal5 50.8%,
+TopMetal1 36.6%, Activ 37.1%).
+
+Frozen check and targets
+------------------------
+
+``signoff run signoff/frd_eco1.toml --record`` on the ECO layout, with the
+ECO's equivalence proof running beside it, took 78 minutes:
+
+::
+
+    PASS  frozen       6 of 6 items passed, 551 s
+    PASS  goals        10 of 10 items passed, 0 s
+    SIGNOFF PASS frd_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - result
+   * - cells added, removed, moved, resized
+     - 0 each
+     - 0 each
+   * - nets rerouted
+     - at most 15 (the plan)
+     - 15
+   * - base layers, pins, pin order, outline, ports, clock tree
+     - unchanged
+     - 0 changes each
+
+The ``[frozen]`` table keeps ``base_layers``, ``pins``, ``pin_order``,
+``outline``, ``ports`` and ``clock_tree``. Its ``layers`` list names layers
+that must not change at all: the first configuration listed Metal1 to
+TopMetal1 and their vias there, meaning the layers that may change, and the
+check then failed on every changed wire. The list is left out, so the metal
+and via layers may change and the base layers are held by ``base_layers``.
+
+Timing
+------
+
+Sign-off, worst over every mode and corner, and the flow's reports of the
+four changed endpoints before and after the ECO (setup at the slow corner,
+hold at the fast one, extracted wires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - release 1.0 (ns)
+     - revision 2 (ns)
+   * - worst setup (sign-off, BIST mode)
+     - +0.455
+     - +0.455
+   * - worst setup in func (sign-off)
+     - +0.512
+     - +0.512
+   * - worst hold (sign-off, fast corner)
+     - +0.0846
+     - +0.0846
+   * - setup to ``axi_rdata[1]``
+     - +1.407
+     - +1.423
+   * - setup to ``axi_rdata[0]``
+     - +2.212
+     - +2.229
+   * - setup to ``axi_bresp[1]``
+     - +2.884
+     - +2.882
+   * - setup to ``axi_rresp[1]``
+     - +3.351
+     - +3.327
+   * - hold at the four endpoints
+     - +0.257 to +0.386
+     - +0.257 to +0.386
+
+The drop (VDD 0.64%, VSS 0.69% at 161.5 mW, estimate) and the clock figures
+(skew 0.246 ns, port skew 0.149 ns) are release 1.0's.
+
+Spares after the ECO
+--------------------
+
+``flow/eco_physical.tcl`` counts a spare whose output drives a net as used:
+4 used, the free spares 2.91% of the cell area (60,775 um2 against 60,811 in
+release 1.0), the farthest point of the core 246 um from a free spare. The
+check fails as it must on a bad input: with every spare within 400 um of the
+register block taken (``make eco-spares-fault``), ``spare_farthest_um`` is
+386 and ``scripts/check_physical.py`` fails.
+
+Equivalence
+-----------
+
+The sign-off configuration's reference netlist (``files.synth``) is release
+1.0's synthesized netlist with the same patch (``flow/eco_netlist.tcl``):
+``equiv`` passed against it. The patched RTL synthesized on its own does not
+serve there. ``equiv`` against it failed on 13 read-data registers
+(``u_regs.axi_rdata[0]``, ``[8]``, ``[11]``, ``[15]`` to ``[24]``), and a
+simulation of both next-state cones showed the cause: they differ only with
+``load_lane`` at 6 or 7 while a load is in flight, where the RTL reads past
+the end of ``ld_rdata`` and leaves the value unknown, and which no sequence
+reaches (a load is only issued for a lane below 6, and ``LOAD_ADDR`` is not
+written while one is in flight). Each synthesis settles that unknown its own
+way, and ``equiv`` compares next states from any matching state.
+
+``rtl`` compares the ECO netlist with the patched RTL, an unknown of the RTL
+matching either value, and passed, with 1,285 of 54,143 compare points
+(the lanes' datapath registers) resting on random runs, as for release 1.0.
+
+What was not run or did not pass
+--------------------------------
+
+- The own proof of the ECO netlist against the patched RTL
+  (``make eco-equivalence``) ended INCONCLUSIVE twice: after 15 minutes with
+  600 datapath points open when one synthesis's stages guided it, and after
+  50 minutes with no relation found between the registers when both did.
+  The run with the resets held is recorded below.
