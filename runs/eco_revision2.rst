@@ -314,8 +314,49 @@ matching either value, and passed, with 1,285 of 54,143 compare points
 What was not run or did not pass
 --------------------------------
 
-- The own proof of the ECO netlist against the patched RTL
-  (``make eco-equivalence``) ended INCONCLUSIVE twice: after 15 minutes with
-  600 datapath points open when one synthesis's stages guided it, and after
-  50 minutes with no relation found between the registers when both did.
-  The run with the resets held is recorded below.
+The project's own proof of the ECO netlist against the patched RTL
+(``make eco-equivalence``) ended without an answer each time, which fails
+the target. The tries, with the settings named in tools/README.rst:
+
+.. list-table::
+   :header-rows: 1
+
+   * - guide and settings
+     - time allowed
+     - outcome
+   * - release 1.0's synthesis stages
+     - 15 min
+     - no answer, 645 of 7,540 compare points open (lanes' datapath
+       registers such as ``error_wide_q``)
+   * - the patched RTL's synthesis stages
+     - 15 min
+     - no answer, 607 open
+   * - both sets of stages
+     - 15 min
+     - no answer, 108 open
+   * - both sets of stages
+     - 60 min
+     - no answer after 50 minutes: no relation found between the registers
+       from any power-up state, and the checker asked for the resets
+   * - both sets of stages, the three resets held low for 4 cycles
+     - 90 min
+     - no answer: time spent, no relation found between the registers
+       (release run of c738568)
+   * - registers paired by name
+     - none
+     - refused: pairing is not allowed while an unknown of the RTL may take
+       any value, and without that release 1.0's own proof already ended
+       with no answer
+
+What limits it: neither synthesis's stages lead from the patched RTL to
+this netlist. Release 1.0's stages follow release 1.0's RTL, which differs
+in the register block, and the patched RTL's synthesis builds the lanes
+differently (11,142 cells in lane 0's datapath against 11,095), although
+the lanes' RTL is the same, so its stages do not match the netlist's gates.
+Asking that synthesis to build its operators as release 1.0 did left the
+netlist the same. The stand-ins: sign-off's ``rtl`` check compares the ECO
+netlist with the patched RTL and passed, with 1,285 datapath points on
+random runs; ``equiv`` proved the ECO netlist equal to release 1.0's
+synthesis with the same patch; release 1.0's own proof covers the netlist
+outside the patch; the patched bench passes on the ECO netlist
+(``gatesim``, 18 of 18). This stays open.

@@ -103,3 +103,21 @@ Runs
      - 0
      - 2,088,576
      - release.rst
+   * - uncommitted (revision 2 ECO, every other wire free)
+     - ECO layout, router and frozen check only
+     - +0.457 (flow)
+     - 0
+     - +0.083 (flow)
+     -
+     - 0
+     - 2,088,576
+     - eco_revision2.rst (19 nets rerouted, 4 of them neighbours)
+   * - c738568 (revision 2 ECO, neighbours held)
+     - ECO layout, whole sign-off, SIGNOFF PASS frd_eco1
+     - +0.455
+     - 0
+     - +0.085
+     -
+     - 0
+     - 2,088,576
+     - eco_revision2.rst

@@ -122,6 +122,22 @@ gave the same picture: five groups within 6 ps at every corner, and
     axi_   fast_1p32V_m40C  frd_fast_1p32V_m40C.lib  5.014       4.935   -0.079  0.160      0.082   -0.077  OFF
     view check FAIL: 3 of 18 group figures beyond 50 ps or without a path (ns, slack)
 
+Revision 2
+----------
+
+The same check on revision 2's views, written by ``make views`` from the ECO
+layout in the clean checkout of the release run of c738568 (every view
+stamped c738568, stage ``eco``), then ``make view-check``: five groups within
+6 ps at every corner, and ``axi_`` off by the reconvergence credit as before.
+
+::
+
+    axi_   slow_1p08V_125C  frd_slow_1p08V_125C.lib  1.114       0.914   -0.201  0.440      0.241   -0.199  OFF
+    axi_   typ_1p20V_25C    frd_typ_1p20V_25C.lib    3.578       3.452   -0.126  0.269      0.144   -0.124  OFF
+    axi_   fast_1p32V_m40C  frd_fast_1p32V_m40C.lib  4.979       4.896   -0.084  0.169      0.086   -0.082  OFF
+    scan_  slow_1p08V_125C  frd_slow_1p08V_125C.lib  0.337       0.331   -0.006  -1.974     -1.974  -0.001  ok
+    view check FAIL: 3 of 18 group figures beyond 50 ps or without a path (ns, slack)
+
 Open
 ----
 

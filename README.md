@@ -17,69 +17,101 @@ The layout of commit 661d7b7, with Metal1 to Metal3 alone: reference and
 loop-state A memories in the west column, loop-state B in the middle and the
 result memories in the east, six lane slices from south to north, and the
 lanes' buses running west to east between them. runs/final.png shows every
-layer.
+layer. Revision 2 has the same cells and base layers; 15 nets differ.
 
-**Release 1.0 is commit 466bc14, signed off.** From a clean checkout of it,
-`make signoff SIGNOFF_ARGS=--release` ended `SIGNOFF PASS frd: 30 passed`
-with nothing open and every own script passing, and `make views` wrote the
-hand-off views (runs/release.rst). The layout is the one that `make signoff`
-signed off at 661d7b7 (`SIGNOFF PASS frd: 29 passed`, runs/closure.rst).
-`signoff/pending` is empty. The RTL is frozen at 89be2db
-(runs/rtl_freeze.rst).
+**Release 1.1 (revision 2) is commit c738568: SIGNOFF PASS on both
+configurations, with one own check open, the equivalence proof of the ECO
+netlist, so it is not fully signed off.** It is a
+metal-only ECO on the layout of release 1.0: an AXI4-Lite access to an offset
+that the register table does not name answers OKAY, and `ID` reads
+0x46524402 (doc/interface.rst, section Revisions). The RTL and testbench
+changes are patches in `eco/`, and `flow/eco_revision2.tcl` makes the change
+on release 1.0's routed and filled database with four spare cells and 15
+rerouted nets (runs/eco_revision2.rst). From a clean checkout of
+c738568, `make signoff SIGNOFF_ARGS=--release` rebuilt release 1.0,
+then the ECO, and ended `SIGNOFF PASS` on both configurations with the
+release bars, nothing open in either; every own script passed but the
+project's own equivalence proof of the ECO netlist, which ends with no answer
+and stays open (below). `make views` wrote revision 2's views, each stamped
+c738568 (runs/release_1_1.rst).
+The whole run of the ECO layout, with the kit's extra DRC rules, is recorded at c738568
+(`SIGNOFF PASS frd_eco1: 30 passed`).
+
+**Release 1.0 (revision 1) is commit 466bc14**, signed off on the layout of
+661d7b7 (runs/release.rst, runs/closure.rst). Its RTL and layout scripts are
+unchanged in later commits, so `make` still rebuilds its database exactly
+(the same final DEF), and `git checkout 466bc14` gives its sign-off set-up.
+The RTL is frozen at 89be2db
+(runs/rtl_freeze.rst); revision 2 changes it only through `eco/rtl.patch`.
 
 ## Targets and results
 
-Figures from the whole run of 661d7b7, recorded in runs/signoff.csv, unless
-the row says otherwise. The release run of 466bc14 matched that record in
-all 19 of its figures.
+Figures of the ECO layout of revision 2 from its whole run at c738568,
+recorded in runs/signoff.csv as `frd_eco1`, unless the row says otherwise.
+Those that the ECO cannot change (cells, outline, drop, clocks, density
+outside the windows) are the same as release 1.0's run of 661d7b7.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV | setup met in every mode | +0.455 ns worst setup slack (BIST mode), +0.512 ns in func | sign-off slack, 661d7b7 |
-| hold, slow, typical and fast | met in every mode | +0.085 ns worst hold slack, at the fast corner | sign-off slack, 661d7b7 |
-| slew, capacitance, fanout; clock tree and port skew | met | met; clock skew 0.246 ns, port skew 0.149 ns | sign-off electrical and clocks, 661d7b7 |
-| throughput | at least 768 M channel-samples/s | 780 | bench `test=workload`, 661d7b7 |
-| latency | at most 20 cycles, the same for every sample | 18 in every run, spread 0 | every bench run, 661d7b7 |
-| cells | about 105,000 as placed | 104,383 synthesized; 131,531 placed: 102,629 logic and scan registers, 3,584 ties, 3,735 clock tree, 562 hold buffers, 15,793 repair buffers, 481 port buffers, 4,704 spares, 43 diodes | sign-off size, layout figures, 661d7b7 |
-| outline | 1.3:1, 62% at the start, fixed at RTL freeze | 3,144.96 x 2,419.20 um, 61.7% at the floorplan, 64.7% routed | sign-off goals and placement, 661d7b7 |
-| static IR drop | 1.6% at the workload's power | VDD 0.64%, VSS 0.69% at 161.5 mW (estimate) | sign-off ir, 661d7b7 |
-| antenna | none | none | sign-off antenna, 661d7b7 |
-| router DRC, opens, shorts | none | none | sign-off routing, 661d7b7 |
-| DRC of the filled GDS | clean, no waiver | clean | sign-off drc, 661d7b7 |
-| density | within rule on every layer | Activ 37.1%, GatPoly 19.6%, Metal1 to Metal5 38.3 to 50.9%, TopMetal1 36.6%; TopMetal2 is the chip's | own density check, 661d7b7 |
-| LVS of the filled GDS | clean | clean | sign-off lvs, 661d7b7 |
-| final netlist against the RTL | equal | proved, but for 1,286 of 54,143 compare points covered by 64 random runs of 20,000 cycles; own proof EQUIVALENT | sign-off rtl and equiv, own equivalence, 661d7b7 |
-| gate-level simulation | every run on both netlists | 18 of 18 | sign-off gatesim, 661d7b7 |
-| decap | at least 4% of cell area | 4.50% | flow run of 661d7b7 |
-| spare cells | 2% of cell area, within 250 um | 2.91%, farthest point 246 um | flow run of 661d7b7 |
-| TopMetal2 | nothing drawn; TM2.bR | nothing drawn | own check, 661d7b7 |
-| scan, reset, BIST on the final netlist | chains shift, outputs known, faults found | pass | own checks, 661d7b7 |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.6% and 97.7%; 30 of 30 and 17 of 20 | sign-off function checks, 661d7b7 |
+| core clock, slow corner, 5% OCV | setup met in every mode | +0.455 ns worst setup slack (BIST mode), +0.512 ns in func | sign-off slack, c738568 |
+| hold, slow, typical and fast | met in every mode | +0.085 ns worst hold slack, at the fast corner | sign-off slack, c738568 |
+| slew, capacitance, fanout; clock tree and port skew | met | met; clock skew 0.246 ns, port skew 0.149 ns | sign-off electrical and clocks, c738568 |
+| throughput | at least 768 M channel-samples/s | 780 | bench `test=workload`, patched bench, c738568 |
+| latency | at most 20 cycles, the same for every sample | 18 in every run, spread 0 | every bench run, c738568 |
+| cells | about 105,000 as placed | 104,383 synthesized; 131,531 placed: 102,629 logic and scan registers, 3,584 ties, 3,735 clock tree, 562 hold buffers, 15,793 repair buffers, 481 port buffers, 4,704 spares (4 used by revision 2), 43 diodes | sign-off size, layout figures, 661d7b7 |
+| outline | 1.3:1, 62% at the start, fixed at RTL freeze | 3,144.96 x 2,419.20 um, 61.7% at the floorplan, 64.7% routed | sign-off goals and placement, c738568 |
+| static IR drop | 1.6% at the workload's power | VDD 0.64%, VSS 0.69% at 161.5 mW (estimate) | sign-off ir, c738568 |
+| antenna | none | none | sign-off antenna, c738568 |
+| router DRC, opens, shorts | none | none | sign-off routing, c738568 |
+| DRC of the filled GDS | clean, no waiver | clean, extra rules included | sign-off drc, c738568 |
+| density | within rule on every layer | Activ 37.1%, GatPoly 19.6%, Metal1 to Metal5 38.3 to 50.8%, TopMetal1 36.6%; TopMetal2 is the chip's | own density check, c738568 |
+| LVS of the filled GDS | clean | clean | sign-off lvs, c738568 |
+| ECO netlist against the patched RTL | equal | sign-off: proved, but for 1,285 of 54,143 compare points covered by random runs; own proof: no answer after 90 minutes, open | sign-off rtl, c738568; own equivalence, release run of c738568 |
+| ECO netlist against its gate-level reference | equal | equal (release 1.0's synthesis with the same patch) | sign-off equiv, c738568 |
+| gate-level simulation | every run of the patched bench on both netlists | 18 of 18 | sign-off gatesim, c738568 |
+| metal-only change | no cell added, removed, moved or resized; base layers, pins, outline, ports and clock tree kept | 0, 0, 0, 0; all kept | sign-off frozen and goals, c738568 |
+| nets rerouted | at most the plan's 15 | 15 | sign-off frozen, c738568 |
+| decap | at least 4% of cell area | 4.50% | ECO stage, c738568 |
+| spare cells | 2% of cell area free, within 250 um | 2.91% free after 4 used, farthest point 246 um | ECO stage, c738568 |
+| TopMetal2 | nothing drawn; TM2.bR | nothing drawn | own check, c738568 |
+| scan, reset, BIST on the ECO netlist | chains shift, outputs known, faults found | pass | own checks, c738568 |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.6% and 97.7%; 30 of 30 and 17 of 20 | sign-off function checks, patched copy, c738568 |
 
 Figures that rest on the SRAMs' typical Liberty (power, and with it the
-drop) are estimates. The flow's own timing comes within 2 ps of sign-off's
-on this layout (+0.457 ns setup, +0.083 ns hold); runs/closure.rst gives how,
-the hold buffers by class and the worst paths.
+drop) are estimates. runs/closure.rst gives how release 1.0's layout was
+closed, the hold buffers by class and the worst paths.
 
 ## Open items and known weaknesses
 
+For both configurations, release 1.0 (`frd`) and revision 2 (`frd_eco1`):
+
 - The Liberty views' check (`make view-check`) fails on the AXI4-Lite
-  group: the views are 77 to 196 ps pessimistic there against the flat
-  timing, the clock reconvergence credit between `axi_aclk` and the register
-  clock that a timing model cannot carry. The other five groups agree within
-  6 ps (runs/view_check.rst).
-- Three mutants survive the bench (91, 100 and 104). None shows at the
-  ports under a stimulus that the bench may apply; runs/bench_and_mutants.rst
-  gives the reason for each.
-- Sign-off's rtl check covers 1,286 of 54,143 compare points (register next
-  states of the lanes' datapaths) by random runs alone. The project's own equivalence proof (`make
-  equivalence`, in CI) proves the final netlist of 661d7b7 equal to the RTL
-  with scan held off, registers matched freely and an unknown RTL value
-  taken as any value.
+  group: the views are pessimistic there against the flat timing, the clock
+  reconvergence credit between `axi_aclk` and the register clock that a
+  timing model cannot carry. The other five groups agree within 6 ps
+  (runs/view_check.rst). On revision 2's views ``axi_`` is 82 to 201 ps
+  pessimistic, the other groups within 6 ps.
+- Three mutants survive the bench (91, 100 and 104), on the RTL of both
+  revisions. None shows at the ports under a stimulus that the bench may
+  apply; runs/bench_and_mutants.rst gives the reason for each.
+- Sign-off's rtl check covers 1,285 or 1,286 of 54,143 compare points
+  (register next states of the lanes' datapaths) by random runs alone.
 - Synthesis warns of 20 reads that can pass an array's end. Each index is
   bounded by the logic around it (runs/rtl_freeze.rst), so the RTL keeps
-  them; the equivalence proof takes the unknown value of such a read as any
-  value.
+  them. Because of them the patched RTL's own synthesis cannot be the ECO's
+  sign-off reference: it settles the unknown read in unreachable states of
+  13 read-data registers otherwise than release 1.0's netlist, and sign-off's
+  equiv compares from any state. The reference is release 1.0's synthesis
+  with the same patch (runs/eco_revision2.rst).
+- Open, in `signoff/pending`: the project's own equivalence proof of the ECO
+  netlist against the patched RTL (`make eco-equivalence`) ends with no
+  answer. Guided by either synthesis's stages it left 607 to 645 datapath
+  compare points open in 15 minutes, by both 108; with 60 and 90 minutes it
+  found no relation between the registers, with and without the resets
+  held. Neither synthesis leads from the patched RTL to release 1.0's gates:
+  the patched RTL's own synthesis builds the unchanged lanes differently.
+  Sign-off's rtl and equiv checks and the gate-level bench stand in
+  (runs/eco_revision2.rst).
 - Power and drop rest on the SRAMs' typical views and are estimates.
 
 ## Layout of the repository
@@ -93,9 +125,10 @@ the hold buffers by class and the worst paths.
 | `tests/cases/` | vectors generated by the model |
 | `tests/netlist/` | testbenches of the netlist runs |
 | `constraints/` | one SDC per mode (func, shift, bist) |
-| `flow/` | the flow's Tcl scripts, stage by stage, and the GDS merge and fill |
+| `flow/` | the flow's Tcl scripts, stage by stage, the revision 2 ECO, and the GDS merge and fill |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations (`frd` for release 1.0's layout, `frd_eco1` for revision 2), the locked limits and the pending list |
+| `eco/` | revision 2's RTL and testbench changes, as patches |
 | `scripts/` | the project's own checks |
 | `runs/` | the run table and a record of each run that decided something |
 
@@ -108,16 +141,26 @@ which judges every result. `make synth`, `floorplan`, `place`, `cts`,
 reruns when the content of its inputs changes. `make signoff` rebuilds
 everything from a clean checkout and runs the sign-off command and the
 project's own checks, the density of the block's layers among them
-(`make signoff SIGNOFF_ARGS=--record` also rewrites runs/signoff.csv). A
-whole run takes about 75 minutes and up to about 30 GB, so it is best run
-alone.
+(`make signoff SIGNOFF_ARGS=--record` also rewrites runs/signoff.csv).
 
-`make views` writes the hand-off views into `build/views/`: the filled GDS,
-the LEF abstract, Liberty at the slow, typical and fast corners, the netlist
-with scan, SPEF at each of the three corners, the integrator's SDC, the scan
-description `frd_scan.txt` and the BIST description `frd_bist.rst`.
-`make view-check` holds the Liberty views to the flat timing of the routed
-block. doc/integration.rst tells the chip team how to use them.
+Revision 2 is built on top: `make eco-src` applies `eco/*.patch` to a copy
+of the RTL and testbench under `build/eco/src`, `make eco-synth` synthesizes
+the patched RTL and patches release 1.0's synthesized netlist, `make
+eco-layout` runs the ECO on release 1.0's final database and `make
+eco-final` writes its filled GDS. `make signoff` runs the sign-off command
+and the own scripts on both layouts, each in turn: a whole run takes about
+two and a half hours and up to about 35 GB, so it is best run alone. `make
+eco-spares-fault` shows the spare check failing on a layout without free
+spares near the register block.
+
+`make views` writes the hand-off views of revision 2 into `build/views/`
+from the ECO layout (`VIEW_LAYOUT=build/flow VIEW_STAGE=final
+VIEW_SIM_DIR=build/sims` gives release 1.0's): the filled GDS, the LEF
+abstract, Liberty at the slow, typical and fast corners, the netlist with
+scan, SPEF at each of the three corners, the integrator's SDC, the scan
+description `frd_scan.txt` and the BIST description `frd_bist.rst`. `make
+view-check` holds the Liberty views to the flat timing of the routed block.
+doc/integration.rst tells the chip team how to use them.
 
 The test command, which CI runs, is
 
@@ -128,5 +171,10 @@ It runs the lock comparison, the model's tests, sign-off's function checks
 a check of the flow's last stage, the floorplan check, the early sign-off of
 the placed design, the equivalence proof of the final netlist, the scan
 shift through every chain, the known-outputs check after reset, BIST and the
-TAP on the final netlist, and the TopMetal2, decap and spare checks. A step
-that fails while `signoff/pending` lists it is reported as open.
+TAP on the final netlist, and the TopMetal2, decap and spare checks. For
+revision 2 it runs the design, bench and coverage checks on the patched
+copy, the ECO stage on the database that CI has built, the check of its
+results and physical figures, and the spare-check fault. CI leaves to `make
+signoff` the patched copy's mutants, the equivalence proof of the ECO
+netlist (up to 90 minutes) and the sign-off command on either layout. A
+step that fails while `signoff/pending` lists it is reported as open.
