@@ -311,6 +311,38 @@ way, and ``equiv`` compares next states from any matching state.
 matching either value, and passed, with 1,285 of 54,143 compare points
 (the lanes' datapath registers) resting on random runs, as for release 1.0.
 
+Bench
+-----
+
+``eco/bench.patch`` expects OKAY, read data 0 and no effect at unnamed
+offsets and ``ID`` 0x46524402, sweeps all 980 unnamed word offsets of the
+4 KB window (a write with random data and strobes, then a read), reads back
+every named register and one ``LOAD_DATA`` word of each lane afterwards, and
+tests each remaining SLVERR at the first cycle it applies: a ``LOAD_DATA``
+access two edges after a ``RUN`` write resumes the lane or after
+``LOAD_ADDR`` points at lane 6 or 7 or target 3, and a ``LOAD_DATA`` access
+or a ``RUN`` write that sets a bit at the first edge of BIST. On the
+patched RTL every run passes (5,225 AXI transfers checked, 2,083 of them to
+unnamed offsets); on release 1.0's RTL the registers run fails (``AXI read
+0x000 ... gave 46524401, expected 46524402``), and with the sweep moved
+first it reports all 1,960 sweep accesses refused. The runs take 13 s
+together, against 10.6 s before.
+
+Weaknesses of the new checks, left as they are:
+
+- The sweep runs with every lane paused and ``RUN`` at 0, so a stray write
+  that only clears ``RUN`` bits would not show.
+- Only one memory word a lane is read back, and the result memories cannot
+  be read through ``LOAD_DATA``.
+- Offsets that are not word aligned are not swept, and the sweep applies no
+  ``bready`` or ``rready`` back-pressure.
+- The search for the first cycle of BIST depends on the clock phases; at
+  the nominal periods it lands within 3 tries of 10, across 8 other core
+  periods within 5. A miss in all 10 would be a false failure.
+- The scoreboard still accepts SLVERR for a write to a read-only register,
+  where the interface says OKAY, and its message for an unexpected write
+  SLVERR prints the accepted transfer, with ``resp 0``.
+
 What was not run or did not pass
 --------------------------------
 
