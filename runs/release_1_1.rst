@@ -75,3 +75,12 @@ The scan description traced 16 chains with 15,496 registers, as the chain
 report that the scan simulation read. ``make view-check`` fails as for
 release 1.0: five port groups within 6 ps of the flat timing at every
 corner, and ``axi_`` 82 to 201 ps pessimistic (runs/view_check.rst).
+
+CI
+--
+
+A clean clone of c738568 ran ``.ci/run`` (``make ci``) with an empty
+``HOME`` and nothing but ``PATH`` in the environment: 19 passed, 0 failed,
+in 19 min 24 s. The ECO steps ran on the database that CI built and gave the
+same ECO DEF as the release run (checksum 8a8b3d54); the spare-check fault
+failed the physical check as it must (farthest point 386 um).
