@@ -291,9 +291,10 @@ Registers
 ---------
 
 Addresses are byte offsets. Reserved bits read 0 and ignore writes. An
-access to an offset that the table does not name answers OKAY: a read
-returns 0 and a write changes nothing, so that a dump of the whole 4 KB
-window runs through the gaps. SLVERR comes only where the block refuses an
+offset that is not a multiple of 4 names no register, also inside a
+register's word (0x009 is not ``SCRATCH``). An access to an offset that the
+table does not name answers OKAY: a read returns 0 and a write changes
+nothing, so that a dump of the whole 4 KB window runs through the gaps. SLVERR comes only where the block refuses an
 access (a ``LOAD_DATA`` access that cannot reach its memory, and a ``RUN``
 write that would set a bit during BIST), as described below.
 

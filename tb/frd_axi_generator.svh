@@ -17,13 +17,18 @@ class frd_axi_generator;
       return table_regs[$urandom_range(0, 7)];
     if (pick < 85)
       return 12'h100 + 12'(lane * 32) + lane_regs[$urandom_range(0, 5)];
-    // addresses outside the table, word aligned
-    case ($urandom_range(0, 5))
+    // addresses outside the table, word aligned or inside a named register's word
+    case ($urandom_range(0, 6))
       0: return 12'h00C;
       1: return 12'h01C;
       2: return 12'h028 + 12'(4 * $urandom_range(0, 53));
       3: return 12'h118 + 12'(32 * $urandom_range(0, lanes - 1)) + 12'(4 * $urandom_range(0, 1));
       4: return 12'h100 + 12'(32 * lanes) + 12'(4 * $urandom_range(0, 100));
+      5: begin
+        bit [11:0] named = (pick < 92) ? table_regs[$urandom_range(0, 7)]
+                                       : 12'h100 + 12'(lane * 32) + lane_regs[$urandom_range(0, 5)];
+        return named + 12'($urandom_range(1, 3));
+      end
       default: return 12'hFFC;
     endcase
   endfunction

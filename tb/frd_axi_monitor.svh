@@ -11,6 +11,8 @@ class frd_axi_monitor;
   longint write_accept_cycle;
   int accepted_writes;
   int accepted_reads;
+  int bready_low;                          // edges with bvalid high and bready low
+  int rready_low;
 
   function new(virtual frd_axi_if vif, virtual frd_clock_if clocks, frd_axi_mailbox out);
     this.vif = vif;
@@ -21,6 +23,8 @@ class frd_axi_monitor;
     write_accept_cycle = 0;
     accepted_writes = 0;
     accepted_reads = 0;
+    bready_low = 0;
+    rready_low = 0;
   endfunction
 
   function void drop_open();
@@ -42,6 +46,8 @@ class frd_axi_monitor;
         continue;
 
       // responses of transfers accepted earlier
+      bready_low += (vif.s_bvalid && !vif.s_bready);
+      rready_low += (vif.s_rvalid && !vif.s_rready);
       if (open_read != null && vif.s_rvalid && open_read.latency < 0)
         open_read.latency = int'(aclk_count - read_accept_cycle);
       if (open_read != null && vif.s_rvalid && vif.s_rready) begin

@@ -259,8 +259,6 @@ class frd_axi_scoreboard;
         item.okay_allowed = 0;
         item.error_allowed = 1;
       end
-      // a write to a read-only register changes nothing; the interface leaves its response open
-      REG_ID, REG_CONFIG, REG_STATUS, REG_BIST_FAIL: item.error_allowed = 1;
       REG_RUN: begin
         bit [5:0] sets = txn.data[5:0] & byte_mask(txn.strb);
         if (model.bist_busy && sets != 0) begin
@@ -378,9 +376,9 @@ class frd_axi_scoreboard;
     slverr_count += error;
     record(item.target, 1, error);
     if (error && !item.error_allowed)
-      frd_report::fail($sformatf("AXI unexpected SLVERR: %s", item.txn.show()));
+      frd_report::fail($sformatf("AXI unexpected SLVERR: %s", txn.show()));
     if (!error && !item.okay_allowed)
-      frd_report::fail($sformatf("AXI expected SLVERR, got OKAY: %s", item.txn.show()));
+      frd_report::fail($sformatf("AXI expected SLVERR, got OKAY: %s", txn.show()));
     if (item.late_effect && !error)
       apply_write(item);
     if (item.target == REG_LOAD_DATA)
