@@ -1,9 +1,4 @@
-# Revision 2 on the routed and filled database of release 1.0, in metal alone.
-# Reserved offsets answer OKAY and ID reads 0x46524402. No cell is added,
-# moved or resized: four pins of the register block change nets, and four
-# spare cells next to it take the new ID terms. The nets are those of the
-# netlist of release 1.0, which make rebuilds exactly; each is checked before
-# it is touched.
+# START FROM RELEASE 1.0
 source flow/setup.tcl
 source flow/summary.tcl
 read_db $::env(FLOW_ECO_START)
@@ -14,6 +9,7 @@ read_bist_mode
 source $platform/setRC.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules
 
+# SPARE CELLS
 source flow/eco_edits.tcl
 set dbu [$block getDbUnitsPerMicron]
 
