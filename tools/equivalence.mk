@@ -11,6 +11,9 @@ EQ_RTL ?= $(RTL)
 EQ_STAGES ?= $(SYNTH_DIR)/frd_stages
 EQ_WALL ?= 900
 EQ_RESETS ?=
+# Register bits that an ECO changed: the stages get the patched reference's
+# logic before them (tools/graft_stages.py).
+EQ_GRAFT ?=
 
 # Libraries
 # The same views as synthesis: the reference platform's first, then the kit's.
@@ -32,8 +35,14 @@ equivalence: $(NETLIST) $(SYNTH_DIR)/frd.v
 	gatesyn ref --top frd $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
 	  --findings $$run/in/ref.findings -o $$run/in/ref.v $(EQ_RTL) > $$run/ref.log 2>&1 \
 	  || { tail -n 20 $$run/ref.log; exit 1; }; \
+	stages="$(EQ_STAGES)"; \
+	if [ -n "$(EQ_GRAFT)" ]; then \
+	  $(PYTHON) tools/graft_stages.py --stages $(EQ_STAGES) --reference $$run/in/ref.v -o $$run-stages \
+	    $(foreach bit,$(EQ_GRAFT),--register '$(bit)') $(addprefix --lib ,$(EQ_LIBS)) || exit 1; \
+	  stages=$$run-stages; \
+	fi; \
 	$(PYTHON) tools/eqcheck_job.py --run $$run --netlist $(NETLIST) \
-	  $(addprefix --stages ,$(EQ_STAGES)) --wall $(EQ_WALL) $(addprefix --reset ,$(EQ_RESETS)) $(addprefix --lib ,$(EQ_LIBS)); \
+	  $$(for dir in $$stages; do echo --stages $$dir; done) --wall $(EQ_WALL) $(addprefix --reset ,$(EQ_RESETS)) $(addprefix --lib ,$(EQ_LIBS)); \
 	cd $$run; rm -f report.json difference.vcd; \
 	status=0; eqcheck --config job.yaml > run.log 2>&1 || status=$$?; \
 	grep -h "Verdict:" run.log || tail -n 5 run.log; \

@@ -1,8 +1,6 @@
 # SYNTHESIS
 # gatesyn runs tools/synth.tcl with the top and the output folder as words.
 SYNTHESIZE = gatesyn tools/synth.tcl
-# The same script from another folder, for a patched copy of the RTL.
-SYNTHESIZE_AT = gatesyn $(CURDIR)/tools/synth.tcl
 
 # LAYOUT
 # laypnr takes OpenROAD's Tcl; each stage script is run to the end and exits.
