@@ -28,11 +28,11 @@ $(ECO_SRC)/ready: $(ECO_SRC)/key
 	touch $@
 
 # SYNTHESIS
-# The patched RTL is synthesized on its own, for the proofs. The sign-off
-# reference of the ECO layout is release 1.0's synthesized netlist with the
-# same patch (frd_patched.v): a fresh synthesis settles the RTL's unknown
-# values in unreachable states its own way (runs/eco_revision2.rst).
-eco-synth: $(ECO_SYNTH)/frd.v $(ECO_SYNTH)/frd_patched.v
+# The sign-off reference of the ECO layout is release 1.0's synthesized
+# netlist with the same patch (frd_patched.v): a fresh synthesis of the
+# patched RTL settles the RTL's unknown values in unreachable states its own
+# way (runs/eco_revision2.rst).
+eco-synth: $(ECO_SYNTH)/frd_patched.v
 
 $(ECO_SYNTH)/patched.key: $(SYNTH_DIR)/frd.v FORCE
 	$(call update_key,$(SYNTH_DIR)/frd.key $(FLOW_COMMON) flow/eco_edits.tcl flow/eco_revision2_patch.tcl flow/eco_netlist.tcl)
@@ -40,13 +40,6 @@ $(ECO_SYNTH)/patched.key: $(SYNTH_DIR)/frd.v FORCE
 $(ECO_SYNTH)/frd_patched.v: $(ECO_SYNTH)/patched.key
 	FLOW_BUILD=$(ECO_SYNTH) FLOW_NETLIST=$(SYNTH_DIR)/frd.v FLOW_ECO_NETLIST=$@ $(LAYOUT) flow/eco_netlist.tcl \
 	  > $(ECO_SYNTH)/frd_patched.log 2>&1
-
-$(ECO_SYNTH)/frd.key: $(ECO_SRC)/ready FORCE
-	$(call update_key,$(ECO_SRC)/key tools/synth.tcl)
-
-$(ECO_SYNTH)/frd.v: $(ECO_SYNTH)/frd.key
-	cd $(ECO_SRC) && $(SYNTHESIZE_AT) frd $(CURDIR)/$(ECO_SYNTH) > $(CURDIR)/$(ECO_SYNTH)/frd.log 2>&1
-	tclsh flow/count_cells.tcl $@ > $(ECO_SYNTH)/frd_cells.rpt
 
 # LAYOUT
 # The ECO script works on the final database of release 1.0 and writes its
@@ -105,17 +98,27 @@ ECO_SIMS := SIM_DIR=build/sims/eco SIM_NETLIST=$(ECO_LAYOUT)/final.v \
 
 .PHONY: eco-equivalence eco-sims eco-scan-sim eco-xcheck eco-bist-sim eco-density
 
-# Two syntheses guide the proof: the patched RTL's, whose stages follow the
-# patched reference, and release 1.0's, whose stages follow the netlist that
-# the ECO layout keeps. With either alone, 600 of 7,540 compare points in the
-# lanes' datapaths were still open after 15 minutes, with both 108. Without
-# the resets the search found no relation between the registers.
-ECO_EQ_WALL ?= 5400
+# The proof takes release 1.0's synthesis stages, which lead to the gates that
+# the ECO layout keeps, with the patched reference's logic before the four
+# register bits that the patch changed. Without it, the stages hold the old
+# logic there and the checker drops them (runs/eco_revision2.rst).
+ECO_CHANGED_BITS := u_regs/axi_bresp[1] u_regs/axi_rresp[1] u_regs/axi_rdata[0] u_regs/axi_rdata[1]
 
-eco-equivalence: $(ECO_LAYOUT)/final.odb $(ECO_SYNTH)/frd.v
-	$(MAKE) equivalence NETLIST=$(ECO_LAYOUT)/final.v EQ_RTL="$(ECO_RTL)" \
-	  EQ_STAGES="$(ECO_SYNTH)/frd_stages $(SYNTH_DIR)/frd_stages" EQ_WALL=$(ECO_EQ_WALL) \
-	  EQ_RESETS="rst_core_n rst_fr_n jtag_trst_n" EQ_RUN=build/eq/eco
+eco-equivalence: $(ECO_LAYOUT)/final.odb $(ECO_SRC)/ready $(SYNTH_DIR)/frd.v
+	$(MAKE) equivalence NETLIST=$(ECO_LAYOUT)/final.v EQ_RTL="$(ECO_RTL)" EQ_STAGES=$(SYNTH_DIR)/frd_stages \
+	  EQ_GRAFT="$(ECO_CHANGED_BITS)" EQ_RUN=build/eq/eco
+
+# On a copy of the netlist with the write error term's pin on its old net,
+# the proof must find a difference.
+.PHONY: eco-equivalence-fault
+eco-equivalence-fault: $(ECO_LAYOUT)/final.odb $(ECO_SRC)/ready $(SYNTH_DIR)/frd.v
+	$(PYTHON) tests/eco/wrong_connection.py $(ECO_LAYOUT)/final.v $(ECO_DIR)/fault/final.v
+	@if $(MAKE) equivalence NETLIST=$(ECO_DIR)/fault/final.v EQ_RTL="$(ECO_RTL)" EQ_STAGES=$(SYNTH_DIR)/frd_stages \
+	    EQ_GRAFT="$(ECO_CHANGED_BITS)" EQ_RUN=build/eq/eco_fault > $(ECO_DIR)/fault/equivalence.log 2>&1; then \
+	  echo "eco-equivalence-fault: the proof passed a netlist with a wrong connection"; exit 1; \
+	elif grep -q ": exit 1, " $(ECO_DIR)/fault/equivalence.log; then \
+	  echo "eco-equivalence-fault: the proof found the difference, as it must"; \
+	else echo "eco-equivalence-fault: the proof ended without finding the difference"; tail -n 3 $(ECO_DIR)/fault/equivalence.log; exit 1; fi
 
 eco-sims: eco-scan-sim eco-xcheck eco-bist-sim
 

@@ -21,9 +21,9 @@ run() {
   grep -E "^SIGNOFF |checks:|check: " "build/checks/signoff-$name.log" | tail -n 1 | sed 's/^/    /'
 }
 
-# The density deck takes about ten minutes on a few cores and the ECO's
-# equivalence proof up to an hour, so both run beside the sign-off command,
-# and their verdicts are read after the others.
+# The density deck takes about ten minutes on a few cores, so it runs beside
+# the sign-off command, as does the ECO's equivalence proof, and their
+# verdicts are read after the others.
 run density python3 scripts/check_density.py "$LAYOUT/final.gds" --out build/density > build/checks/density.out &
 density=$!
 run eco-equivalence make eco-equivalence > build/checks/eco-equivalence.out &
@@ -61,6 +61,7 @@ run eco-topmetal2 "$PYTHON_KLAYOUT" scripts/check_topmetal2.py "$ECO_LAYOUT/fina
 run eco-physical python3 scripts/check_physical.py "$ECO_LAYOUT/reports/physical.txt"
 run eco-flow-results python3 scripts/check_flow.py "$ECO_LAYOUT"
 run eco-worst-paths python3 scripts/worst_paths.py build/signoff/frd_eco1
+run eco-equivalence-fault make eco-equivalence-fault
 
 wait "$density" || true
 cat build/checks/eco-density.out
