@@ -328,27 +328,53 @@ unnamed offsets); on release 1.0's RTL the registers run fails (``AXI read
 first it reports all 1,960 sweep accesses refused. The runs take 13 s
 together, against 10.6 s before.
 
-Weaknesses of the new checks, left as they are:
+The review of the bench found five leniencies, and the bench now closes
+them (b733af9). The scoreboard expects exactly the interface's response on
+every transfer, OKAY for a write to a read-only register included, and its
+messages print the response received. The sweep runs twice, the second time
+with every lane running and ``RUN`` at 0x3F, and then checks ``RUN`` and
+``STATUS``. It covers the 980 unnamed words, the 132 offsets inside named
+words that are not word aligned and one unaligned offset inside each unnamed
+word (2,092 offsets), with ``bready`` and ``rready`` low in 30% of the
+cycles of every other group of 32 (399 and 398 held responses in the first
+sweep). After each sweep it reads back channel 0, a middle channel and
+channel 255 of every target of each lane. The search for the first edge of
+BIST narrows bounds on the crossing delay instead of retrying, and landed
+on its first try in each case. Each new check failed on a broken copy of the
+RTL or the bench, for example ``RUN after the second sweep: 16, expected 63``
+when a write to 0x7F0 ANDs its data into ``RUN``.
 
-- The sweep runs with every lane paused and ``RUN`` at 0, so a stray write
-  that only clears ``RUN`` bits would not show.
-- Only one memory word a lane is read back, and the result memories cannot
-  be read through ``LOAD_DATA``.
-- Offsets that are not word aligned are not swept, and the sweep applies no
-  ``bready`` or ``rready`` back-pressure.
-- The search for the first cycle of BIST depends on the clock phases; at
-  the nominal periods it lands within 3 tries of 10, across 8 other core
-  periods within 5. A miss in all 10 would be a false failure.
-- The scoreboard still accepts SLVERR for a write to a read-only register,
-  where the interface says OKAY, and its message for an unexpected write
-  SLVERR prints the accepted transfer, with ``resp 0``.
+.. list-table::
+   :header-rows: 1
 
-What was not run or did not pass
---------------------------------
+   * - run
+     - release 1.0's RTL
+     - patched RTL
+   * - bench, coverage
+     - 14 of 14, 99.63% lines, 97.74% branches
+     - 14 of 14, 99.63%, 97.74%
+   * - mutants, all modules (26 of 30 needed)
+     - 30 of 30, as before
+     - 30 of 30, as before
+   * - mutants, control logic (14 of 20 needed)
+     - 17 of 20, as before
+     - 17 of 20, as before
 
-The project's own proof of the ECO netlist against the patched RTL
-(``make eco-equivalence``) ended without an answer each time, which fails
-the target. The tries, with the settings named in tools/README.rst:
+No mutant changed its verdict. Survivors 91, 100 and 104 were run again
+against the new tests at three core periods and still pass, for the reasons
+in runs/bench_and_mutants.rst (a faulty memory cell, the park
+synchronizers, a capture that the register block never reads). Left as they
+are: in the BIST window and at the edge where a lane reports paused the
+scoreboard still accepts either response, as the interface only bounds
+those crossings, and judges the effect; release 1.0's bench sweeps no
+unnamed offsets and meets unaligned ones only in random traffic; the result
+memories are seen only through the framer port.
+
+Own equivalence proof
+---------------------
+
+The first round of tries (release run of c738568) ended with no answer each
+time:
 
 .. list-table::
    :header-rows: 1
@@ -366,29 +392,79 @@ the target. The tries, with the settings named in tools/README.rst:
    * - both sets of stages
      - 15 min
      - no answer, 108 open
-   * - both sets of stages
-     - 60 min
-     - no answer after 50 minutes: no relation found between the registers
-       from any power-up state, and the checker asked for the resets
-   * - both sets of stages, the three resets held low for 4 cycles
+   * - both sets, 60 min, then with the three resets held for 4 cycles
      - 90 min
-     - no answer: time spent, no relation found between the registers
-       (release run of c738568)
+     - no answer, no relation found between the registers
    * - registers paired by name
      - none
-     - refused: pairing is not allowed while an unknown of the RTL may take
-       any value, and without that release 1.0's own proof already ended
-       with no answer
+     - refused while an unknown of the RTL may take any value
 
-What limits it: neither synthesis's stages lead from the patched RTL to
-this netlist. Release 1.0's stages follow release 1.0's RTL, which differs
-in the register block, and the patched RTL's synthesis builds the lanes
-differently (11,142 cells in lane 0's datapath against 11,095), although
-the lanes' RTL is the same, so its stages do not match the netlist's gates.
-Asking that synthesis to build its operators as release 1.0 did left the
-netlist the same. The stand-ins: sign-off's ``rtl`` check compares the ECO
-netlist with the patched RTL and passed, with 1,285 datapath points on
-random runs; ``equiv`` proved the ECO netlist equal to release 1.0's
-synthesis with the same patch; release 1.0's own proof covers the netlist
-outside the patch; the patched bench passes on the ECO netlist
-(``gatesim``, 18 of 18). This stays open.
+We then looked for the cause before trying more. Release 1.0's own proof of
+its final netlist, with the same stages, passes in 28 s. The lanes' RTL and
+gates are the same in both revisions, so the difference had to be in the
+reference or in how the stages meet it.
+
+- The patched reference does renumber the inner names: every one of the
+  1,360 registers of the reference is numbered 8 lower (``_8257_`` is
+  ``shape_q`` of lane 0 in release 1.0's reference and ``error_wide_q`` in
+  the patched one), and a plain diff differs in 47,431 lines. Renumbered
+  line by line after release 1.0's, the patched reference differs in 49
+  lines, all in the register block. But names are not the cause: release
+  1.0's proof with every name of its reference shifted by 8 still passed in
+  28 s, and the renumbered patched reference with release 1.0's stages left
+  632 points open, as before.
+- The checker climbs from the reference through every stage that synthesis
+  wrote (24 of them, from the first reading to the sized netlist) to the
+  netlist, and drops the whole climb where one step does not hold. With the
+  patched reference it dropped it, with 6,356 points undecided, and the
+  search went on without it. Release 1.0's stages hold the old logic before
+  the register bits that the patch changed, so their first step, from the
+  patched reference to the first stage, does not hold. The patched
+  synthesis' stages end at other gates in the lanes, so their last step
+  does not hold.
+- With ``axi_bresp``, ``axi_rresp`` and ``axi_rdata`` taken off the patched
+  reference, the ECO netlist and release 1.0's stages, the same job passed
+  at once. So the changed registers alone stopped the climb.
+
+Method. ``tools/graft_stages.py`` copies release 1.0's stages and gives the
+four changed register bits (``axi_bresp[1]``, ``axi_rresp[1]``,
+``axi_rdata[1:0]``), in each stage, the patched reference's own cone: 150
+cells and assignments that read 99 registers and inputs, joined to each
+stage's nets by register name. Every other step of the climb is release
+1.0's, and the last step meets the ECO's gates. The stages only guide the
+search, and the checker believes nothing in them. The reference, the
+netlist and the job are those of release 1.0's proof, with the patched RTL.
+The methods of this round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - method
+     - outcome (15 min allowed)
+   * - the kept certificate of release 1.0's proof beside the patched
+       stages, with the reference as written and renumbered
+     - no answer, 675 and 681 open; a certificate fits only its own job
+   * - reference renumbered after release 1.0's, release 1.0's stages
+     - no answer, 632 open
+   * - both sets of stages, each under its own names
+     - no answer, 622 open; only the first set is climbed
+   * - release 1.0's stages with the ECO netlist's gates in place of the
+       changed bits' logic
+     - no answer; the early stages then fail on unknown values, also with
+       release 1.0's own netlist
+   * - the register block's outputs alone, SRAM inputs cut
+     - no answer, 108 open: ``axi_rdata`` reads lane registers that the
+       datapath drives
+   * - release 1.0's stages with the patched reference's logic before the
+       changed bits
+     - passed (exit 0) in 28 s
+
+``make eco-equivalence`` takes 50 s with the reference and the stages, at 8
+threads, and passes with release 1.0's claim and assumptions word for word;
+tools/README.rst (section Equivalence check) quotes its lines and lists what
+a pass leaves unchecked. On a copy of the ECO netlist with the write error
+term's pin left on its old net (``make eco-equivalence-fault``) the same job
+finds the difference (exit 1), at ``axi_bresp[1]`` with the suspects in
+``u_regs``. Taking ``eco_id_read_n`` to the and2 spare's other input would be
+no fault, since the and2 is symmetric. Both targets run in CI and in
+``make signoff``. The patched RTL is no longer synthesized on its own.
