@@ -9,7 +9,10 @@ in *MAPUTO-FRD specification*.
 Revision
 --------
 
-The block to integrate is revision 2 (release 1.1). It is the layout of
+The block to integrate is revision 2, release 1.1.1 (commit 7b5f5ec). Its
+layout, GDS and netlist are those of release 1.1; release 1.1.1 adds the
+project's own equivalence proof of the ECO netlist against the patched RTL,
+so that it is fully signed off. Revision 2 is the layout of
 release 1.0 with a metal-only change in the register block: offsets that the
 register table does not name answer OKAY, and ``ID`` reads 0x46524402.
 Cells, pins, outline, the clock tree and every base layer are those of

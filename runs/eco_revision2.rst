@@ -305,7 +305,8 @@ simulation of both next-state cones showed the cause: they differ only with
 the end of ``ld_rdata`` and leaves the value unknown, and which no sequence
 reaches (a load is only issued for a lane below 6, and ``LOAD_ADDR`` is not
 written while one is in flight). Each synthesis settles that unknown its own
-way, and ``equiv`` compares next states from any matching state.
+way, and ``equiv`` compares next states from any matching state. (That
+synthesis served only the proofs and is no longer built.)
 
 ``rtl`` compares the ECO netlist with the patched RTL, an unknown of the RTL
 matching either value, and passed, with 1,285 of 54,143 compare points

@@ -121,3 +121,12 @@ Runs
      - 0
      - 2,088,576
      - eco_revision2.rst
+   * - 7b5f5ec (release 1.1.1, the same layouts)
+     - release run from a clean checkout, SIGNOFF PASS frd and frd_eco1, own scripts and the ECO's own equivalence proof pass
+     - +0.455
+     - 0
+     - +0.085
+     -
+     - 0
+     - 2,088,576
+     - release_1_1_1.rst

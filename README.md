@@ -19,23 +19,27 @@ result memories in the east, six lane slices from south to north, and the
 lanes' buses running west to east between them. runs/final.png shows every
 layer. Revision 2 has the same cells and base layers; 15 nets differ.
 
-**Release 1.1 (revision 2) is commit c738568: SIGNOFF PASS on both
-configurations, with one own check open, the equivalence proof of the ECO
-netlist, so it is not fully signed off.** It is a
-metal-only ECO on the layout of release 1.0: an AXI4-Lite access to an offset
-that the register table does not name answers OKAY, and `ID` reads
-0x46524402 (doc/interface.rst, section Revisions). The RTL and testbench
-changes are patches in `eco/`, and `flow/eco_revision2.tcl` makes the change
-on release 1.0's routed and filled database with four spare cells and 15
-rerouted nets (runs/eco_revision2.rst). From a clean checkout of
-c738568, `make signoff SIGNOFF_ARGS=--release` rebuilt release 1.0,
-then the ECO, and ended `SIGNOFF PASS` on both configurations with the
-release bars, nothing open in either; every own script passed but the
-project's own equivalence proof of the ECO netlist, which ends with no answer
-and stays open (below). `make views` wrote revision 2's views, each stamped
-c738568 (runs/release_1_1.rst).
-The whole run of the ECO layout, with the kit's extra DRC rules, is recorded at c738568
-(`SIGNOFF PASS frd_eco1: 30 passed`).
+**Release 1.1.1 (revision 2) is commit 7b5f5ec, signed off: SIGNOFF PASS
+on both configurations with the release bars, and every own script passes,
+the equivalence proof of the ECO netlist against the patched RTL
+included.** Revision 2 is a metal-only ECO on the layout of release 1.0: an
+AXI4-Lite access to an offset that the register table does not name answers
+OKAY, and `ID` reads 0x46524402 (doc/interface.rst, section Revisions). The
+RTL and testbench changes are patches in `eco/`, and
+`flow/eco_revision2.tcl` makes the change on release 1.0's routed and filled
+database with four spare cells and 15 rerouted nets
+(runs/eco_revision2.rst). Release 1.1.1 has release 1.1's layout: from a
+clean checkout of 7b5f5ec, `make signoff SIGNOFF_ARGS=--release` rebuilt the
+same final DEFs (release 1.0 and the ECO), and the filled GDS holds the same
+shapes as that of release 1.1 (runs/release_1_1_1.rst). What it adds is the
+project's own proof of the ECO netlist (`make eco-equivalence`, passed in
+33 s), which had ended with no answer in release 1.1, and a stricter bench.
+`make views` wrote revision 2's views, each stamped 7b5f5ec.
+
+Release 1.1 (commit c738568) had the same layout and was SIGNOFF PASS on
+both configurations, with its own equivalence proof open
+(runs/release_1_1.rst). The whole run of the ECO layout, with the kit's
+extra DRC rules, is recorded at c738568 (`SIGNOFF PASS frd_eco1: 30 passed`).
 
 **Release 1.0 (revision 1) is commit 466bc14**, signed off on the layout of
 661d7b7 (runs/release.rst, runs/closure.rst). Its RTL and layout scripts are
@@ -49,7 +53,9 @@ The RTL is frozen at 89be2db
 Figures of the ECO layout of revision 2 from its whole run at c738568,
 recorded in runs/signoff.csv as `frd_eco1`, unless the row says otherwise.
 Those that the ECO cannot change (cells, outline, drop, clocks, density
-outside the windows) are the same as release 1.0's run of 661d7b7.
+outside the windows) are the same as release 1.0's run of 661d7b7. The
+release run of 7b5f5ec, on the same layout, matched the recorded figures in
+19 of 19.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
@@ -66,7 +72,7 @@ outside the windows) are the same as release 1.0's run of 661d7b7.
 | DRC of the filled GDS | clean, no waiver | clean, extra rules included | sign-off drc, c738568 |
 | density | within rule on every layer | Activ 37.1%, GatPoly 19.6%, Metal1 to Metal5 38.3 to 50.8%, TopMetal1 36.6%; TopMetal2 is the chip's | own density check, c738568 |
 | LVS of the filled GDS | clean | clean | sign-off lvs, c738568 |
-| ECO netlist against the patched RTL | equal | sign-off: proved, but for 1,285 of 54,143 compare points covered by random runs; own proof: no answer after 90 minutes, open | sign-off rtl, c738568; own equivalence, release run of c738568 |
+| ECO netlist against the patched RTL | equal | own proof: equal, every compare point decided (33 s); sign-off: proved, but for 1,285 of 54,143 compare points covered by random runs | own equivalence, release run of 7b5f5ec; sign-off rtl, c738568 |
 | ECO netlist against its gate-level reference | equal | equal (release 1.0's synthesis with the same patch) | sign-off equiv, c738568 |
 | gate-level simulation | every run of the patched bench on both netlists | 18 of 18 | sign-off gatesim, c738568 |
 | metal-only change | no cell added, removed, moved or resized; base layers, pins, outline, ports and clock tree kept | 0, 0, 0, 0; all kept | sign-off frozen and goals, c738568 |
@@ -75,7 +81,7 @@ outside the windows) are the same as release 1.0's run of 661d7b7.
 | spare cells | 2% of cell area free, within 250 um | 2.91% free after 4 used, farthest point 246 um | ECO stage, c738568 |
 | TopMetal2 | nothing drawn; TM2.bR | nothing drawn | own check, c738568 |
 | scan, reset, BIST on the ECO netlist | chains shift, outputs known, faults found | pass | own checks, c738568 |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.6% and 97.7%; 30 of 30 and 17 of 20 | sign-off function checks, patched copy, c738568 |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.6% and 97.7%; 30 of 30 and 17 of 20 | sign-off function checks, patched copy, 7b5f5ec |
 
 Figures that rest on the SRAMs' typical Liberty (power, and with it the
 drop) are estimates. runs/closure.rst gives how release 1.0's layout was
@@ -98,20 +104,16 @@ For both configurations, release 1.0 (`frd`) and revision 2 (`frd_eco1`):
   (register next states of the lanes' datapaths) by random runs alone.
 - Synthesis warns of 20 reads that can pass an array's end. Each index is
   bounded by the logic around it (runs/rtl_freeze.rst), so the RTL keeps
-  them. Because of them the patched RTL's own synthesis cannot be the ECO's
-  sign-off reference: it settles the unknown read in unreachable states of
-  13 read-data registers otherwise than release 1.0's netlist, and sign-off's
-  equiv compares from any state. The reference is release 1.0's synthesis
-  with the same patch (runs/eco_revision2.rst).
-- Open, in `signoff/pending`: the project's own equivalence proof of the ECO
-  netlist against the patched RTL (`make eco-equivalence`) ends with no
-  answer. Guided by either synthesis's stages it left 607 to 645 datapath
-  compare points open in 15 minutes, by both 108; with 60 and 90 minutes it
-  found no relation between the registers, with and without the resets
-  held. Neither synthesis leads from the patched RTL to release 1.0's gates:
-  the patched RTL's own synthesis builds the unchanged lanes differently.
-  Sign-off's rtl and equiv checks and the gate-level bench stand in
-  (runs/eco_revision2.rst).
+  them. Because of them a fresh synthesis of the patched RTL could not be
+  the ECO's sign-off reference: it settled the unknown read in unreachable
+  states of 13 read-data registers otherwise than release 1.0's netlist, and
+  sign-off's equiv compares from any state. The reference is release 1.0's
+  synthesis with the same patch (runs/eco_revision2.rst).
+- The bench still accepts either response to a `LOAD_DATA` access or a
+  `RUN` write inside the BIST window and at the edge where a lane reports
+  paused, where the interface only bounds the crossing; it judges the
+  effect. Release 1.0's bench sweeps no unnamed offsets, and the result
+  memories are seen only through the framer port (runs/eco_revision2.rst).
 - Power and drop rest on the SRAMs' typical views and are estimates.
 
 ## Layout of the repository
@@ -144,14 +146,16 @@ project's own checks, the density of the block's layers among them
 (`make signoff SIGNOFF_ARGS=--record` also rewrites runs/signoff.csv).
 
 Revision 2 is built on top: `make eco-src` applies `eco/*.patch` to a copy
-of the RTL and testbench under `build/eco/src`, `make eco-synth` synthesizes
-the patched RTL and patches release 1.0's synthesized netlist, `make
+of the RTL and testbench under `build/eco/src`, `make eco-synth` patches release
+1.0's synthesized netlist for the sign-off reference, `make
 eco-layout` runs the ECO on release 1.0's final database and `make
 eco-final` writes its filled GDS. `make signoff` runs the sign-off command
 and the own scripts on both layouts, each in turn: a whole run takes about
 two and a half hours and up to about 35 GB, so it is best run alone. `make
-eco-spares-fault` shows the spare check failing on a layout without free
-spares near the register block.
+eco-equivalence` proves the ECO netlist equal to the patched RTL, and `make
+eco-equivalence-fault` shows that proof failing on a copy of the netlist with
+a wrong connection. `make eco-spares-fault` shows the spare check failing on
+a layout without free spares near the register block.
 
 `make views` writes the hand-off views of revision 2 into `build/views/`
 from the ECO layout (`VIEW_LAYOUT=build/flow VIEW_STAGE=final
@@ -174,7 +178,9 @@ shift through every chain, the known-outputs check after reset, BIST and the
 TAP on the final netlist, and the TopMetal2, decap and spare checks. For
 revision 2 it runs the design, bench and coverage checks on the patched
 copy, the ECO stage on the database that CI has built, the check of its
-results and physical figures, and the spare-check fault. CI leaves to `make
-signoff` the patched copy's mutants, the equivalence proof of the ECO
-netlist (up to 90 minutes) and the sign-off command on either layout. A
+results and physical figures, the equivalence proof of the ECO netlist and
+its wrong-connection fault, and the spare-check fault. CI leaves to `make
+signoff` the patched copy's mutants, the ECO's GDS and fill, the sign-off
+command on either layout, the density checks and the netlist simulations of
+the ECO layout. A
 step that fails while `signoff/pending` lists it is reported as open.
