@@ -104,3 +104,30 @@ that shows them:
   clock edge right after the last-phase capture, so the extra captures are
   never seen at the ports.
 
+Stricter bench
+--------------
+
+At b733af9 the bench expects exactly the interface's response on every
+transfer, and revision 2's bench sweeps the unnamed and unaligned offsets
+twice (the second time with every lane running), with back-pressure, and
+finds the first edge of BIST without retries (runs/eco_revision2.rst,
+section Bench). The same draw, on both RTLs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - release 1.0's RTL
+     - patched RTL
+   * - all modules (26 of 30 needed)
+     - 30 of 30
+     - 30 of 30
+   * - control logic (14 of 20 needed)
+     - 17 of 20
+     - 17 of 20
+
+No mutant changed its verdict. Survivors 91, 100 and 104 ran again against
+the new tests at three core periods, one of them landing a load one
+``axi_aclk`` cycle before BIST, and still passed, for the reasons above. The
+release run of 7b5f5ec gave the same figures (runs/release_1_1_1.rst).
+
