@@ -149,7 +149,6 @@ include sims.mk
 
 include tools/equivalence.mk
 include views.mk
-include eco.mk
 
 # CHECKS
 # The landing checks: the model's tests, the sign-off command's function
@@ -183,8 +182,20 @@ density-check:
 test ci:
 	bash scripts/run_checks.sh
 
-# The whole sign-off from a clean checkout: every stage to the filled GDS of
-# release 1.0, the ECO of revision 2 on it, then the sign-off command and the
-# project's own checks on both.
-signoff: final eco-final eco-synth
+# The whole sign-off from a clean checkout: every stage to the filled GDS,
+# then the sign-off command and the project's own checks.
+signoff: final
 	bash scripts/run_signoff.sh
+
+# EARLIER RELEASES
+# Each release is rebuilt and signed off from its own commit, in a worktree
+# under build/releases: `make release-1.0` or `make release-1.1.1`.
+RELEASE_COMMIT_1.0 := 466bc14
+RELEASE_COMMIT_1.1.1 := 7b5f5ec
+
+.PHONY: release-1.0 release-1.1.1
+release-1.0 release-1.1.1: release-%:
+	rm -rf build/releases/$*
+	git worktree prune
+	git worktree add --detach build/releases/$* $(RELEASE_COMMIT_$*)
+	$(MAKE) -C build/releases/$* signoff

@@ -1,12 +1,9 @@
 # HAND-OFF VIEWS
-# Written from the routed and filled layout of the current revision (the ECO
-# layout of revision 2) into build/views. Each view is rebuilt when the
-# checksums of its inputs change, as the flow's stages are. Release 1.0's
-# views come from its own layout with VIEW_LAYOUT=build/flow VIEW_STAGE=final
-# VIEW_SIM_DIR=build/sims.
-VIEW_LAYOUT ?= build/eco/layout
-VIEW_STAGE ?= eco
-VIEW_SIM_DIR ?= build/sims/eco
+# Written from the routed and filled layout into build/views. Each view is
+# rebuilt when the checksums of its inputs change, as the flow's stages are.
+VIEW_LAYOUT ?= build/flow
+VIEW_STAGE ?= final
+VIEW_SIM_DIR ?= build/sims
 VIEWS_DIR ?= build/views
 VIEWS_SCRIPT := flow/views.tcl
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C

@@ -310,7 +310,7 @@ write that would set a bit during BIST), as described below.
      - ``ID``
      - RO
      - 0x46524402
-     - block identifier; the low byte is the revision
+     - block identifier; the low byte is the register map's revision
    * - 0x004
      - ``CONFIG``
      - RO
@@ -522,17 +522,19 @@ Where requests meet
 Revisions
 ---------
 
-Revision 2 is release 1.1, a metal-only change on the layout of release 1.0
-(revision 1). Software tells them apart by the low byte of ``ID``. Ports,
-timing, the other registers, the lanes, the framer, BIST and the TAP are the
-same in both.
+Revision 2 (releases 1.1 and 1.1.1) was a metal-only change on the layout
+of release 1.0 (revision 1). Revision 3 (release 1.2) has revision 2's
+function and register map exactly, with a new layout of every layer, so its
+``ID`` reads 0x46524402 as well. Software tells revision 1 from the later
+ones by the low byte of ``ID``. Ports, timing, the other registers, the
+lanes, the framer, BIST and the TAP are the same in all three.
 
 .. list-table::
    :header-rows: 1
 
    * - behaviour
      - revision 1 (release 1.0)
-     - revision 2 (release 1.1)
+     - revisions 2 and 3
    * - ``ID``
      - 0x46524401
      - 0x46524402

@@ -679,3 +679,32 @@ Decap of at least 4% of the standard-cell area is inserted before detailed
 routing. Spare-cell groups of 2% of the cell area stand on a 250 um grid, with
 extra groups in the middle of the east column's double macro stacks, so that
 no point of the core is farther than 250 um from one.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - release
+     - change
+   * - 1
+     - 1.0
+     - first tapeout layout
+   * - 2
+     - 1.1, 1.1.1
+     - an access to an offset that the register table does not name answers
+       OKAY, and ``ID`` reads 0x46524402; made as a metal-only ECO on
+       release 1.0's layout
+   * - 3
+     - 1.2
+     - revision 2's function in the RTL, with a new layout of every layer on
+       the same outline, pins and supply taps
+
+Revision 3 differs from revision 2 in the layout alone. Its RTL is revision
+2's change folded into the source, with every indexed read bounded to its
+array. A read past an array's end could happen only in states that no
+access or sample produces, so no register and no port behaves otherwise. The interface's Revisions section gives the
+differences that software sees.
+

@@ -18,14 +18,14 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-if {[info exists ::env(FLOW_CELL_AREA)]} {
-  set cell_area $::env(FLOW_CELL_AREA)
-}
 
 # OUTLINE
-# The core takes cells and macros at 62%. The die is 1.3 times as wide as
-# tall with a 30.24 um margin (63 sites and 8 rows), and the core height is a
-# whole number of rows for each of the six lane slices.
+# The outline was fixed at RTL freeze from the cell area measured then, with
+# scan twins, so that later netlists keep the same die, pins and taps. The
+# core takes that area and the macros at 62%. The die is 1.3 times as wide
+# as tall with a 30.24 um margin (63 sites and 8 rows), and the core height
+# is a whole number of rows for each of the six lane slices.
+set frozen_cell_area 1868469.0
 set utilization 0.62
 set aspect 1.3
 set margin 30.24
@@ -33,7 +33,7 @@ set site_width 0.48
 set row_height 3.78
 set lanes 6
 
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set core_target [expr {($frozen_cell_area + $macro_area) / $utilization}]
 set b [expr {2.0 * $margin * ($aspect + 1.0)}]
 set c [expr {4.0 * $margin * $margin - $core_target}]
 set die_height [expr {($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]

@@ -30,6 +30,10 @@ module frd_framer #(
   logic [2*LANES-1:0] pending;
   logic [LANES-1:0]   lane_waiting;
   logic [LANES-1:0]   first_bank;   // bank handed over first while both wait
+  logic [7:0]         waiting_any;  // lane_waiting, padded to eight lanes
+  logic [15:0]        pending_any;  // pending, padded to eight lanes
+  logic [7:0]         first_any;    // first_bank, padded to eight lanes
+  logic [15:0]        req_any;      // req_sync, padded to eight lanes
   logic [2:0]         last_lane;
   logic [2:0]         next_lane;
   logic               next_bank;
@@ -43,6 +47,8 @@ module frd_framer #(
   logic [3:0]         occupancy;
 
   logic [31:0]        buffer [DEPTH];
+  logic [31:0]        drain_data;
+  logic [31:0]        head_data;
   logic [2:0]         head;
   logic [2:0]         tail;
   logic [2:0]         count;
@@ -87,6 +93,13 @@ module frd_framer #(
   end
 
   // ROUND-ROBIN CHOICE
+  // Lane-indexed reads take copies padded to eight lanes, so that a lane
+  // number past the last lane reads 0 rather than an undefined value.
+  assign waiting_any = 8'(lane_waiting);
+  assign pending_any = 16'(pending);
+  assign first_any   = 8'(first_bank);
+  assign req_any     = 16'(req_sync);
+
   always_comb begin
     logic       found;
     logic [3:0] candidate;
@@ -97,21 +110,21 @@ module frd_framer #(
       if (candidate >= 4'(LANES)) begin
         candidate = candidate - 4'(LANES);
       end
-      if (!found && lane_waiting[candidate[2:0]]) begin
+      if (!found && waiting_any[candidate[2:0]]) begin
         found     = 1'b1;
         next_lane = candidate[2:0];
       end
     end
-    if (pending[2*next_lane] && pending[2*next_lane+1]) begin
-      next_bank = first_bank[next_lane];
+    if (pending_any[2*next_lane] && pending_any[2*next_lane+1]) begin
+      next_bank = first_any[next_lane];
     end else begin
-      next_bank = pending[2*next_lane+1];
+      next_bank = pending_any[2*next_lane+1];
     end
   end
 
   // DRAIN CONTROL
   assign pop       = fr_valid & fr_ready;
-  assign abandon   = draining & !stopping & (park_sync | !req_sync[2*drain_lane+{2'b0, drain_bank}]);
+  assign abandon   = draining & !stopping & (park_sync | !req_any[2*drain_lane+{2'b0, drain_bank}]);
   assign finish    = draining & !stopping & !abandon & pop & fr_last;
   assign capture   = in_flight[3] & draining & !stopping & !abandon;
   assign settling  = (|rd_en) | in_flight[1] | in_flight[2];
@@ -211,9 +224,18 @@ module frd_framer #(
     tail = (sum >= 4'(DEPTH)) ? 3'(sum - 4'(DEPTH)) : sum[2:0];
   end
 
+  always_comb begin
+    drain_data = '0;
+    for (int k = 0; k < LANES; k++) begin
+      if (drain_lane == 3'(k)) begin
+        drain_data = rd_data[32*k+:32];
+      end
+    end
+  end
+
   always_ff @(posedge clk_fr) begin
     if (capture) begin
-      buffer[tail] <= rd_data[32*drain_lane+:32];
+      buffer[tail] <= drain_data;
     end
   end
 
@@ -247,8 +269,17 @@ module frd_framer #(
   end
 
   // STREAM PORT
+  always_comb begin
+    head_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (head == 3'(i)) begin
+        head_data = buffer[i];
+      end
+    end
+  end
+
   assign fr_valid   = count != 3'd0;
-  assign fr_data    = buffer[head];
+  assign fr_data    = head_data;
   assign fr_lane    = out_lane;
   assign fr_channel = out_channel;
   assign fr_last    = out_channel == 8'd255;

@@ -145,6 +145,16 @@ module frd_regs #(
   logic              cfg_write;
   logic              clk_cfg;
   logic [31:0]       read_value;
+  logic [15:0]       lane_step;
+  logic [15:0]       lane_gain_p;
+  logic [15:0]       lane_gain_i;
+  logic [15:0]       lane_gain_a;
+  logic [15:0]       lane_gain_o;
+  logic [15:0]       lane_drop;
+  logic [15:0]       lane_early;
+  logic [15:0]       lane_overrun;
+  logic              load_lane_paused;
+  logic [31:0]       load_lane_rdata;
   logic [31:0]       status;
 
   // DECODE
@@ -157,8 +167,21 @@ module frd_regs #(
   assign write_fire = axi_awvalid & axi_awready & axi_wvalid & axi_wready;
   assign read_fire  = axi_arvalid & axi_arready;
 
+  // LOAD LANE SELECT
+  // A lane number past the last lane selects nothing, so it never loads and reads 0.
+  always_comb begin
+    load_lane_paused = 1'b0;
+    load_lane_rdata  = '0;
+    for (int k = 0; k < LANES; k++) begin
+      if (load_lane == 3'(k)) begin
+        load_lane_paused = st_paused[k];
+        load_lane_rdata  = ld_rdata[32*k+:32];
+      end
+    end
+  end
+
   // A load reaches the lane only while the lane is paused and no BIST is requested or running.
-  assign load_ok    = !bist_busy && {1'b0, load_lane} < 4'(LANES) && load_target != 2'd3 && st_paused[load_lane];
+  assign load_ok    = !bist_busy && load_target != 2'd3 && load_lane_paused;
   assign write_load = write_fire && write_kind == KIND_LOAD_DATA && load_ok;
   assign read_load  = read_fire && read_kind == KIND_LOAD_DATA && load_ok;
   assign load_issue = write_load | read_load;
@@ -195,7 +218,7 @@ module frd_regs #(
       axi_bresp  <= OKAY;
     end else if (write_fire && !write_load) begin
       axi_bvalid <= 1'b1;
-      axi_bresp  <= (write_kind == KIND_NONE || write_kind == KIND_LOAD_DATA || (write_kind == KIND_RUN && run_refused)) ? SLVERR : OKAY;
+      axi_bresp  <= (write_kind == KIND_LOAD_DATA || (write_kind == KIND_RUN && run_refused)) ? SLVERR : OKAY;
     end else if (load_complete && ld_write) begin
       axi_bvalid <= 1'b1;
       axi_bresp  <= OKAY;
@@ -212,12 +235,12 @@ module frd_regs #(
       axi_rdata  <= '0;
     end else if (read_fire && !read_load) begin
       axi_rvalid <= 1'b1;
-      axi_rresp  <= (read_kind == KIND_NONE || read_kind == KIND_LOAD_DATA) ? SLVERR : OKAY;
+      axi_rresp  <= (read_kind == KIND_LOAD_DATA) ? SLVERR : OKAY;
       axi_rdata  <= (read_kind == KIND_LOAD_DATA) ? 32'd0 : read_value;
     end else if (load_complete && !ld_write) begin
       axi_rvalid <= 1'b1;
       axi_rresp  <= OKAY;
-      axi_rdata  <= ld_rdata[32*load_lane+:32];
+      axi_rdata  <= load_lane_rdata;
     end else if (axi_rready) begin
       axi_rvalid <= 1'b0;
     end
@@ -234,22 +257,46 @@ module frd_regs #(
     status[24]              = fr_parked;
   end
 
+  // LANE REGISTER SELECT
+  always_comb begin
+    lane_step    = '0;
+    lane_gain_p  = '0;
+    lane_gain_i  = '0;
+    lane_gain_a  = '0;
+    lane_gain_o  = '0;
+    lane_drop    = '0;
+    lane_early   = '0;
+    lane_overrun = '0;
+    for (int k = 0; k < LANES; k++) begin
+      if (read_lane == 3'(k)) begin
+        lane_step    = ramp_step[k];
+        lane_gain_p  = gain_p[k];
+        lane_gain_i  = gain_i[k];
+        lane_gain_a  = gain_a[k];
+        lane_gain_o  = gain_o[k];
+        lane_drop    = cnt_drop[16*k+:16];
+        lane_early   = cnt_early[16*k+:16];
+        lane_overrun = cnt_overrun[16*k+:16];
+      end
+    end
+  end
+
   always_comb begin
     read_value = '0;
     case (read_kind)
-      KIND_ID:        read_value = 32'h4652_4401;
+      KIND_ID:        read_value = 32'h4652_4402;
       KIND_CONFIG:    read_value = {16'h0000, 8'hFF, 4'h0, 4'(LANES)};
       KIND_SCRATCH:   read_value = scratch;
       KIND_RUN:       read_value[LANES-1:0] = cfg_run;
       KIND_STATUS:    read_value = status;
       KIND_BIST_FAIL: read_value[4*LANES-1:0] = bist_fail_map;
       KIND_LOAD_ADDR: read_value[14:0] = {load_lane, 1'b0, load_target, load_half, load_channel};
-      KIND_RAMP_STEP: read_value[15:0] = ramp_step[read_lane];
-      KIND_GAIN_PI:   read_value = {gain_i[read_lane], gain_p[read_lane]};
-      KIND_GAIN_AO:   read_value = {gain_o[read_lane], gain_a[read_lane]};
-      KIND_DROP:      read_value[15:0] = cnt_drop[16*read_lane+:16];
-      KIND_EARLY:     read_value[15:0] = cnt_early[16*read_lane+:16];
-      KIND_OVERRUN:   read_value[15:0] = cnt_overrun[16*read_lane+:16];
+      KIND_RAMP_STEP: read_value[15:0] = lane_step;
+      KIND_GAIN_PI:   read_value = {lane_gain_i, lane_gain_p};
+      KIND_GAIN_AO:   read_value = {lane_gain_o, lane_gain_a};
+      KIND_DROP:      read_value[15:0] = lane_drop;
+      KIND_EARLY:     read_value[15:0] = lane_early;
+      KIND_OVERRUN:   read_value[15:0] = lane_overrun;
       default:        read_value = '0;
     endcase
   end
@@ -306,7 +353,11 @@ module frd_regs #(
       ld_wdata  <= '0;
       ld_strobe <= '0;
     end else if (load_issue) begin
-      ld_tgl[load_lane] <= !ld_tgl[load_lane];
+      for (int k = 0; k < LANES; k++) begin
+        if (load_lane == 3'(k)) begin
+          ld_tgl[k] <= !ld_tgl[k];
+        end
+      end
       ld_busy           <= 1'b1;
       ld_write          <= write_load;
       if (write_load) begin
@@ -328,12 +379,16 @@ module frd_regs #(
     if (!rst_n) begin
       cnt_clear_tgl <= '0;
     end else if (write_fire) begin
-      case (write_kind)
-        KIND_DROP:    cnt_clear_tgl[3*write_lane]   <= !cnt_clear_tgl[3*write_lane];
-        KIND_EARLY:   cnt_clear_tgl[3*write_lane+1] <= !cnt_clear_tgl[3*write_lane+1];
-        KIND_OVERRUN: cnt_clear_tgl[3*write_lane+2] <= !cnt_clear_tgl[3*write_lane+2];
-        default:      ;
-      endcase
+      for (int k = 0; k < LANES; k++) begin
+        if (write_lane == 3'(k)) begin
+          case (write_kind)
+            KIND_DROP:    cnt_clear_tgl[3*k]   <= !cnt_clear_tgl[3*k];
+            KIND_EARLY:   cnt_clear_tgl[3*k+1] <= !cnt_clear_tgl[3*k+1];
+            KIND_OVERRUN: cnt_clear_tgl[3*k+2] <= !cnt_clear_tgl[3*k+2];
+            default:      ;
+          endcase
+        end
+      end
     end
   end
 

@@ -43,8 +43,8 @@ module frd_sine (
   logic        negate_q;
 
   always_ff @(posedge clk) begin
-    base_q     <= TABLE[index[6] ? 7'd64 : index];
-    step_q     <= step_rom[index[6] ? 7'd64 : index];
+    base_q     <= TABLE[(index > 7'd64) ? 7'd64 : index];
+    step_q     <= step_rom[(index > 7'd64) ? 7'd64 : index];
     fraction_q <= fraction;
     negate_q   <= angle[15];
   end

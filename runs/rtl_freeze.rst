@@ -70,3 +70,53 @@ y = 1,209.6 um, stand on the TopMetal1 straps:
 
 The drop solver takes each tap as a point on a node of its strap, within
 5 um of the centre line (see ``first_full_pass.rst``).
+
+Revision 3
+----------
+
+Revision 3 folds revision 2 into the source: the register block's change
+(unnamed offsets answer OKAY, ``ID`` reads 0x46524402) is now in
+``rtl/frd_regs.sv``, and the testbench is revision 2's. The same commit
+bounds the 20 reads that could pass an array's end, because the equivalence
+proofs had to take their unknown values as free (``eco_revision2.rst``).
+The RTL is frozen again at that commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - reads
+     - bound
+   * - ``frd_regs``
+     - ``ramp_step``, ``gain_p``, ``gain_i``, ``gain_a``, ``gain_o``,
+       ``cnt_drop``, ``cnt_early``, ``cnt_overrun`` by the read address's
+       lane (8)
+     - a loop over the six lanes selects the lane's registers, and lanes 6
+       and 7 read 0, which no access sees since they decode to no register
+   * - ``frd_regs``
+     - ``st_paused`` and ``ld_rdata`` by ``load_lane``, ``ld_tgl`` by
+       ``load_lane``, ``cnt_clear_tgl`` by the write address's lane (4)
+     - the same loop form; ``load_lane`` 6 or 7 never starts a load, so
+       the read data of lanes 6 and 7 is 0 and no toggle moves
+   * - ``frd_framer``
+     - ``lane_waiting``, ``pending``, ``first_bank``, ``req_sync`` by lane
+       number (4)
+     - copies padded with zeros to eight lanes
+   * - ``frd_framer``
+     - ``rd_data`` by ``drain_lane``, ``buffer`` by ``head`` (2)
+     - a loop over the six lanes and the five buffer words
+   * - ``frd_sine``
+     - the table and its steps by the folded index (2)
+     - the index is clamped at 64, which it never passes
+
+Synthesis now gives no warning of a read past an array's end. The
+synthesized netlist has 108,247 cells (1,638,979 um2) against 108,758
+(1,642,385 um2) at release 1.0. A first form of the sine table's bound,
+``index[6] ? TABLE[64] : TABLE[index[5:0]]``, gave 111,721 cells: synthesis
+built the table as wider logic, so the clamp was kept.
+
+The outline stays that of the freeze: the floorplan script now derives it
+from the cell area measured then (1,868,469 um2 with scan twins), not from
+the netlist in hand, so that revision 3 keeps the die, pins and taps of
+revision 2.
+

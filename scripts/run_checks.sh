@@ -51,18 +51,6 @@ step bist-sim make bist-sim
 step topmetal2 "${PYTHON_EXE:-python3}" scripts/check_topmetal2.py build/flow/final.gds
 step physical python3 scripts/check_physical.py build/flow/reports/physical.txt
 
-# Revision 2: the function checks on the patched copy, the ECO on the
-# database built above and the proof of its netlist. Its mutants are left to
-# make signoff.
-step eco-src make eco-src eco-synth
-step eco-function signoff run signoff/frd_eco1.toml --only design,bench,coverage --out build/signoff/eco_function
-step eco-layout make eco-layout
-step eco-equivalence make eco-equivalence
-step eco-equivalence-fault make eco-equivalence-fault
-step eco-flow-results python3 scripts/check_flow.py build/eco/layout
-step eco-physical python3 scripts/check_physical.py build/eco/layout/reports/physical.txt
-step eco-spares-fault make eco-spares-fault
-
 echo "open steps listed in signoff/pending: $open"
 echo "checks: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
-# Full sign-off of release 1.0's layout and of the revision 2 ECO on it: the
-# sign-off command in every check, then the project's own checks that it does
-# not make. Each prints one verdict line.
+# Full sign-off of the layout: the sign-off command in every check, then the
+# project's own checks that it does not make. Each prints one verdict line.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/checks
@@ -22,11 +21,11 @@ run() {
 }
 
 # The density deck takes about ten minutes on a few cores, so it runs beside
-# the sign-off command, as does the ECO's equivalence proof, and their
-# verdicts are read after the others.
+# the sign-off command, as does the equivalence proof, and their verdicts are
+# read after the others.
 run density python3 scripts/check_density.py "$LAYOUT/final.gds" --out build/density > build/checks/density.out &
 density=$!
-run eco-equivalence make eco-equivalence > build/checks/eco-equivalence.out &
+run equivalence make equivalence NETLIST="$LAYOUT/final.v" > build/checks/equivalence.out &
 equivalence=$!
 
 # SIGNOFF_ARGS adds options, such as --record for the run whose figures are kept.
@@ -47,28 +46,9 @@ wait "$density" || true
 cat build/checks/density.out
 grep -q "^PASS density" build/checks/density.out || failed=$((failed + 1))
 
-# REVISION 2
-# The ECO layout has its own configuration, and the same own checks on its
-# netlist and GDS, with the equivalence proof against the patched RTL.
-ECO_LAYOUT=build/eco/layout
-run eco-density make eco-density > build/checks/eco-density.out &
-density=$!
-run eco-command signoff run signoff/frd_eco1.toml -j 8 ${SIGNOFF_ARGS:-}
-run eco-scan-sim make eco-scan-sim
-run eco-xcheck make eco-xcheck
-run eco-bist-sim make eco-bist-sim
-run eco-topmetal2 "$PYTHON_KLAYOUT" scripts/check_topmetal2.py "$ECO_LAYOUT/final.gds"
-run eco-physical python3 scripts/check_physical.py "$ECO_LAYOUT/reports/physical.txt"
-run eco-flow-results python3 scripts/check_flow.py "$ECO_LAYOUT"
-run eco-worst-paths python3 scripts/worst_paths.py build/signoff/frd_eco1
-run eco-equivalence-fault make eco-equivalence-fault
-
-wait "$density" || true
-cat build/checks/eco-density.out
-grep -q "^PASS eco-density" build/checks/eco-density.out || failed=$((failed + 1))
 wait "$equivalence" || true
-cat build/checks/eco-equivalence.out
-grep -q "^PASS eco-equivalence" build/checks/eco-equivalence.out || failed=$((failed + 1))
+cat build/checks/equivalence.out
+grep -q "^PASS equivalence" build/checks/equivalence.out || failed=$((failed + 1))
 
 echo "signoff scripts: $failed failed"
 [ "$failed" -eq 0 ]

@@ -59,6 +59,10 @@ class frd_axi_driver;
       txn.aborted = 1;
       return;
     end
+    if (txn.kind == AXI_PAIR)
+      txn.write_edge = clocks.tick_edge;
+    else
+      txn.accept_edge = clocks.tick_edge;
     fall();
     vif.d_awvalid = 0;
     vif.d_wvalid = 0;
@@ -86,7 +90,7 @@ class frd_axi_driver;
 
   task automatic do_read(frd_axi_txn txn);
     bit alive = 1;
-    vif.d_araddr = txn.addr;
+    vif.d_araddr = (txn.kind == AXI_PAIR) ? txn.read_addr : txn.addr;
     vif.d_arvalid = 1;
     vif.d_rready = ($urandom_range(1, 100) > ready_random);
     do begin
@@ -96,6 +100,7 @@ class frd_axi_driver;
       txn.aborted = 1;
       return;
     end
+    txn.accept_edge = clocks.tick_edge;
     fall();
     vif.d_arvalid = 0;
     vif.d_araddr = 12'($urandom());
@@ -201,8 +206,16 @@ class frd_axi_driver;
         AXI_READ: do_read(txn);
         AXI_CHAIN: do_chain(txn);
         default: fork
-          do_write(txn);
-          do_read(txn);
+          begin
+            repeat (txn.write_lag)
+              fall();
+            do_write(txn);
+          end
+          begin
+            repeat (txn.read_lag)
+              fall();
+            do_read(txn);
+          end
         join
       endcase
       if (txn.aborted)

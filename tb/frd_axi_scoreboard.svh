@@ -35,6 +35,7 @@ class frd_axi_scoreboard;
   frd_axi_expect open_read;
   int checked;
   int slverr_count;
+  int unnamed_count;                      // transfers to offsets that the register table does not name
   int meetings;                           // a read and a write of one register accepted at one edge
   int counter_race_reads;                 // counter reads accepted in the edge of an increment
   int counter_race_clears;
@@ -51,7 +52,8 @@ class frd_axi_scoreboard;
   realtime load_accept_time;              // the latest LOAD_DATA access
   bit [1:0] load_resp;
 
-  // The same cross as a covergroup, for simulators that collect functional coverage.
+  // The same cross as a covergroup, for simulators that collect functional coverage. Only LOAD_DATA accesses and
+  // RUN writes are ever refused, so the other SLVERR bins, those of unnamed offsets included, are no goals.
   frd_reg    cover_register;
   bit        cover_write;
   bit        cover_error;
@@ -59,7 +61,16 @@ class frd_axi_scoreboard;
     coverpoint_register: coverpoint cover_register;
     coverpoint_direction: coverpoint cover_write;
     coverpoint_response: coverpoint cover_error;
-    register_direction_response: cross coverpoint_register, coverpoint_direction, coverpoint_response;
+    register_direction_response: cross coverpoint_register, coverpoint_direction, coverpoint_response {
+      ignore_bins never_refused = binsof(coverpoint_response) intersect {1} &&
+                                  binsof(coverpoint_register) intersect {REG_ID, REG_CONFIG, REG_SCRATCH, REG_STATUS,
+                                                                         REG_BIST_FAIL, REG_LOAD_ADDR, REG_RAMP_STEP,
+                                                                         REG_GAIN_PI, REG_GAIN_AO, REG_DROP, REG_EARLY,
+                                                                         REG_OVERRUN, REG_NONE};
+      ignore_bins run_read_refused = binsof(coverpoint_register) intersect {REG_RUN} &&
+                                     binsof(coverpoint_direction) intersect {0} &&
+                                     binsof(coverpoint_response) intersect {1};
+    }
   endgroup
 
   function new(frd_axi_mailbox in, frd_lane_model model);
@@ -69,6 +80,7 @@ class frd_axi_scoreboard;
     reset();
     checked = 0;
     slverr_count = 0;
+    unnamed_count = 0;
     meetings = 0;
     counter_race_reads = 0;
     counter_race_clears = 0;
@@ -255,13 +267,12 @@ class frd_axi_scoreboard;
     item.okay_allowed = 1;
     item.error_allowed = 0;
     case (item.target)
-      REG_NONE: begin
-        item.okay_allowed = 0;
-        item.error_allowed = 1;
-      end
       REG_RUN: begin
         bit [5:0] sets = txn.data[5:0] & byte_mask(txn.strb);
-        if (model.bist_busy && sets != 0) begin
+        if (sets != 0 && txn.accept_edge >= bist_race_from && txn.accept_edge <= bist_race_until) begin
+          item.error_allowed = 1;
+          item.late_effect = 1;
+        end else if (model.bist_busy && sets != 0) begin
           item.okay_allowed = 0;
           item.error_allowed = 1;
         end
@@ -293,7 +304,7 @@ class frd_axi_scoreboard;
     item.okay_allowed = 1;
     item.mask = 32'hFFFF_FFFF;
     case (item.target)
-      REG_ID: item.value = 32'h4652_4401;
+      REG_ID: item.value = 32'h4652_4402;
       REG_CONFIG: item.value = 32'h0000_FF06;
       REG_SCRATCH: item.value = scratch;
       REG_RUN: begin
@@ -333,11 +344,7 @@ class frd_axi_scoreboard;
             model.cum_high[lane][kind][(txn.accept_edge - 1) % model.RING])
           counter_race_reads++;
       end
-      default: begin
-        item.okay_allowed = 0;
-        item.error_allowed = 1;
-        item.value = 0;
-      end
+      default: item.value = 0;
     endcase
     return item;
   endfunction
@@ -356,8 +363,13 @@ class frd_axi_scoreboard;
   endfunction
 
   // CHECKS
+  function bit bin_goal(int target, bit write, bit error);
+    return !error || target == REG_LOAD_DATA || (target == REG_RUN && write);
+  endfunction
+
   function void record(frd_reg target, bit write, bit error);
     hits[target][write][error]++;
+    unnamed_count += (target == REG_NONE);
     cover_register = target;
     cover_write = write;
     cover_error = error;
@@ -476,13 +488,14 @@ class frd_axi_scoreboard;
     judge_status(1);
     for (int r = 0; r < 15; r++)
       for (int w = 0; w < 2; w++)
-        for (int e = 0; e < 2; e++) begin
-          bin_count++;
-          if (hits[r][w][e] > 0)
-            reached++;
-        end
-    $display("AXI: %0d transfers checked, %0d SLVERR, %0d read-write meetings, register x direction x response %0d of %0d bins",
-             checked, slverr_count, meetings, reached, bin_count);
+        for (int e = 0; e < 2; e++)
+          if (bin_goal(r, w, e)) begin
+            bin_count++;
+            if (hits[r][w][e] > 0)
+              reached++;
+          end
+    $display("AXI: %0d transfers checked, %0d SLVERR, %0d to unnamed offsets, %0d read-write meetings, register x direction x response %0d of %0d bins",
+             checked, slverr_count, unnamed_count, meetings, reached, bin_count);
     $display("AXI: %0d counter reads and %0d counter clears in the cycle of an increment", counter_race_reads,
              counter_race_clears);
   endfunction

@@ -10,6 +10,10 @@ class frd_axi_txn;
   bit [31:0]    rdata;
   bit [1:0]     resp;
   bit [1:0]     write_resp;              // the write's response in a pair
+  bit [11:0]    read_addr;               // the read's address in a pair
+  int           write_lag;               // axi_aclk cycles each half of a pair is offered late
+  int           read_lag;
+  longint       write_edge;              // clk_core edge of the write's handshake in a pair
   bit           aborted;                 // cut off by a core reset
   bit           preset;                  // offered before axi_aclk restarts
   bit           done;
@@ -25,6 +29,7 @@ class frd_axi_txn;
     this.addr = addr;
     this.data = data;
     this.strb = strb;
+    this.read_addr = addr;
   endfunction
 
   function string show();

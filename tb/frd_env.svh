@@ -145,6 +145,21 @@ class frd_env;
     return txn;
   endfunction
 
+  // a write and a read of two addresses, each half offered the given number of axi_aclk cycles late
+  function frd_axi_txn pair_part(bit [11:0] write_address, bit [31:0] data, bit [11:0] read_address, int write_lag,
+                                 int read_lag, bit [3:0] strb = 4'hF);
+    frd_axi_txn txn = new(AXI_PAIR, write_address, data, strb);
+    txn.read_addr = read_address;
+    txn.write_lag = write_lag;
+    txn.read_lag = read_lag;
+    return txn;
+  endfunction
+
+  task automatic send(frd_axi_txn txn);
+    to_driver.put(txn);
+    wait (txn.done);
+  endtask
+
   function bit [31:0] load_address(int lane, int target, int channel, bit half = 0);
     return {17'b0, 3'(lane), 1'b0, 2'(target), half, 8'(channel)};
   endfunction

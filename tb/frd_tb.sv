@@ -202,8 +202,8 @@ module frd_tb;
   // WATCHDOG
   // Each run has a time limit well above its length, and a run with hundreds of mismatches stops early.
   initial begin
-    longint limits [string] = '{"workload": 400, "registers": 300, "lanes": 700, "ramp": 200, "framer": 300,
-                                "bist": 1500, "reset_core": 1200, "reset_fr": 700, "reset_min": 300};
+    longint limits [string] = '{"workload": 400, "registers": 1000, "lanes": 700, "ramp": 200, "framer": 300,
+                                "bist": 2000, "reset_core": 1200, "reset_fr": 700, "reset_min": 300};
     #1;
     if (limits.exists(test_name))
       watchdog_us = limits[test_name];

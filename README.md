@@ -13,40 +13,33 @@ blocks, so no flat timing across levels applies.
 
 ![frd: macros and Metal1 to Metal3](runs/frd_small.png)
 
-The layout of commit 661d7b7, with Metal1 to Metal3 alone: reference and
-loop-state A memories in the west column, loop-state B in the middle and the
-result memories in the east, six lane slices from south to north, and the
-lanes' buses running west to east between them. runs/final.png shows every
-layer. Revision 2 has the same cells and base layers; 15 nets differ.
+The layout of commit 661d7b7 (release 1.0), with Metal1 to Metal3 alone:
+reference and loop-state A memories in the west column, loop-state B in the
+middle and the result memories in the east, six lane slices from south to
+north, and the lanes' buses running west to east between them.
+runs/final.png shows every layer. Revision 2 has the same cells and base
+layers; 15 nets differ.
 
-**Release 1.1.1 (revision 2) is commit 7b5f5ec, signed off: SIGNOFF PASS
-on both configurations with the release bars, and every own script passes,
-the equivalence proof of the ECO netlist against the patched RTL
-included.** Revision 2 is a metal-only ECO on the layout of release 1.0: an
-AXI4-Lite access to an offset that the register table does not name answers
-OKAY, and `ID` reads 0x46524402 (doc/interface.rst, section Revisions). The
-RTL and testbench changes are patches in `eco/`, and
-`flow/eco_revision2.tcl` makes the change on release 1.0's routed and filled
-database with four spare cells and 15 rerouted nets
-(runs/eco_revision2.rst). Release 1.1.1 has release 1.1's layout: from a
-clean checkout of 7b5f5ec, `make signoff SIGNOFF_ARGS=--release` rebuilt the
-same final DEFs (release 1.0 and the ECO), and the filled GDS holds the same
-shapes as that of release 1.1 (runs/release_1_1_1.rst). What it adds is the
-project's own proof of the ECO netlist (`make eco-equivalence`, passed in
-33 s), which had ended with no answer in release 1.1, and a stricter bench.
-`make views` wrote revision 2's views, each stamped 7b5f5ec.
+**Revision 3 is in progress on this branch: revision 2's function is in
+the RTL, and a new layout of every layer on the same outline, pins and
+supply taps is being built with area and power recovered.** Until its
+release, the signed-off layout is release 1.1.1's.
 
-Release 1.1 (commit c738568) had the same layout and was SIGNOFF PASS on
-both configurations, with its own equivalence proof open
-(runs/release_1_1.rst). The whole run of the ECO layout, with the kit's
-extra DRC rules, is recorded at c738568 (`SIGNOFF PASS frd_eco1: 30 passed`).
+**Release 1.1.1 (revision 2) is commit 7b5f5ec, signed off: SIGNOFF PASS on
+both configurations with the release bars, and every own script passes**
+(runs/release_1_1_1.rst). Revision 2 was a metal-only ECO on the layout of
+release 1.0: an AXI4-Lite access to an offset that the register table does
+not name answers OKAY, and `ID` reads 0x46524402 (doc/interface.rst,
+section Revisions). Release 1.1 (commit c738568) had the same layout
+(runs/release_1_1.rst). **Release 1.0 (revision 1) is commit 466bc14**,
+signed off on the layout of 661d7b7 (runs/release.rst, runs/closure.rst).
 
-**Release 1.0 (revision 1) is commit 466bc14**, signed off on the layout of
-661d7b7 (runs/release.rst, runs/closure.rst). Its RTL and layout scripts are
-unchanged in later commits, so `make` still rebuilds its database exactly
-(the same final DEF), and `git checkout 466bc14` gives its sign-off set-up.
-The RTL is frozen at 89be2db
-(runs/rtl_freeze.rst); revision 2 changes it only through `eco/rtl.patch`.
+Each earlier release is rebuilt and signed off from its own commit with the
+installed tools, in a worktree under `build/releases`: `make release-1.0` or
+`make release-1.1.1`.
+
+The RTL is frozen again at the commit that folds revision 2 into it
+(runs/rtl_freeze.rst).
 
 ## Targets and results
 
@@ -102,13 +95,10 @@ For both configurations, release 1.0 (`frd`) and revision 2 (`frd_eco1`):
   apply; runs/bench_and_mutants.rst gives the reason for each.
 - Sign-off's rtl check covers 1,285 or 1,286 of 54,143 compare points
   (register next states of the lanes' datapaths) by random runs alone.
-- Synthesis warns of 20 reads that can pass an array's end. Each index is
-  bounded by the logic around it (runs/rtl_freeze.rst), so the RTL keeps
-  them. Because of them a fresh synthesis of the patched RTL could not be
-  the ECO's sign-off reference: it settled the unknown read in unreachable
-  states of 13 read-data registers otherwise than release 1.0's netlist, and
-  sign-off's equiv compares from any state. The reference is release 1.0's
-  synthesis with the same patch (runs/eco_revision2.rst).
+- In releases 1.0 and 1.1.1, synthesis warns of 20 reads that can pass an
+  array's end, each bounded by the logic around it. Because of them a fresh
+  synthesis of the patched RTL could not be the ECO's sign-off reference
+  (runs/eco_revision2.rst). Revision 3's RTL bounds every such read.
 - The bench still accepts either response to a `LOAD_DATA` access or a
   `RUN` write inside the BIST window and at the edge where a lane reports
   paused, where the interface only bounds the crossing; it judges the
@@ -126,12 +116,10 @@ For both configurations, release 1.0 (`frd`) and revision 2 (`frd_eco1`):
 | `model/` | the Python reference model and its tests |
 | `tests/cases/` | vectors generated by the model |
 | `tests/netlist/` | testbenches of the netlist runs |
-| `tests/eco/` | the ECO's fault cases: spares taken, a wrong connection |
 | `constraints/` | one SDC per mode (func, shift, bist) |
-| `flow/` | the flow's Tcl scripts, stage by stage, the revision 2 ECO, and the GDS merge and fill |
+| `flow/` | the flow's Tcl scripts, stage by stage, and the GDS merge and fill |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
-| `signoff/` | the sign-off configurations (`frd` for release 1.0's layout, `frd_eco1` for revision 2), the locked limits and the pending list |
-| `eco/` | revision 2's RTL and testbench changes, as patches |
+| `signoff/` | the sign-off configuration `frd`, the locked limits and the pending list |
 | `scripts/` | the project's own checks |
 | `runs/` | the run table and a record of each run that decided something |
 
@@ -146,26 +134,13 @@ everything from a clean checkout and runs the sign-off command and the
 project's own checks, the density of the block's layers among them
 (`make signoff SIGNOFF_ARGS=--record` also rewrites runs/signoff.csv).
 
-Revision 2 is built on top: `make eco-src` applies `eco/*.patch` to a copy
-of the RTL and testbench under `build/eco/src`, `make eco-synth` patches release
-1.0's synthesized netlist for the sign-off reference, `make
-eco-layout` runs the ECO on release 1.0's final database and `make
-eco-final` writes its filled GDS. `make signoff` runs the sign-off command
-and the own scripts on both layouts, each in turn: a whole run takes about
-two and a half hours and up to about 35 GB, so it is best run alone. `make
-eco-equivalence` proves the ECO netlist equal to the patched RTL, and `make
-eco-equivalence-fault` shows that proof failing on a copy of the netlist with
-a wrong connection. `make eco-spares-fault` shows the spare check failing on
-a layout without free spares near the register block.
-
-`make views` writes the hand-off views of revision 2 into `build/views/`
-from the ECO layout (`VIEW_LAYOUT=build/flow VIEW_STAGE=final
-VIEW_SIM_DIR=build/sims` gives release 1.0's): the filled GDS, the LEF
-abstract, Liberty at the slow, typical and fast corners, the netlist with
-scan, SPEF at each of the three corners, the integrator's SDC, the scan
-description `frd_scan.txt` and the BIST description `frd_bist.rst`. `make
-view-check` holds the Liberty views to the flat timing of the routed block.
-doc/integration.rst tells the chip team how to use them.
+`make views` writes the hand-off views into `build/views/` from the final
+layout: the filled GDS, the LEF abstract, Liberty at the slow, typical and
+fast corners, the netlist with scan, SPEF at each of the three corners, the
+integrator's SDC, the scan description `frd_scan.txt` and the BIST
+description `frd_bist.rst`. `make view-check` holds the Liberty views to the
+flat timing of the routed block. doc/integration.rst tells the chip team how
+to use them.
 
 The test command, which CI runs, is
 
@@ -176,12 +151,7 @@ It runs the lock comparison, the model's tests, sign-off's function checks
 a check of the flow's last stage, the floorplan check, the early sign-off of
 the placed design, the equivalence proof of the final netlist, the scan
 shift through every chain, the known-outputs check after reset, BIST and the
-TAP on the final netlist, and the TopMetal2, decap and spare checks. For
-revision 2 it runs the design, bench and coverage checks on the patched
-copy, the ECO stage on the database that CI has built, the check of its
-results and physical figures, the equivalence proof of the ECO netlist and
-its wrong-connection fault, and the spare-check fault. CI leaves to `make
-signoff` the patched copy's mutants, the ECO's GDS and fill, the sign-off
-command on either layout, the density checks and the netlist simulations of
-the ECO layout. A
+TAP on the final netlist, and the TopMetal2, decap and spare checks. It
+leaves to `make signoff` the sign-off command on the layout and the density
+check. A
 step that fails while `signoff/pending` lists it is reported as open.
