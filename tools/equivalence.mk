@@ -5,15 +5,11 @@
 EQ_CANDIDATES := $(wildcard $(FLOW_DIR)/final.v $(FLOW_DIR)/routed.v $(FLOW_DIR)/cts.v $(FLOW_DIR)/placed.v $(SYNTH_DIR)/frd.v)
 NETLIST ?= $(firstword $(if $(EQ_CANDIDATES),$(shell ls -t $(EQ_CANDIDATES))) $(SYNTH_DIR)/frd.v)
 EQ_RUN ?= build/eq/$(basename $(notdir $(NETLIST)))
-# The RTL and the synthesis stages that guide the check; an ECO gives its
-# patched copy of the RTL.
+# The RTL and the synthesis stages that guide the check.
 EQ_RTL ?= $(RTL)
 EQ_STAGES ?= $(SYNTH_DIR)/frd_stages
 EQ_WALL ?= 900
 EQ_RESETS ?=
-# Register bits that an ECO changed: the stages get the patched reference's
-# logic before them (tools/graft_stages.py).
-EQ_GRAFT ?=
 
 # Libraries
 # The same views as synthesis: the reference platform's first, then the kit's.
@@ -35,16 +31,22 @@ equivalence: $(NETLIST) $(SYNTH_DIR)/frd.v
 	gatesyn ref --top frd $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
 	  --findings $$run/in/ref.findings -o $$run/in/ref.v $(EQ_RTL) > $$run/ref.log 2>&1 \
 	  || { tail -n 20 $$run/ref.log; exit 1; }; \
-	stages="$(EQ_STAGES)"; \
-	if [ -n "$(EQ_GRAFT)" ]; then \
-	  $(PYTHON) tools/graft_stages.py --stages $(EQ_STAGES) --reference $$run/in/ref.v -o $$run-stages \
-	    $(foreach bit,$(EQ_GRAFT),--register '$(bit)') $(addprefix --lib ,$(EQ_LIBS)) || exit 1; \
-	  stages=$$run-stages; \
-	fi; \
 	$(PYTHON) tools/eqcheck_job.py --run $$run --netlist $(NETLIST) \
-	  $$(for dir in $$stages; do echo --stages $$dir; done) --wall $(EQ_WALL) $(addprefix --reset ,$(EQ_RESETS)) $(addprefix --lib ,$(EQ_LIBS)); \
+	  $(addprefix --stages ,$(EQ_STAGES)) --wall $(EQ_WALL) $(addprefix --reset ,$(EQ_RESETS)) $(addprefix --lib ,$(EQ_LIBS)); \
 	cd $$run; rm -f report.json difference.vcd; \
 	status=0; eqcheck --config job.yaml > run.log 2>&1 || status=$$?; \
 	grep -h "Verdict:" run.log || tail -n 5 run.log; \
 	echo "eqcheck: exit $$status, report in $$run/report.json"; \
 	exit $$status
+
+# On a copy of the final netlist with one register's data pin on another
+# register's data net, the proof must end NOT-EQUIVALENT (exit 1).
+.PHONY: equivalence-fault
+equivalence-fault: $(FLOW_DIR)/final.odb $(SYNTH_DIR)/frd.v
+	$(PYTHON) tests/equivalence/wrong_connection.py $(FLOW_DIR)/final.v build/eq/fault_netlist/final.v
+	@if $(MAKE) equivalence NETLIST=build/eq/fault_netlist/final.v EQ_RUN=build/eq/fault > build/eq/fault.log 2>&1; then \
+	  echo "equivalence-fault: the proof passed a netlist with a wrong connection"; exit 1; \
+	elif grep -q "^eqcheck: exit 1, " build/eq/fault.log; then \
+	  grep -h "Verdict:" build/eq/fault.log; \
+	  echo "equivalence-fault: the proof found the difference, as it must"; \
+	else echo "equivalence-fault: the proof ended without finding the difference"; tail -n 3 build/eq/fault.log; exit 1; fi
