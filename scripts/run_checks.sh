@@ -45,6 +45,7 @@ step flow-results make flow-check
 step floorplan make floorplan-check
 step early make early-check
 step equivalence make equivalence
+step equivalence-fault make equivalence-fault
 step scan-sim make scan-sim
 step xcheck make xcheck
 step bist-sim make bist-sim

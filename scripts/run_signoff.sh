@@ -36,6 +36,7 @@ run bist-sim make bist-sim
 run topmetal2 "$PYTHON_KLAYOUT" scripts/check_topmetal2.py "$LAYOUT/final.gds"
 run physical python3 scripts/check_physical.py "$LAYOUT/reports/physical.txt"
 run flow-results python3 scripts/check_flow.py "$LAYOUT"
+run equivalence-fault make equivalence-fault FLOW_DIR="$LAYOUT"
 
 # Figures for the record: the worst paths of each mode, the placed cells by
 # class and the hold buffers by path class.
