@@ -5,6 +5,7 @@ from collections import Counter
 # Instance name patterns of the cells that the flow adds, first match wins.
 ADDED = [
     ("spare cells", r"^spare_"),
+    ("control trees", r"^control_tree_"),
     ("decap", r"^DECAP_"),
     ("fill", r"^FILLER_"),
     ("antenna diodes", r"^ANTENNA_"),
@@ -61,7 +62,7 @@ def main():
         print("cells of no known class:", *unknown[:20], sep="\n  ")
         sys.exit(1)
 
-    order = ["logic from synthesis", "scan flops (swapped from synthesis flops)", "tie cells", "port buffers",
+    order = ["logic from synthesis", "scan flops (swapped from synthesis flops)", "tie cells", "control trees", "port buffers",
              "clock tree", "hold buffers", "setup and load repair", "spare cells", "antenna diodes"]
     placed = 0
     print(f"{'class':<44} {'cells':>8}")
