@@ -133,3 +133,19 @@ STA ?= sta
 view-check:
 	$(PYTHON) scripts/view_check.py --views $(VIEWS_DIR) --out $(VIEW_CHECK_DIR) --corners "$(VIEW_CORNERS)" \
 	  --sta $(STA) --threads 4
+
+# DROP-IN CHECK
+# The block must keep release 1.1.1's pin names, layers and shapes and its
+# supply taps, so that the chip takes it in place of that release. On a copy
+# of the abstract with one pin moved, the check must fail.
+DROPIN_REFERENCE := tests/dropin/release_1_1_1.txt
+
+.PHONY: dropin-check dropin-fault
+dropin-check: $(VIEWS_DIR)/frd.lef
+	$(PYTHON) scripts/block_pins.py $< signoff/frd.toml --reference $(DROPIN_REFERENCE)
+
+dropin-fault: $(VIEWS_DIR)/frd.lef
+	$(PYTHON) tests/dropin/move_pin.py $< $(VIEWS_DIR)/fault/frd.lef
+	@if $(PYTHON) scripts/block_pins.py $(VIEWS_DIR)/fault/frd.lef signoff/frd.toml --reference $(DROPIN_REFERENCE); then \
+	  echo "dropin-fault: the check passed an abstract with a moved pin"; exit 1; \
+	else echo "dropin-fault: the check failed, as it must"; fi

@@ -51,6 +51,7 @@ step xcheck make xcheck
 step bist-sim make bist-sim
 step topmetal2 "${PYTHON_EXE:-python3}" scripts/check_topmetal2.py build/flow/final.gds
 step physical python3 scripts/check_physical.py build/flow/reports/physical.txt
+step dropin make dropin-check
 
 echo "open steps listed in signoff/pending: $open"
 echo "checks: $passed passed, $failed failed"

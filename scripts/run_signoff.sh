@@ -37,9 +37,11 @@ run topmetal2 "$PYTHON_KLAYOUT" scripts/check_topmetal2.py "$LAYOUT/final.gds"
 run physical python3 scripts/check_physical.py "$LAYOUT/reports/physical.txt"
 run flow-results python3 scripts/check_flow.py "$LAYOUT"
 run equivalence-fault make equivalence-fault FLOW_DIR="$LAYOUT"
+run dropin make dropin-check VIEW_LAYOUT="$LAYOUT"
+run dropin-fault make dropin-fault VIEW_LAYOUT="$LAYOUT"
 
 # Figures for the record: the worst paths of each mode, the placed cells by
-# class and the hold buffers by path class.
+# class with the tie cells' bound, and the hold buffers by path class.
 run worst-paths python3 scripts/worst_paths.py build/signoff/frd
 run layout-figures make layout-figures FLOW_DIR="$LAYOUT"
 
