@@ -58,7 +58,7 @@ $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.key
 place: $(FLOW_DIR)/placed.odb $(FLOW_DIR)/placed.png
 
 $(FLOW_DIR)/placed.key: $(FLOW_DIR)/floorplan.odb FORCE
-	$(call update_key,$(FLOW_DIR)/floorplan.key flow/place.tcl flow/scan_chains.tcl flow/spares.tcl flow/route_layers.tcl)
+	$(call update_key,$(FLOW_DIR)/floorplan.key flow/place.tcl flow/scan_chains.tcl flow/trees.tcl flow/spares.tcl flow/ties.tcl flow/route_layers.tcl)
 
 $(FLOW_DIR)/placed.odb: $(FLOW_DIR)/placed.key
 	FLOW_FROM=floorplan FLOW_STEPS="place" FLOW_TO=placed \
@@ -138,7 +138,7 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb flow/picture.tcl
 # Placed cells by class, and hold buffers by path class and clock branch.
 .PHONY: layout-figures
 layout-figures: $(FLOW_DIR)/final.odb
-	python3 scripts/placed_cells.py $(FLOW_DIR)/final.def $(subst $(space),$(comma),$(MACROS)) \
+	python3 scripts/placed_cells.py $(FLOW_DIR)/final.def $(subst $(space),$(comma),$(MACROS)) --most-ties 1000 \
 	  > $(FLOW_DIR)/reports/placed_cells.txt
 	FLOW_BUILD=$(FLOW_DIR) $(LAYOUT) scripts/hold_buffers.tcl > $(FLOW_DIR)/reports/hold_buffers.log 2>&1
 
@@ -149,6 +149,7 @@ include sims.mk
 
 include tools/equivalence.mk
 include views.mk
+include breakdown.mk
 
 # CHECKS
 # The landing checks: the model's tests, the sign-off command's function

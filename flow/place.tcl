@@ -18,11 +18,15 @@ foreach cell [get_cells {gen_lane[*].u_lane/u_state_b_ram/u_macro}] {
 # GLOBAL PLACEMENT
 # The cells fill under half of the room left between the macro columns, so a
 # density of 0.65 keeps the lanes' logic together without crowding the
-# channels at the macros' pin edges.
-global_placement -timing_driven -routability_driven -density 0.65
+# channels at the macros' pin edges. Timing weighs the nets but changes no
+# cell: the repairs that timed placement keeps come from an early, crowded
+# placement and left 14,600 buffers on nets that met timing, where synthesis
+# had already built fanout trees.
+global_placement -timing_driven -routability_driven -density 0.65 -keep_resize_below_overflow 0
 
-# SCAN AND SPARES
+# SCAN, CONTROL TREES AND SPARES
 source flow/scan_chains.tcl
+source flow/trees.tcl
 source flow/spares.tcl
 
 # REPAIR
@@ -30,6 +34,7 @@ source flow/spares.tcl
 # so their nets are buffered on purpose.
 estimate_parasitics -placement
 repair_design -case_ports
+source flow/ties.tcl
 
 # The port B clock select of the six result memories is a constant in every
 # mode's constraints, so no repair sees its net, which spans 900 um of the

@@ -1,3 +1,4 @@
+import argparse
 import re
 import sys
 from collections import Counter
@@ -11,7 +12,7 @@ ADDED = [
     ("antenna diodes", r"^ANTENNA_"),
     ("clock tree", r"^(clkbuf_|macro_clock_|axi_aclk_tap_buffer|port_b_select_buffer)"),
     ("hold buffers", r"^hold\d+$"),
-    ("setup and load repair", r"^(rebuffer|fanout|load_slew|max_cap|max_length|split|gate_clone)\d+$"),
+    ("setup and load repair", r"^(rebuffer|fanout|load_slew|max_cap|max_length|split|gate_clone|wire)\d+$"),
     ("port buffers", r"^(input\d+|output\d+|scan_in_buffer_\d+)$"),
 ]
 
@@ -33,11 +34,11 @@ def components(def_path):
 def classify(name, master, macros):
     if master in macros:
         return "macros"
+    if master.startswith("sg13g2_tie") and not name.startswith("spare_"):
+        return "tie cells"
     for label, pattern in ADDED:
         if re.match(pattern, name):
             return label
-    if master.startswith("sg13g2_tie"):
-        return "tie cells"
     if master.startswith("sg13g2_sdf"):
         return "scan flops (swapped from synthesis flops)"
     if "/" in name or re.match(r"^_\d+_$", name):
@@ -46,18 +47,21 @@ def classify(name, master, macros):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: placed_cells.py FINAL.def MACRO1,MACRO2,...")
-    macros = set(sys.argv[2].split(","))
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    parser.add_argument("macros", help="macro masters, separated by commas")
+    parser.add_argument("--most-ties", type=int, help="fail above this many tie cells")
+    arguments = parser.parse_args()
+    macros = set(arguments.macros.split(","))
     counts = Counter()
     unknown = []
-    for name, master in components(sys.argv[1]):
+    for name, master in components(arguments.def_file):
         label = classify(name, master, macros)
         counts[label] += 1
         if label == "other":
             unknown.append(f"{name} {master}")
     if not counts:
-        sys.exit(f"no components in {sys.argv[1]}")
+        sys.exit(f"no components in {arguments.def_file}")
     if unknown:
         print("cells of no known class:", *unknown[:20], sep="\n  ")
         sys.exit(1)
@@ -73,6 +77,11 @@ def main():
     print(f"{'decap':<44} {counts['decap']:>8}")
     print(f"{'fill':<44} {counts['fill']:>8}")
     print(f"{'macros':<44} {counts['macros']:>8}")
+    if arguments.most_ties is not None:
+        verdict = "PASS" if counts["tie cells"] <= arguments.most_ties else "FAIL"
+        print(f"tie cells: {verdict} {counts['tie cells']} against at most {arguments.most_ties}")
+        if verdict == "FAIL":
+            sys.exit(1)
 
 
 main()
