@@ -10,6 +10,31 @@ synth = "build/synth/frd.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
+# REVISION 3 TARGETS
+# Area and power recovered on release 1.1.1's outline, against its figures:
+# 131,531 placed cells, 2,088,580 um2 of cells, 161.5 mW, +0.455 ns setup and
+# +0.085 ns hold. The tie cells' bound of 1,000 is held by the layout
+# figures (scripts/placed_cells.py), since sign-off counts no tie cells.
+[[goal]]
+figure = "placed_cells"
+max = 125000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 2030000
+
+[[goal]]
+figure = "power_mw"
+max = 156.7
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.30
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
+
 # MODES
 [[mode]]
 name = "func"
