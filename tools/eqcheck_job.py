@@ -47,8 +47,8 @@ def job_lines(run, libraries, hints, wall_seconds, resets):
         f"verilog_design2_top: '{TOP}'",
         f"liberty_files: {listed(libraries)}",
         "mode: replace",
-        # The RTL reads past the end of some arrays, which the reference gives as x.
-        "golden_x: dont_care",
+        # The RTL bounds every array read, so an x in the reference is a fault.
+        "golden_x: free",
         "coarse_cells: true",
         f"clock: {listed(CLOCKS)}",
         "control_rule: off",

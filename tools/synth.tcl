@@ -60,7 +60,7 @@ set stages $out_dir/${top}_stages
 file delete -force $stages
 if {$top eq "frd"} {
   read_sdc -read_dir constraints -read_dir /opt/signoff constraints/frd_func.sdc
-  synthesize -stages $stages
+  synthesize -effort high -stages $stages
 } else {
   # A unit alone has none of the top's clock names: build it at the core period.
   synthesize -period 7.6923 -stages $stages
