@@ -1,6 +1,24 @@
 # PORT BUFFERS
-# Every port that switches gets its own buffer at the pin.
+# Every port that switches gets its own buffer at the pin. The buffers are
+# kept from later repairs: setup repair may take an input buffer out and hang
+# the port on the logic, which a layout of revision 3 did on axi_araddr[6].
 buffer_ports -inputs -outputs
+set port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[regexp {^(input|output)[0-9]+$} $name]} {
+      lappend port_buffers $name
+    }
+  }
+}
+set port_buffers [lsort -unique $port_buffers]
+set_dont_touch [get_cells $port_buffers]
+puts "port buffers: [llength $port_buffers] kept from repair"
 
 # CHANNEL MOUTHS
 # The register block's nets cross between lanes in the gap east of the middle

@@ -1,10 +1,11 @@
 # SPARE CELLS
 # Groups of spare cells stand on a grid over the core, close enough that no
 # point of the core is over 250 um from one, with 2% of the cell area in all.
-# They are sized at 2.3% of the placed area, since the tree and hold repair
-# add cells later. A group that falls on a macro or its halo moves to the
-# nearest free spot, and the groups added below for the middles of macro
-# stacks bring the share to about 2.9%.
+# They are sized at 1.7% of the placed area. A group that falls on a macro
+# or its halo moves to the nearest free spot, and the groups added below for
+# the middles of macro stacks add about a fifth, so that the final share,
+# after the tree and hold repair, is about 2.1%. At 2.3% the final share was
+# 2.8%, 0.8% of the cell area over the specification's 2%.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -12,7 +13,7 @@ set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
-set spare_share 0.023
+set spare_share 0.017
 set spare_pitch 250.0
 set spare_keepout 21.0
 

@@ -76,7 +76,17 @@ proc tree_cell {master group output} {
   return [list $inst $x $y]
 }
 
+proc tie_output_name {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getMTerm] getName]
+    }
+  }
+  error "tie cell [$inst getName] has no output"
+}
+
 set tree_cells_added 0
+set macro_ties 0
 set tree_kept {}
 set trees {}
 foreach net [$block getNets] {
@@ -115,6 +125,30 @@ foreach tree $trees {
     set tie_master [$driver getMaster]
     set constant [string match sg13g2_tie* [$tie_master getName]]
   }
+  if {$constant} {
+    # Held macro pins, such as the SRAMs' delay selects, get a tie cell of
+    # their own beside the pin, since a leaf buffer of the tree can stand far
+    # from the macro's edge and break its pins' slew limit; flow/ties.tcl
+    # later shares these ties between neighbouring pins.
+    set output [tie_output_name $driver]
+    set kept {}
+    foreach sink $sinks {
+      lassign $sink iterm x y
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set tie [odb::dbInst_create $block $tie_master "macro_tie_$macro_ties"]
+        set tie_net [odb::dbNet_create $block "macro_tie_${macro_ties}_net"]
+        incr macro_ties
+        $iterm disconnect
+        $iterm connect $tie_net
+        [$tie findITerm $output] connect $tie_net
+        $tie setLocation $x $y
+        $tie setPlacementStatus PLACED
+      } else {
+        lappend kept $sink
+      }
+    }
+    set sinks $kept
+  }
   set level 0
   while {[llength $sinks] > 1 && !($constant && $level == 1)} {
     set master [[ord::get_db] findMaster [lindex $tree_cells [expr {min($level, [llength $tree_cells] - 1)}]]]
@@ -129,14 +163,9 @@ foreach tree $trees {
   }
   if {$constant} {
     # Each eight leaf buffers take a tie cell of their own.
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set output [$iterm getMTerm]
-      }
-    }
     set groups [expr {([llength $sinks] + $tree_fanout - 1) / $tree_fanout}]
     foreach group [split_groups $sinks $groups] {
-      tree_cell $tie_master $group [$output getName]
+      tree_cell $tie_master $group $output
     }
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
@@ -157,4 +186,4 @@ foreach tree $trees {
 foreach object $tree_kept {
   $object setDoNotTouch 1
 }
-puts "trees: [llength $trees] nets over the fanout limit, $tree_cells_added cells added"
+puts "trees: [llength $trees] nets over the fanout limit, $tree_cells_added cells added, $macro_ties held macro pins on ties of their own"
