@@ -158,3 +158,56 @@ Second reading
      - Loads and resumes get SLVERR from the BIST request to its end, and
        undrained banks are discarded before the framer is released.
      - bench run ``test=bist``
+
+Revision 3 layout review
+------------------------
+
+The change that makes every leaf buffer of the clock tree a buf_2 was
+reviewed against the specification's Clocks, Floorplan and Power sections and
+against a trial layout built with it to the routed stage. The previous
+revision 3 layout was timed beside it, at the slow and fast corners on
+extracted wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The trial saves about half the area that the clock-tree step claims.
+       Its tree buffers take 49,781 um2 against 55,235 um2, 5,454 um2 less
+       and not 10,000, because the tree has 3,106 leaf buffers against 2,950
+       (148 clusters of eight registers against 392) and 1,092 buffers above
+       them against 836. Clock-network power at the slow corner with default
+       activity falls by 0.31 mW, where the same swap made in place on the
+       previous layout saves 2.38 mW. The trial stays over the revision's
+       goals, with 2,033,296 um2 of cells in the flow's figure (goal
+       2,030,000) and 161.9 mW on the workload at sign-off (goal 156.7 mW).
+     - minor
+     - The change is kept, since it lowers both figures. The comment gives
+       the measured saving, and the remaining area and power must come from
+       other steps.
+     - flow's physical and clock reports; sign-off goals ``cell_area_um2``
+       and ``power_mw``
+   * - V2
+     - No fault was found in these cases. Register clock pins reach 0.130 ns
+       at the slow corner (0.136 ns with sign-off's 1.12 capacitance scale),
+       against 0.104 ns before and a Liberty limit of 2.507 ns, and the SDC
+       sets no clock-path limit. SRAM clock pins on the early taps reach 0.553
+       ns at that scale against their 0.595 ns limit. The ``clk_core`` tree is
+       2.454 ns deep with 0.240 ns spread at slow (before 2.671 and 0.250) and
+       1.048 and 0.205 ns at fast (before 1.095 and 0.115), and grew 0.152 ns
+       from the tree step to routing. Macro leads are 1.06 to 1.45 ns at slow
+       and 0.44 to 0.62 ns at fast, and fast hold is +0.082 ns (before
+       +0.010). ``axi_aclk`` leaves 0.029 ns after the mean of ``clk_reg``,
+       which sits 0.052 ns after that of ``clk_core``. A leaf net holds at
+       most 27 fF of wire, so even fully coupled it moves a buf_2 by at most
+       27 ps at the fast corner. A buf_4 in every leaf would cost 4.3 mW of
+       clock power and save nothing in the registers.
+     - none
+     - none needed
+     - sign-off clocks, electrical and slack checks; flow's clock report

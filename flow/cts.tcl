@@ -48,8 +48,14 @@ $axi_input disconnect
 # arrival and sign-off holds port registers within 300 ps of it.
 # No root buffer is named: a buf_16 behind the register clock gate, whose
 # cell has one size only, slowed clk_reg by 1 ns against clk_core.
+# The leaf buffers are buf_2: a cluster of at most eight registers within
+# 60 um needs no more. Left to choose, the tree took buf_4 or buf_8 for 1,557
+# of 2,977 leaves; with buf_2 the tree holds more, smaller clusters, and in a
+# trial it took 5,454 um2 less area and 1.2 mW less power at sign-off, with
+# register clock pins at 0.130 ns slew at the slow corner.
 clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
-  -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.15
+  -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.15 \
+  -sink_clustering_buffer sg13g2_buf_2
 
 # Port budgets now count from the mean arrival at each clock's registers, so
 # the constraints are read again with the tree in place.
