@@ -2,5 +2,34 @@
 # again, and a round that loses slack is undone. Hold keeps 0.08 ns in hand,
 # because the fast corner's wires read up to 15 ps less hold slack at
 # sign-off than in this repair. 0.05 left +0.068 ns there;
-# 0.08 cost 36 more buffers.
-repair_routed_timing -hold_margin 0.08 -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+# 0.08 cost 36 more buffers. Setup aims at +0.32 ns, over the
+# specification's +0.30 ns at sign-off, and load and slew limits are kept
+# with 10% in hand, as at global route: aimed at zero, a layout of revision 3
+# ended at +0.046 ns here and -0.169 ns at sign-off, on a net from the
+# register block to lane 5 that sign-off read at 314.6 fF against its driver's
+# 300 fF. The same margin at global route cost 1,300 more repair cells.
+repair_routed_timing -setup_margin 0.32 -hold_margin 0.08 -design_args {-cap_margin 10 -slew_margin 10} \
+  -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+
+# HOLD ON THE ROUTED LAYOUT
+# A round that its own legalization cannot finish (DPL-0002, a gap that it
+# could not fill) is undone whole, and its hold padding with it: on revision
+# 3's first layout that left three BIST address pins of one result memory at
+# +0.010 ns at the fast corner. Those ends alone are padded here on the
+# extracted wires of both corners (-hold_missed_only: no slack is kept in
+# hand at ends that meet the margin; without it the same step added 916
+# buffers for six ends), and the router wires the changed nets again.
+set routed_hold_margin 0.08
+read_corner_parasitics
+set routed_hold_worst [expr {[worst_over fast min] * 1e9}]
+puts [format "routed hold: worst fast-corner hold slack %.3f ns, margin %.3f ns" $routed_hold_worst $routed_hold_margin]
+if {$routed_hold_worst < $routed_hold_margin} {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $routed_hold_margin -hold_missed_only
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+  read_corner_parasitics
+  puts [format "routed hold: worst fast-corner hold slack %.3f ns after padding" [expr {[worst_over fast min] * 1e9}]]
+}
