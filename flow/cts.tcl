@@ -38,6 +38,9 @@ foreach iterm [$axi_port_net getITerms] {
     set axi_buffer [$iterm getInst]
   }
 }
+# The port buffer is kept from repair; it is moved onto its tap here and
+# kept again below.
+$axi_buffer setDoNotTouch 0
 set axi_input [$axi_buffer findITerm A]
 set axi_source_net [[$axi_input getNet] getName]
 $axi_input disconnect
@@ -239,6 +242,7 @@ set root [$block findNet $axi_source_net]
 set mean [mean_clock_arrival clk_reg slow]
 $axi_buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
 lassign [hang_early [list $axi_input] [tap_candidates $root clk_reg] $mean [get_ports axi_aclk] axi_aclk axi_aclk_tap] arrival distance at
+$axi_buffer setDoNotTouch 1
 puts $tap_report [format "%-44s %-9s %7.3f %7.3f %7.3f %7.0f %7.3f" axi_aclk clk_reg $mean $mean $arrival $distance $at]
 close $tap_report
 
