@@ -125,8 +125,11 @@ def check_utilization(check, block, core, stage):
     core_area = um(block, core.dx()) * um(block, core.dy())
     utilization = (cell_area + macro_area) / core_area
     if stage == "floorplan":
-        check.rule("utilization/start", abs(utilization - UTILIZATION) <= 0.005,
-                   f"{100 * utilization:.2f}% at the floorplan against {100 * UTILIZATION:.0f}%")
+        # The outline was sized for 62% at the RTL freeze and is kept since,
+        # so a smaller netlist starts below it, and a larger one may not
+        # start over it.
+        check.rule("utilization/start", utilization <= UTILIZATION + 0.005,
+                   f"{100 * utilization:.2f}% at the floorplan, at most {100 * UTILIZATION:.0f}%")
     else:
         check.rule("utilization/placed", utilization < 0.80,
                    f"{100 * utilization:.2f}% after placement and repair")
