@@ -80,7 +80,11 @@ proc distance {first second} {
 # after reset outside scan. The one that adds the least wire moves to the end.
 # Neither the first stage of a synchronizer nor a BIST engine register may end
 # a chain, since the BIST compare registers load memory data that is unknown
-# after reset.
+# after reset. Nor may a lane's correction output registers (tc_phase,
+# tc_channel): reset clears them, but they load the pipeline's phase and
+# channel at every clock, which are unknown after reset from an unknown
+# start; three chains of revision 3's first layout ended on tc_phase, and
+# the known-outputs check saw scan_out unknown.
 proc chain_end_fixed {chain port} {
   set pin_box [[lindex [$port getBPins] 0] getBBox]
   set port_x [$pin_box xMin]
@@ -91,7 +95,8 @@ proc chain_end_fixed {chain port} {
   for {set index 0} {$index < $length} {incr index} {
     set inst [lindex $chain $index]
     set name [$inst getName]
-    if {[string match *meta* $name] || [string match *u_bist* $name] || ![reset_cleared $inst]} {
+    if {[string match *meta* $name] || [string match *u_bist* $name]
+        || [string match */tc_phase* $name] || [string match */tc_channel* $name] || ![reset_cleared $inst]} {
       continue
     }
     if {$index == $length - 1} {
