@@ -8,8 +8,11 @@
 # ended at +0.046 ns here and -0.169 ns at sign-off, on a net from the
 # register block to lane 5 that sign-off read at 314.6 fF against its driver's
 # 300 fF. The same margin at global route cost 1,300 more repair cells.
-repair_routed_timing -setup_margin 0.32 -hold_margin 0.08 -design_args {-cap_margin 10 -slew_margin 10} \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+# Its setup repair swaps no pins, as every repair of the flow: with the pin
+# swaps of its rounds kept, the equivalence proof of one final netlist left
+# 650 compare points of the lanes' datapaths undecided in 900 s.
+repair_routed_timing -setup_margin 0.32 -hold_margin 0.08 -repair_args {-skip_pin_swap} \
+  -design_args {-cap_margin 10 -slew_margin 10} -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 
 # HOLD ON THE ROUTED LAYOUT
 # A round that its own legalization cannot finish (DPL-0002, a gap that it
