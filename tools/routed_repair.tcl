@@ -11,7 +11,12 @@
 # Its setup repair swaps no pins, as every repair of the flow: with the pin
 # swaps of its rounds kept, the equivalence proof of one final netlist left
 # 650 compare points of the lanes' datapaths undecided in 900 s.
+# Its hold repair pads only the ends under the margin (-hold_missed_only):
+# keeping slack in hand at the others, one round added 917 hold buffers
+# where the routed layout had ends down to +0.069 ns, and another 888 for
+# five ends.
 repair_routed_timing -setup_margin 0.32 -hold_margin 0.08 -repair_args {-skip_pin_swap} \
+  -hold_args {-hold_missed_only} \
   -design_args {-cap_margin 10 -slew_margin 10} -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 
 # HOLD ON THE ROUTED LAYOUT
