@@ -9,26 +9,42 @@ in *MAPUTO-FRD specification*.
 Revision
 --------
 
-The block to integrate is revision 2, release 1.1.1 (commit 7b5f5ec). Its
-layout, GDS and netlist are those of release 1.1; release 1.1.1 adds the
-project's own equivalence proof of the ECO netlist against the patched RTL,
-so that it is fully signed off. Revision 2 is the layout of
-release 1.0 with a metal-only change in the register block: offsets that the
-register table does not name answer OKAY, and ``ID`` reads 0x46524402.
-Cells, pins, outline, the clock tree and every base layer are those of
-release 1.0, so a chip that placed release 1.0 takes the new GDS, netlist
-and views in place of the old ones with no change to its floorplan, supply,
-constraints or test set-up. Software tells the revisions apart by the low
-byte of ``ID`` (01 for revision 1, 02 for revision 2); *MAPUTO-FRD
-interface*, section Revisions, lists what differs.
+The block to integrate is revision 3, release 1.2 (commit 6aae755).
+It has revision 2's function and register map exactly (``ID`` reads
+0x46524402) on a new layout of every layer, built for less area and power.
+Its outline, its pin names, layers and shapes, and its supply taps are
+release 1.1.1's: ``make dropin-check`` compares the pins of the LEF view and
+the taps of the sign-off configuration with the table that commit 7b5f5ec
+writes (``tests/dropin/release_1_1_1.txt``), and ``make dropin-fault`` shows
+that the comparison fails on a copy with one pin moved. A chip that placed
+release 1.1.1 therefore takes release 1.2 in place of it with no change to
+its floorplan, its supply or its constraints.
+
+Every layer differs, so the chip takes all of release 1.2's views together
+and repeats what it derives from them: its own DRC and LVS with the new GDS,
+timing with the new Liberty or SPEF, the drop of its supply, and its test
+patterns. The scan chains keep their number, ports, clocks and pin settings,
+but not the order of their registers, since every register was placed anew:
+``frd_scan.txt`` gives the new chains and their lengths. Revisions 2 and 3 both read
+0x46524402 from ``ID``, since they behave alike, and software needs no way to
+tell them apart. *MAPUTO-FRD interface*, section Revisions, lists what
+differs between the revisions.
+
+Releases 1.0 (466bc14) and 1.1.1 (7b5f5ec) stay buildable from their own
+commits: ``make release-1.0`` and ``make release-1.1.1`` rebuild and sign
+each off in a worktree under ``build/releases``.
 
 Views
 -----
 
-``make views`` writes the hand-off views of revision 2 into
-``build/views/`` from the routed and filled ECO layout. Every view but the
-GDS opens with a comment that names the commit of the checkout that wrote it
-and the flow stage that it was written from (``eco``).
+``make views`` writes the hand-off views of revision 3 into
+``build/views/`` from the routed and filled layout, ``build/flow/final.*``.
+The GDS to integrate is ``build/views/frd.gds``, a copy of
+``build/flow/final.gds``: the merged layout with the SRAMs' and cells' own
+GDS and the density fill of Activ and Metal1 to TopMetal1 (TopMetal2 is
+the chip's). Every view but the GDS
+opens with a comment that names the commit of the checkout that wrote it and
+the flow stage that it was written from (``final``).
 
 .. list-table::
    :header-rows: 1

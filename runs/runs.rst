@@ -130,3 +130,39 @@ Runs
      - 0
      - 2,088,576
      - release_1_1_1.rst
+   * - r3a: 3aae92b with the placement changes of 7778716 (revision 3's first layout)
+     - filled GDS, flow's timing
+     - +0.533 (flow)
+     - 0
+     - +0.066 (flow)
+     - 1
+     - 0
+     - 2,070,383
+     - recovery_revision3.rst
+   * - r3b: 0f4219f with synthesis at high effort and spares at 1.85%
+     - filled GDS; sign-off power, slack and electrical only
+     - +0.332
+     - 0
+     - +0.006
+     - 8
+     - 0
+     - 2,042,639
+     - recovery_revision3.rst
+   * - r3c: 2eab316
+     - filled GDS; sign-off up to its rtl check, stopped before DRC
+     - +0.349 (flow)
+     - 0
+     - +0.082 (flow)
+     - 9
+     - 0
+     - 2,030,965
+     - recovery_revision3.rst
+   * - 6aae755 (revision 3)
+     - clean checkout, filled GDS, whole sign-off with --record
+     - +0.247
+     - 0
+     - +0.088
+     - 5
+     - 0
+     - 2,031,854
+     - recovery_revision3.rst

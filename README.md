@@ -13,98 +13,117 @@ blocks, so no flat timing across levels applies.
 
 ![frd: macros and Metal1 to Metal3](runs/frd_small.png)
 
-The layout of commit 661d7b7 (release 1.0), with Metal1 to Metal3 alone:
-reference and loop-state A memories in the west column, loop-state B in the
-middle and the result memories in the east, six lane slices from south to
-north, and the lanes' buses running west to east between them.
-runs/final.png shows every layer. Revision 2 has the same cells and base
-layers; 15 nets differ.
+The layout of release 1.2 (revision 3, commit 6aae755), with Metal1 to Metal3
+alone: reference and loop-state A memories in the west column, loop-state B
+in the middle and the result memories in the east, six lane slices from south
+to north, and the lanes' buses running west to east between them.
+runs/final.png shows every layer.
 
-**Revision 3 is in progress on this branch: revision 2's function is in
-the RTL, and a new layout of every layer on the same outline, pins and
-supply taps is being built with area and power recovered.** Until its
-release, the signed-off layout is release 1.1.1's.
+**Release 1.2 (revision 3) is commit 6aae755; its records, pending list and documents follow in later commits.** Revision 3 has revision 2's
+function and register map exactly, now in the RTL itself, on a new layout of
+every layer with the same outline, pin shapes and supply taps as release
+1.1.1, so that it is a drop-in for the chip (doc/integration.rst, section
+Revision). The layout recovers area and power at their causes: planned trees
+for the scan enable, resets and constants, shared tie cells, no repairs kept
+from timing-driven placement, synthesis at high effort, spares sized to the
+specification's share and buf_2 at the clock tree's leaves
+(runs/recovery_revision3.rst; the breakdown that set each change is
+runs/breakdown_1_1_1.rst). The clean-checkout sign-off of 6aae755 (`make signoff SIGNOFF_ARGS=--record`)
+ends SIGNOFF FAIL frd with 27 checks passed and only the revision's own goals
+failed: placed cells (125,048 against at most 125,000), cell area (2,031,854
+against 2,030,000 um2), setup slack (+0.247 against +0.30 ns) and power
+(162.24 against 156.7 mW). The locked limits all hold, and every own script
+passes (equivalence, scan, known outputs, BIST, density, TopMetal2, decap and
+spares, drop-in pins and taps). The four goals are open in signoff/pending
+with their attempts and causes. The release bars (`--release`) fail on any
+open item; that run was not made for release 1.2.
 
-**Release 1.1.1 (revision 2) is commit 7b5f5ec, signed off: SIGNOFF PASS on
-both configurations with the release bars, and every own script passes**
-(runs/release_1_1_1.rst). Revision 2 was a metal-only ECO on the layout of
-release 1.0: an AXI4-Lite access to an offset that the register table does
-not name answers OKAY, and `ID` reads 0x46524402 (doc/interface.rst,
-section Revisions). Release 1.1 (commit c738568) had the same layout
-(runs/release_1_1.rst). **Release 1.0 (revision 1) is commit 466bc14**,
-signed off on the layout of 661d7b7 (runs/release.rst, runs/closure.rst).
+Each release is rebuilt and signed off from its own commit with the
+installed tools by one command, the earlier ones in a worktree under
+`build/releases`:
 
-Each earlier release is rebuilt and signed off from its own commit with the
-installed tools, in a worktree under `build/releases`: `make release-1.0` or
-`make release-1.1.1`.
+| release | revision | commit | rebuild | record |
+|---|---|---|---|---|
+| 1.2 | 3 | 6aae755 | `make signoff` in a checkout of 6aae755 | runs/recovery_revision3.rst |
+| 1.1.1 | 2 (metal-only ECO of 1.0) | 7b5f5ec | `make release-1.1.1` | runs/release_1_1_1.rst |
+| 1.0 | 1 | 466bc14 | `make release-1.0` | runs/release.rst |
 
-The RTL is frozen again at the commit that folds revision 2 into it
-(runs/rtl_freeze.rst).
+The RTL is frozen at the commit that folds revision 2 into it, b6f6d00
+(runs/rtl_freeze.rst, section Revision 3).
 
 ## Targets and results
 
-Figures of the ECO layout of revision 2 from its whole run at c738568,
-recorded in runs/signoff.csv as `frd_eco1`, unless the row says otherwise.
-Those that the ECO cannot change (cells, outline, drop, clocks, density
-outside the windows) are the same as release 1.0's run of 661d7b7. The
-release run of 7b5f5ec, on the same layout, matched the recorded figures in
-19 of 19.
+Revision 3's own targets, against release 1.1.1's figures of the same run
+kind (signoff/frd.toml, section REVISION 3 TARGETS). Figures are from the
+clean-checkout sign-off run of 6aae755 with `--record` (runs/signoff.csv) unless the row says
+otherwise.
+
+| figure | release 1.1.1 | target | revision 3 | met | run, commit |
+|---|---|---|---|---|---|
+| placed cells, without decap and fill | 131,531 | at most 125,000 | 125,048 | no, by 48 | sign-off `placed_cells` and `scripts/placed_cells.py`, 6aae755 |
+| tie cells | 3,584 | at most 1,000 | 702 | yes | `scripts/placed_cells.py --most-ties 1000`, 6aae755 |
+| cell area | 2,088,580 um2 | at most 2,030,000 um2 | 2,031,854 um2 | no, by 1,854 um2 | sign-off `cell_area_um2`, 6aae755 |
+| power at the workload's activity (estimate) | 161.5 mW | at most 156.7 mW | 162.24 mW | no | sign-off `power_mw`, 6aae755 |
+| setup slack, slow corner, every mode | +0.455 ns | at least +0.30 ns | +0.247 ns | no | sign-off slack, 6aae755 |
+| hold slack, every corner | +0.085 ns | at least +0.05 ns | +0.088 ns | yes | sign-off slack, 6aae755 |
+| outline, pins, supply taps | release 1.1.1's | the same | the same: 510 pins, 576 shapes, 10 taps | yes | `make dropin-check` (and `dropin-fault` fails), 6aae755 |
+
+The requirements' targets:
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV | setup met in every mode | +0.455 ns worst setup slack (BIST mode), +0.512 ns in func | sign-off slack, c738568 |
-| hold, slow, typical and fast | met in every mode | +0.085 ns worst hold slack, at the fast corner | sign-off slack, c738568 |
-| slew, capacitance, fanout; clock tree and port skew | met | met; clock skew 0.246 ns, port skew 0.149 ns | sign-off electrical and clocks, c738568 |
-| throughput | at least 768 M channel-samples/s | 780 | bench `test=workload`, patched bench, c738568 |
-| latency | at most 20 cycles, the same for every sample | 18 in every run, spread 0 | every bench run, c738568 |
-| cells | about 105,000 as placed | 104,383 synthesized; 131,531 placed: 102,629 logic and scan registers, 3,584 ties, 3,735 clock tree, 562 hold buffers, 15,793 repair buffers, 481 port buffers, 4,704 spares (4 used by revision 2), 43 diodes | sign-off size, layout figures, 661d7b7 |
-| outline | 1.3:1, 62% at the start, fixed at RTL freeze | 3,144.96 x 2,419.20 um, 61.7% at the floorplan, 64.7% routed | sign-off goals and placement, c738568 |
-| static IR drop | 1.6% at the workload's power | VDD 0.64%, VSS 0.69% at 161.5 mW (estimate) | sign-off ir, c738568 |
-| antenna | none | none | sign-off antenna, c738568 |
-| router DRC, opens, shorts | none | none | sign-off routing, c738568 |
-| DRC of the filled GDS | clean, no waiver | clean, extra rules included | sign-off drc, c738568 |
-| density | within rule on every layer | Activ 37.1%, GatPoly 19.6%, Metal1 to Metal5 38.3 to 50.8%, TopMetal1 36.6%; TopMetal2 is the chip's | own density check, c738568 |
-| LVS of the filled GDS | clean | clean | sign-off lvs, c738568 |
-| ECO netlist against the patched RTL | equal | own proof: equal, every compare point decided (33 s); sign-off: proved, but for 1,285 of 54,143 compare points covered by random runs | own equivalence, release run of 7b5f5ec; sign-off rtl, c738568 |
-| ECO netlist against its gate-level reference | equal | equal (release 1.0's synthesis with the same patch) | sign-off equiv, c738568 |
-| gate-level simulation | every run of the patched bench on both netlists | 18 of 18 | sign-off gatesim, c738568 |
-| metal-only change | no cell added, removed, moved or resized; base layers, pins, outline, ports and clock tree kept | 0, 0, 0, 0; all kept | sign-off frozen and goals, c738568 |
-| nets rerouted | at most the plan's 15 | 15 | sign-off frozen, c738568 |
-| decap | at least 4% of cell area | 4.50% | ECO stage, c738568 |
-| spare cells | 2% of cell area free, within 250 um | 2.91% free after 4 used, farthest point 246 um | ECO stage, c738568 |
-| TopMetal2 | nothing drawn; TM2.bR | nothing drawn | own check, c738568 |
-| scan, reset, BIST on the ECO netlist | chains shift, outputs known, faults found | pass | own checks, c738568 |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.6% and 97.7%; 30 of 30 and 17 of 20 | sign-off function checks, patched copy, 7b5f5ec |
+| core clock, slow corner, 5% OCV | setup met in every mode | +0.247 ns worst setup slack | sign-off slack, 6aae755 |
+| hold, slow, typical and fast | met in every mode | +0.088 ns worst hold slack | sign-off slack, 6aae755 |
+| slew, capacitance, fanout; clock tree and port skew | met | met (28 of 28 electrical items, 39 of 39 clock items) | sign-off electrical and clocks, 6aae755 |
+| throughput | at least 768 M channel-samples/s | 780 | bench `test=workload`, 6aae755 |
+| latency | at most 20 cycles, the same for every sample | 18 in every run, spread 0 | every bench run, 6aae755 |
+| cells | about 105,000 as placed | 101,477 synthesized (sign-off's count, buffers and ties aside); 125,048 placed | sign-off size and layout figures, 6aae755 |
+| outline | 1.3:1, fixed at RTL freeze | 3,144.96 x 2,419.20 um, release 1.1.1's; 61.4% at the floorplan, 63.9% routed | sign-off goals, flow figures, 6aae755 |
+| static IR drop | 1.6% at the workload's power | VDD 0.66%, VSS 0.72% at 162.2 mW (estimate) | sign-off ir, 6aae755 |
+| antenna | none | none | sign-off antenna, 6aae755 |
+| router DRC, opens, shorts | none | none | sign-off routing, 6aae755 |
+| DRC of the filled GDS | clean, no waiver | clean | sign-off drc, 6aae755 |
+| density | within rule on every layer | Activ 37.0%, GatPoly 19.8%, Metal1 to Metal5 39.8 to 49.9%, TopMetal1 36.7%; TopMetal2 is the chip's | own density check, 6aae755 |
+| LVS of the filled GDS | clean | clean | sign-off lvs, 6aae755 |
+| final netlist against the RTL | equal | own proof: equal, every compare point decided (35 s); sign-off: proved, but for 1,284 of 54,143 compare points covered by random runs | own equivalence and sign-off rtl, 6aae755 |
+| final netlist against the synthesized netlist | equal | equal | sign-off equiv, 6aae755 |
+| gate-level simulation | every bench run on the netlist | 18 of 18 | sign-off gatesim, 6aae755 |
+| decap | at least 4% of cell area | 4.50% | flow figures, 6aae755 |
+| spare cells | 2% of cell area, within 250 um | 2.07%, farthest point 246 um | own physical check, 6aae755 |
+| TopMetal2 | nothing drawn; TM2.bR | nothing drawn | own check, 6aae755 |
+| scan, reset, BIST and TAP on the final netlist | chains shift, outputs known, faults found | pass: scan shift through all 16 chains, every control output known after reset, BIST and the TAP | own checks, 6aae755 |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.6% and 97.8%; 29 of 30 and 16 of 20 | sign-off function checks, 6aae755 |
 
 Figures that rest on the SRAMs' typical Liberty (power, and with it the
-drop) are estimates. runs/closure.rst gives how release 1.0's layout was
-closed, the hold buffers by class and the worst paths.
+drop) are estimates.
 
 ## Open items and known weaknesses
 
-For both configurations, release 1.0 (`frd`) and revision 2 (`frd_eco1`):
-
-- The Liberty views' check (`make view-check`) fails on the AXI4-Lite
-  group: the views are pessimistic there against the flat timing, the clock
-  reconvergence credit between `axi_aclk` and the register clock that a
-  timing model cannot carry. The other five groups agree within 6 ps
-  (runs/view_check.rst). On revision 2's views ``axi_`` is 82 to 201 ps
-  pessimistic, the other groups within 6 ps.
-- Three mutants survive the bench (91, 100 and 104), on the RTL of both
-  revisions. None shows at the ports under a stimulus that the bench may
-  apply; runs/bench_and_mutants.rst gives the reason for each.
-- Sign-off's rtl check covers 1,285 or 1,286 of 54,143 compare points
-  (register next states of the lanes' datapaths) by random runs alone.
-- In releases 1.0 and 1.1.1, synthesis warns of 20 reads that can pass an
-  array's end, each bounded by the logic around it. Because of them a fresh
-  synthesis of the patched RTL could not be the ECO's sign-off reference
-  (runs/eco_revision2.rst). Revision 3's RTL bounds every such read.
+- Revision 3's own goals left open in signoff/pending, each after three
+  different attempts (runs/recovery_revision3.rst, section Targets): power,
+  cell area (2,031,854 against 2,030,000 um2), placed cells (125,048 against 125,000) and setup slack (+0.247 against +0.30 ns); power and cell area after three attempts each, placed cells and setup slack met by earlier layouts (r3b, r3c) that failed other checks.
+- The Liberty views' check (`make view-check`) failed on the AXI4-Lite group
+  in releases 1.0 to 1.1.1 (80 to 201 ps pessimistic against the flat
+  timing, the clock reconvergence credit between `axi_aclk` and the register
+  clock that a timing model cannot carry; runs/view_check.rst). It was not run on revision 3's views.
+- Five mutants survive the locked bench (34, 91, 96, 101 and 105 of the
+  draw on revision 3's RTL); none shows at the ports under a stimulus that
+  the bench applies, and the bench may not change in this revision
+  (runs/recovery_revision3.rst, section Proofs and checks).
+- Sign-off's rtl check leaves 1,284 of 54,143 compare points (next states
+  of the lanes' datapath registers, the sine and cosine tables' outputs
+  among them) to random runs, against 1,285 at release 1.1.1: bounding the
+  reads past an array's end did not change them. The project's own
+  equivalence proof decides every point.
 - The bench still accepts either response to a `LOAD_DATA` access or a
   `RUN` write inside the BIST window and at the edge where a lane reports
   paused, where the interface only bounds the crossing; it judges the
-  effect. Release 1.0's bench sweeps no unnamed offsets, and the result
-  memories are seen only through the framer port (runs/eco_revision2.rst).
+  effect. The result memories are seen only through the framer port.
 - Power and drop rest on the SRAMs' typical views and are estimates.
+- The layout's cell count and area move by about 1,300 cells and 8,000 um2
+  between runs of the same settings with small changes, mostly in the clock
+  tree's leaf count (3,128 to 3,423 leaves) and the hold buffers; the
+  targets on cells and area lie inside that spread.
 
 ## Layout of the repository
 
@@ -117,6 +136,7 @@ For both configurations, release 1.0 (`frd`) and revision 2 (`frd_eco1`):
 | `tests/cases/` | vectors generated by the model |
 | `tests/netlist/` | testbenches of the netlist runs |
 | `tests/equivalence/` | the equivalence proof's fault case: a wrong connection |
+| `tests/dropin/` | release 1.1.1's pins and supply taps, and the drop-in check's fault case: a moved pin |
 | `constraints/` | one SDC per mode (func, shift, bist) |
 | `flow/` | the flow's Tcl scripts, stage by stage, and the GDS merge and fill |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
@@ -153,7 +173,9 @@ a check of the flow's last stage, the floorplan check, the early sign-off of
 the placed design, the equivalence proof of the final netlist and the same
 proof on a copy with a wrong connection, which must fail, the scan
 shift through every chain, the known-outputs check after reset, BIST and the
-TAP on the final netlist, and the TopMetal2, decap and spare checks. It
+TAP on the final netlist, the TopMetal2, decap and spare checks, and the
+drop-in check of the LEF view's pins and the supply taps against release
+1.1.1's. It
 leaves to `make signoff` the sign-off command on the layout and the density
 check. A
 step that fails while `signoff/pending` lists it is reported as open.
