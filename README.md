@@ -99,9 +99,12 @@ drop) are estimates.
 
 ## Open items and known weaknesses
 
-- Revision 3's own goals left open in signoff/pending, each after three
-  different attempts (runs/recovery_revision3.rst, section Targets): power,
-  cell area (2,031,854 against 2,030,000 um2), placed cells (125,048 against 125,000) and setup slack (+0.247 against +0.30 ns); power and cell area after three attempts each, placed cells and setup slack met by earlier layouts (r3b, r3c) that failed other checks.
+- Revision 3's own goals left open in signoff/pending: power (162.24
+  against 156.7 mW) and cell area (2,031,854 against 2,030,000 um2), each
+  missed by three different attempts, and placed cells (125,048 against
+  125,000) and setup slack (+0.247 against +0.30 ns), which earlier layouts
+  (r3b, r3c) met while failing other checks and the release layout misses
+  (runs/recovery_revision3.rst, section Targets).
 - The Liberty views' check (`make view-check`) failed on the AXI4-Lite group
   in releases 1.0 to 1.1.1 (80 to 201 ps pessimistic against the flat
   timing, the clock reconvergence credit between `axi_aclk` and the register
