@@ -428,6 +428,30 @@ with the release bars (``--release``), which fails on any open item, was not
 made. The run wrote runs/signoff.csv (the rows of the retired ECO
 configuration ``frd_eco1`` were taken out of it; they stay at 7b5f5ec).
 
+Views
+-----
+
+In the same checkout, with runs/signoff.csv restored, ``make views`` wrote
+every view stamped "written at commit 6aae755 from stage final", and ``make
+dropin-check`` passed on its LEF: "block_pins: PASS 510 pins, 576 shapes and
+10 taps as in tests/dropin/release_1_1_1.txt". ``make view-check`` failed:
+``axi_`` differs by -53 to -188 ps (pessimistic) at the three corners, as in
+earlier releases, and ``tc_`` setup at the slow corner by +95 ps (the view
+optimistic); the other 14 group figures agree within 5 ps. The ``tc_``
+difference is open (README, Open items).
+
+CI
+--
+
+A clone of 6aae755, run as CI runs it (``.ci/run`` with an empty ``HOME``
+and only the system's path), passed: "checks: 15 passed, 0 failed" in 39 min
+42 s, beside the views run on the same machine; the flow took 1,389 s, the
+equivalence proof 39 s and its wrong-connection case 349 s. An earlier CI
+run of 2eab316 had failed the floorplan check (a two-sided bound on the
+start utilization, 5e33c80), the equivalence proof (beafe15) and the
+known-outputs check (5e825a3), and ``.ci/run`` now installs pytest from the
+system's packages (7b2bc41).
+
 Runs
 ----
 

@@ -105,10 +105,15 @@ drop) are estimates.
   125,000) and setup slack (+0.247 against +0.30 ns), which earlier layouts
   (r3b, r3c) met while failing other checks and the release layout misses
   (runs/recovery_revision3.rst, section Targets).
-- The Liberty views' check (`make view-check`) failed on the AXI4-Lite group
-  in releases 1.0 to 1.1.1 (80 to 201 ps pessimistic against the flat
-  timing, the clock reconvergence credit between `axi_aclk` and the register
-  clock that a timing model cannot carry; runs/view_check.rst). It was not run on revision 3's views.
+- The Liberty views' check (`make view-check`) fails on revision 3's views
+  (make views and view-check in the clean checkout of 6aae755, every view
+  stamped 6aae755): the AXI4-Lite group is 53 to 188 ps pessimistic against
+  the flat timing, as in releases 1.0 to 1.1.1 (the clock reconvergence
+  credit between `axi_aclk` and the register clock that a timing model cannot
+  carry; runs/view_check.rst), and new in revision 3 the `tc_` outputs' setup
+  at the slow corner is 95 ps optimistic in the view (-1.099 against -1.194
+  ns flat), which a chip timed on the view would not see. The other groups
+  agree within 5 ps.
 - Five mutants survive the locked bench (34, 91, 96, 101 and 105 of the
   draw on revision 3's RTL); none shows at the ports under a stimulus that
   the bench applies, and the bench may not change in this revision
