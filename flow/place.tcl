@@ -1,7 +1,33 @@
+# SYNTHESIS BUFFERS
+# Synthesis builds fanout trees without placement, 4,400 buffers in all.
+# They are taken out, and repair and the planned trees buffer the nets for
+# where their pins stand: at placement that left 1,210 fewer cells and
+# 7,600 um2 less area, at the same slack. Buffers that a tie cell drives stay,
+# since the tie sharing counts on them (without them the layout had 1,113
+# ties), and so do those at ports.
+set synthesis_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm X] getNet]
+  set constant 0
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      set constant 1
+    }
+  }
+  if {$output ne "NULL" && [llength [$output getBTerms]] == 0 && !$constant} {
+    lappend synthesis_buffers [$inst getName]
+  }
+}
+puts "synthesis buffers: [llength $synthesis_buffers] taken out"
+remove_buffers {*}[get_cells $synthesis_buffers]
+
 # PORT BUFFERS
-# Every port that switches gets its own buffer at the pin. The buffers are
-# kept from later repairs: setup repair may take an input buffer out and hang
-# the port on the logic, which a layout of revision 3 did on axi_araddr[6].
+# Every port that switches gets its own buffer. The buffers are kept from
+# later repairs: setup repair may take an input buffer out and hang the port
+# on the logic, which a layout of revision 3 did on axi_araddr[6].
 buffer_ports -inputs -outputs
 set port_buffers {}
 foreach bterm [[ord::get_db_block] getBTerms] {
@@ -41,6 +67,28 @@ foreach cell [get_cells {gen_lane[*].u_lane/u_state_b_ram/u_macro}] {
 # placement and left 14,600 buffers on nets that met timing, where synthesis
 # had already built fanout trees.
 global_placement -timing_driven -routability_driven -density 0.65 -keep_resize_below_overflow 0
+
+# OUTPUT BUFFERS AT THEIR PINS
+# Global placement draws an output's buffer to the register that feeds it,
+# which left 117 buffers over 500 um from their pins in release 1.2, each a
+# buf_1 that repair may not size, driving up to 290 fF of wire. Its timing
+# view then read tc_phase[83] 95 ps early at the slow corner. Each goes next
+# to its pin, and the register drives the wire instead, where repair sees it.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach name $port_buffers {
+  if {![string match output* $name]} {
+    continue
+  }
+  set inst [$block findInst $name]
+  set bterms [[[$inst findITerm X] getNet] getBTerms]
+  set pin [[lindex [[lindex $bterms 0] getBPins] 0] getBBox]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [expr {max([$core xMin], min([$core xMax] - $width, ([$pin xMin] + [$pin xMax]) / 2 - $width / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - $height, ([$pin yMin] + [$pin yMax]) / 2 - $height / 2))}]
+  $inst setLocation $x $y
+}
 
 # SCAN, CONTROL TREES AND SPARES
 source flow/scan_chains.tcl

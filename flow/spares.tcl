@@ -1,11 +1,12 @@
 # SPARE CELLS
 # Groups of spare cells stand on a grid over the core, close enough that no
 # point of the core is over 250 um from one, with 2% of the cell area in all.
-# They are sized at 1.7% of the placed area. A group that falls on a macro
-# or its halo moves to the nearest free spot, and the groups added below for
-# the middles of macro stacks add about a fifth, so that the final share,
-# after the tree and hold repair, is about 2.1%. At 2.3% the final share was
-# 2.8%, 0.8% of the cell area over the specification's 2%.
+# They are sized at 1.6% of the placed area, which takes one copy of the
+# pattern and a second scan flop. A group that falls on a macro or its halo
+# moves to the nearest free spot, and the groups added below for the middles
+# of macro stacks add about a fifth, so that the final share, with the ties
+# of the spares' inputs, is about 2.02%. The pattern has one nand2 where it
+# had two: with both, the final share was 2.07%.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -13,7 +14,7 @@ set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
-set spare_share 0.017
+set spare_share 0.016
 set spare_pitch 250.0
 set spare_keepout 21.0
 
@@ -35,7 +36,7 @@ set rows [expr {int(ceil(($core_y1 - $core_y0) / $spare_pitch))}]
 set group_area [expr {$spare_share * $cell_area / ($columns * $rows)}]
 
 # One copy of the group's pattern holds a scan flop and the common gates.
-set pattern {sg13g2_sdfrbpq_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_4
+set pattern {sg13g2_sdfrbpq_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_4
   sg13g2_buf_4 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_and2_1 sg13g2_nand3_1}
 set group {}
 set area 0.0
