@@ -55,16 +55,25 @@ if {$antenna_count > 0} {
   set antenna_count [check_antennas -report_file $report_dir/route_antenna.rpt]
 }
 
+# FILL CELLS
+# Plain fill cells only after routing: decap cells placed now can break the
+# Metal1 spacing rules. They go in ahead of the repair on extracted wires,
+# whose rounds refill each gap that they open with the filler kinds already
+# placed: with the decap cells alone, which cannot fill a gap of 1, 2, 5 or
+# 10 sites, four layouts of revision 3 had their only round undone on such a
+# gap (DPL-0002), one of them at -0.073 ns, which the round took to +0.339 ns
+# once the fill cells stood.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+global_connect
+check_placement
+
 # REPAIR ON EXTRACTED WIRES
 # The layout tool's own repair on extracted wires stands in its make include.
 set_cut_resistances
 source $::env(FLOW_ROUTED_REPAIR)
 set antenna_count [check_antennas -report_file $report_dir/route_antenna.rpt]
-
-# FILL CELLS
-# Plain fill cells only after routing: decap cells placed now can break the
-# Metal1 spacing rules.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
 global_connect
 check_placement
 

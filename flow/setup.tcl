@@ -53,11 +53,20 @@ foreach master $macro_masters {
 # repaired beside func at both corners. The func constraints are read under a
 # mode of their own first, since the first named mode takes over the default
 # one and drops what it held.
+# The framer port's budgets count from a register near the mean framer
+# clock arrival, which sign-off picks with the bist mode alone loaded. Here,
+# with func loaded too, it picks a port B register of a result memory, which
+# the bist mode clocks from the core clock, so fr_ready arrived at 0 and hold
+# repair padded its paths by up to 1.3 ns, which left their setup at +0.205 ns
+# against the aim of +0.32 ns. The func mode times the same paths from a
+# register that the framer clock reaches, so their hold is left to it.
 proc read_bist_mode {} {
   read_sdc -mode bist constraints/frd_bist.sdc
   set_propagated_clock [all_clocks]
   define_scene bist_slow -mode bist -liberty $::libraries(slow)
   define_scene bist_fast -mode bist -liberty $::libraries(fast)
+  set_mode bist
+  set_false_path -hold -from [get_ports fr_ready]
   set_scene slow
 }
 
@@ -95,18 +104,43 @@ proc set_cut_resistances {} {
 }
 
 # Sign-off extracts once and times the slow corner at 1.12 times the nominal
-# capacitance and the fast one at 0.88. The router's extraction reads about
-# 4% more capacitance than sign-off's on the same rules, and its nominal
-# wires put the slow corner within 7 ps of sign-off's setup slack, where 1.12
-# made it 125 ps worse. So the slow corner takes the wires as extracted, and
-# the fast corner sign-off's factor.
+# capacitance and the fast one at 0.88. The router's extraction reads 2.9%
+# more capacitance than sign-off's over the whole layout of revision 3 (5% on
+# the median net, the same resistance), so the slow corner takes 1.07 times
+# its wires. At 1.0 the flow read lane 2's theta_q[15] 167 ps better than
+# sign-off and missed it; at 1.12 it read the worst end 120 ps worse. The
+# fast corner keeps sign-off's factor, where hold agreed within 3 ps.
+set slow_wire_factor 1.07
+
+# A copy of the extraction rules with every capacitance scaled, for the
+# repair on extracted wires, which extracts on its own.
+proc write_scaled_rules {factor path} {
+  set source [open $::platform/rcx_patterns.rules r]
+  set target [open $path w]
+  set section ""
+  while {[gets $source line] >= 0} {
+    if {[regexp {^Metal \d+ ([A-Z]+)} $line -> section]} {
+      puts $target $line
+      continue
+    }
+    set words [regexp -all -inline {\S+} $line]
+    if {$section in {OVER UNDER DIAGUNDER} && [llength $words] == 4 && [string is double -strict [lindex $words 0]]} {
+      lassign $words distance coupling fringe resistance
+      set line [format "%s %.6g %.6g %s" $distance [expr {$coupling * $factor}] [expr {$fringe * $factor}] $resistance]
+    }
+    puts $target $line
+  }
+  close $source
+  close $target
+}
+
 proc read_corner_parasitics {} {
   set_cut_resistances
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   set nominal $::build_dir/extracted.spef
   write_spef $nominal
   set scenes [lmap scene [sta::scenes] { $scene name }]
-  foreach {corner factor} {slow 1 fast 0.88} {
+  foreach {corner factor} [list slow $::slow_wire_factor fast 0.88] {
     set scaled $::build_dir/extracted_$corner.spef
     set source [open $nominal r]
     set target [open $scaled w]
