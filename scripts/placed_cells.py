@@ -46,18 +46,39 @@ def classify(name, master, macros):
     return "other"
 
 
+def master_areas(lef_path):
+    areas = {}
+    master = None
+    with open(lef_path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                master = words[1]
+            elif master and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                areas[master] = float(words[1]) * float(words[3])
+                master = None
+    return areas
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("macros", help="macro masters, separated by commas")
     parser.add_argument("--most-ties", type=int, help="fail above this many tie cells")
+    parser.add_argument("--lef", help="cell LEF, to give each class's area too")
     arguments = parser.parse_args()
     macros = set(arguments.macros.split(","))
+    areas = master_areas(arguments.lef) if arguments.lef else None
     counts = Counter()
+    area = Counter()
     unknown = []
     for name, master in components(arguments.def_file):
         label = classify(name, master, macros)
         counts[label] += 1
+        if areas is not None and label != "macros":
+            if master not in areas:
+                sys.exit(f"no size of {master} in {arguments.lef}")
+            area[label] += areas[master]
         if label == "other":
             unknown.append(f"{name} {master}")
     if not counts:
@@ -69,13 +90,17 @@ def main():
     order = ["logic from synthesis", "scan flops (swapped from synthesis flops)", "tie cells", "control trees", "port buffers",
              "clock tree", "hold buffers", "setup and load repair", "spare cells", "antenna diodes"]
     placed = 0
-    print(f"{'class':<44} {'cells':>8}")
+    placed_area = 0.0
+    column = (lambda label: f" {area[label]:>12.0f}") if areas is not None else (lambda label: "")
+    print(f"{'class':<44} {'cells':>8}" + (f" {'area (um2)':>12}" if areas is not None else ""))
     for label in order:
-        print(f"{label:<44} {counts[label]:>8}")
+        print(f"{label:<44} {counts[label]:>8}" + column(label))
         placed += counts[label]
-    print(f"{'placed cells, without decap and fill':<44} {placed:>8}")
-    print(f"{'decap':<44} {counts['decap']:>8}")
-    print(f"{'fill':<44} {counts['fill']:>8}")
+        placed_area += area[label]
+    total = f" {placed_area:>12.0f}" if areas is not None else ""
+    print(f"{'placed cells, without decap and fill':<44} {placed:>8}" + total)
+    print(f"{'decap':<44} {counts['decap']:>8}" + column("decap"))
+    print(f"{'fill':<44} {counts['fill']:>8}" + column("fill"))
     print(f"{'macros':<44} {counts['macros']:>8}")
     if arguments.most_ties is not None:
         verdict = "PASS" if counts["tie cells"] <= arguments.most_ties else "FAIL"
