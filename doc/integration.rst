@@ -9,18 +9,20 @@ in *MAPUTO-FRD specification*.
 Revision
 --------
 
-The block to integrate is revision 3, release 1.2 (commit 6aae755).
+The block to integrate is revision 3, release 1.2.1 (commit 279a6f2).
 It has revision 2's function and register map exactly (``ID`` reads
 0x46524402) on a new layout of every layer, built for less area and power.
+Release 1.2 (6aae755) was revision 3's first layout; release 1.2.1 is a
+second one, with the same outline, pins and taps, that replaces it.
 Its outline, its pin names, layers and shapes, and its supply taps are
 release 1.1.1's: ``make dropin-check`` compares the pins of the LEF view and
 the taps of the sign-off configuration with the table that commit 7b5f5ec
 writes (``tests/dropin/release_1_1_1.txt``), and ``make dropin-fault`` shows
 that the comparison fails on a copy with one pin moved. A chip that placed
-release 1.1.1 therefore takes release 1.2 in place of it with no change to
+release 1.1.1 therefore takes release 1.2.1 in place of it with no change to
 its floorplan, its supply or its constraints.
 
-Every layer differs, so the chip takes all of release 1.2's views together
+Every layer differs, so the chip takes all of release 1.2.1's views together
 and repeats what it derives from them: its own DRC and LVS with the new GDS,
 timing with the new Liberty or SPEF, the drop of its supply, and its test
 patterns. The scan chains keep their number, ports, clocks and pin settings,
@@ -138,7 +140,7 @@ have room for that spacing at any width up to 73 um.
 
 The block's density fill stands on datatype 22 of Activ, Metal1 to Metal5
 and TopMetal1, in its top cell. GatPoly has no fill, since the cells alone
-cover about 19.6% of the die against the kit's 15%. The chip's own fill must
+cover about 19.9% of the die against the kit's 15%. The chip's own fill must
 keep the kit's filler spacing from the block's edge. The densities of the
 layers the block draws, from the kit's density deck on the filled GDS:
 
@@ -148,21 +150,21 @@ layers the block draws, from the kit's density deck on the filled GDS:
    * - layer
      - density
    * - Activ
-     - 37.1%
+     - 36.9%
    * - GatPoly
-     - 19.6%
+     - 19.9%
    * - Metal1
-     - 41.6%
+     - 41.7%
    * - Metal2
-     - 38.3%
+     - 40.1%
    * - Metal3
-     - 40.4%
+     - 41.7%
    * - Metal4
-     - 47.5%
+     - 47.3%
    * - Metal5
-     - 50.9%
+     - 51.1%
    * - TopMetal1
-     - 36.6%
+     - 36.5%
 
 Supply and drop
 ---------------
@@ -181,18 +183,19 @@ five taps a rail, with the taps held at the supply.
      - block, at 1.25 times
      - left for the chip, at 1.25 times
    * - VDD
-     - 0.64%
-     - 0.80%
-     - 1.20%
-   * - VSS
      - 0.69%
-     - 0.87%
-     - 1.13%
+     - 0.86%
+     - 1.14%
+   * - VSS
+     - 0.70%
+     - 0.88%
+     - 1.12%
 
-The workload's power is 161.5 mW at the typical corner. It rests on the
+The workload's power is 159.0 mW at the typical corner. It rests on the
 SRAMs' typical Liberty views, which are the only ones with power, so it and
 the drop are estimates. The figures are from sign-off's whole run of
-661d7b7, and the densities from the density check of the same run.
+279a6f2 (release 1.2.1), and the densities from the density check of the
+same run.
 
 Clocks
 ------
@@ -268,7 +271,7 @@ outputs meet ``clk_core`` at the model's pins. A chip-level run must give
 those paths a multicycle of 2 (hold at the launch edge) and the inputs the
 register clock's uncertainty. On these paths a view stays pessimistic by the
 clock reconvergence credit that flat timing takes between ``axi_aclk`` and
-the register clock, up to 0.19 ns at the slow corner. ``make view-check``
+the register clock, up to 0.22 ns at the slow corner. ``make view-check``
 holds each view to the flat timing of the routed block by port group; the
 other groups agree within 6 ps (runs/view_check.rst).
 

@@ -523,7 +523,7 @@ Revisions
 ---------
 
 Revision 2 (releases 1.1 and 1.1.1) was a metal-only change on the layout
-of release 1.0 (revision 1). Revision 3 (release 1.2) has revision 2's
+of release 1.0 (revision 1). Revision 3 (releases 1.2 and 1.2.1) has revision 2's
 function and register map exactly, with a new layout of every layer, so its
 ``ID`` reads 0x46524402 as well. Software tells revision 1 from the later
 ones by the low byte of ``ID``. Ports, timing, the other registers, the

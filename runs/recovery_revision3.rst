@@ -15,6 +15,10 @@ Runs). The release figures come from the clean-checkout
 run of 6aae755, ``make signoff SIGNOFF_ARGS=--record`` (section Release
 run); 6aae755 and the release commit differ in records and documents only.
 
+Release 1.2 missed four of the targets below. Release 1.2.1 (279a6f2), a
+second layout of revision 3 with the same RTL, outline, pins and taps, meets
+all but power; its causes, fixes and figures are in runs/release_1_2_1.rst.
+
 Before and after
 ----------------
 

@@ -166,3 +166,21 @@ Runs
      - 0
      - 2,031,854
      - recovery_revision3.rst
+   * - r7: 4482b65's tree (revision 3's second layout)
+     - filled GDS, flow's timing; sign-off slack and electrical
+     - +0.378
+     - 0
+     - +0.086
+     - 2
+     - 0
+     - 2,014,403
+     - release_1_2_1.rst
+   * - 279a6f2 (release 1.2.1)
+     - clean checkout, filled GDS, whole sign-off with --record
+     - +0.378
+     - 0
+     - +0.086
+     - 2
+     - 0
+     - 2,014,403
+     - release_1_2_1.rst

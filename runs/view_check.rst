@@ -138,6 +138,28 @@ stamped c738568, stage ``eco``), then ``make view-check``: five groups within
     scan_  slow_1p08V_125C  frd_slow_1p08V_125C.lib  0.337       0.331   -0.006  -1.974     -1.974  -0.001  ok
     view check FAIL: 3 of 18 group figures beyond 50 ps or without a path (ns, slack)
 
+Revision 3
+----------
+
+On release 1.2's views (6aae755) the ``tc_`` group read 95 ps early in the
+slow view (-1.099 against -1.194 ns flat). Its worst output,
+``tc_phase[83]``, was driven by a buf_1 port buffer 1.56 mm from its pin,
+on 287 fF of wire, close to the buffer's 300 fF limit, and the model's arc
+for that pin took no load at all. Release 1.2.1 places each output buffer
+next to its pin (runs/release_1_2_1.rst). Its views, written by ``make
+views`` in the clean checkout of the record run of 279a6f2 (every view
+stamped 279a6f2, stage ``final``), then ``make view-check``: ``tc_`` within
+1 ps at every corner, five groups within 6 ps, and ``axi_`` off by the
+reconvergence credit as before.
+
+::
+
+    tc_    slow_1p08V_125C  frd_slow_1p08V_125C.lib  -1.024      -1.024  -0.001  2.959      2.959   -0.000  ok
+    axi_   slow_1p08V_125C  frd_slow_1p08V_125C.lib  1.047       0.837   -0.210  0.435      0.219   -0.215  OFF
+    axi_   typ_1p20V_25C    frd_typ_1p20V_25C.lib    3.670       3.541   -0.129  0.251      0.122   -0.128  OFF
+    axi_   fast_1p32V_m40C  frd_fast_1p32V_m40C.lib  5.074       4.994   -0.080  0.148      0.067   -0.081  OFF
+    view check FAIL: 3 of 18 group figures beyond 50 ps or without a path (ns, slack)
+
 Open
 ----
 
