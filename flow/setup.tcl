@@ -59,7 +59,9 @@ foreach master $macro_masters {
 # the bist mode clocks from the core clock, so fr_ready arrived at 0 and hold
 # repair padded its paths by up to 1.3 ns, which left their setup at +0.205 ns
 # against the aim of +0.32 ns. The func mode times the same paths from a
-# register that the framer clock reaches, so their hold is left to it.
+# register that the framer clock reaches, so their hold is left to it here.
+# Sign-off still times them in bist alone: +0.121 ns or more at the fast
+# corner in the record run of release 1.2.1.
 proc read_bist_mode {} {
   read_sdc -mode bist constraints/frd_bist.sdc
   set_propagated_clock [all_clocks]
