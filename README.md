@@ -30,7 +30,9 @@ the slow corner's wires as sign-off does, keeps the rounds of its repair on
 extracted wires, leaves out hold padding that only its two-mode session saw,
 takes synthesis' fanout buffers out before placement, puts the output
 buffers at their pins and trims the spares (runs/release_1_2_1.rst; the
-recovery of release 1.2 is runs/recovery_revision3.rst). The clean-checkout sign-off of 279a6f2 (`make signoff SIGNOFF_ARGS=--record`)
+recovery of release 1.2 is runs/recovery_revision3.rst).
+
+The clean-checkout sign-off of 279a6f2 (`make signoff SIGNOFF_ARGS=--record`)
 ends SIGNOFF OPEN frd: 27 checks passed, and the one open item is revision
 3's power goal (158.99 against 156.7 mW), which signoff/pending lists with
 its four attempts. Placed cells, cell area, tie cells, setup and hold meet
