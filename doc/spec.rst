@@ -698,9 +698,10 @@ Revisions
        OKAY, and ``ID`` reads 0x46524402; made as a metal-only ECO on
        release 1.0's layout
    * - 3
-     - 1.2
+     - 1.2, 1.2.1
      - revision 2's function in the RTL, with a new layout of every layer on
-       the same outline, pins and supply taps
+       the same outline, pins and supply taps; 1.2.1 is a second layout that
+       replaces 1.2's
 
 Revision 3 differs from revision 2 in the layout alone. Its RTL is revision
 2's change folded into the source, with every indexed read bounded to its
