@@ -13,7 +13,8 @@ EXTRACTION_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 COPIED_VIEWS := $(VIEWS_DIR)/frd.gds $(VIEWS_DIR)/frd.v
 SPEF_VIEWS := $(VIEW_CORNERS:%=$(VIEWS_DIR)/frd_%.spef)
 LIBERTY_VIEWS := $(VIEW_CORNERS:%=$(VIEWS_DIR)/frd_%.lib)
-VIEW_SDC := $(VIEWS_DIR)/constraints/frd_func.sdc $(VIEWS_DIR)/constraints/frd_common.sdc
+VIEW_SDC := $(VIEWS_DIR)/constraints/frd_func.sdc $(VIEWS_DIR)/constraints/frd_func_body.sdc \
+  $(VIEWS_DIR)/constraints/frd_common.sdc
 
 .PHONY: views view-check FORCE
 
@@ -142,10 +143,10 @@ DROPIN_REFERENCE := tests/dropin/release_1_1_1.txt
 
 .PHONY: dropin-check dropin-fault
 dropin-check: $(VIEWS_DIR)/frd.lef
-	$(PYTHON) scripts/block_pins.py $< signoff/frd.toml --reference $(DROPIN_REFERENCE)
+	$(PYTHON) scripts/block_pins.py $< signoff/frd_shared.toml --reference $(DROPIN_REFERENCE)
 
 dropin-fault: $(VIEWS_DIR)/frd.lef
 	$(PYTHON) tests/dropin/move_pin.py $< $(VIEWS_DIR)/fault/frd.lef
-	@if $(PYTHON) scripts/block_pins.py $(VIEWS_DIR)/fault/frd.lef signoff/frd.toml --reference $(DROPIN_REFERENCE); then \
+	@if $(PYTHON) scripts/block_pins.py $(VIEWS_DIR)/fault/frd.lef signoff/frd_shared.toml --reference $(DROPIN_REFERENCE); then \
 	  echo "dropin-fault: the check passed an abstract with a moved pin"; exit 1; \
 	else echo "dropin-fault: the check failed, as it must"; fi
