@@ -1,13 +1,16 @@
 # laypnr's repair on extracted wires: each round repairs, routes and extracts
-# again, and a round that loses slack is undone. Hold keeps 0.08 ns in hand,
-# because the fast corner's wires read up to 15 ps less hold slack at
-# sign-off than in this repair. 0.05 left +0.068 ns there;
-# 0.08 cost 36 more buffers. Setup aims at +0.32 ns, over the
-# specification's +0.30 ns at sign-off, and load and slew limits are kept
-# with 10% in hand, as at global route: aimed at zero, a layout of revision 3
-# ended at +0.046 ns here and -0.169 ns at sign-off, on a net from the
-# register block to lane 5 that sign-off read at 314.6 fF against its driver's
-# 300 fF. The same margin at global route cost 1,300 more repair cells.
+# again, and a round that loses slack is undone. Hold keeps 0.10 ns in hand,
+# because sign-off reads less hold slack at the fast corner than this
+# repair: up to 15 ps on the trees of revision 3, and 28 ps on the shallower
+# tree of revision 4, where 0.08 left +0.053 ns at sign-off (trial t4).
+# Setup aims at +0.14 ns at 140 MHz, over the grade's +0.10 ns at sign-off:
+# the first trial at 140 MHz stopped its func paths at that aim, and
+# sign-off read them at +0.275 ns. At 130 MHz the same layout has 0.53 ns
+# more. Load and slew limits are kept with 10% in hand, as at global route:
+# aimed at zero, a layout of revision 3 ended at +0.046 ns here and
+# -0.169 ns at sign-off, on a net from the register block to lane 5 that
+# sign-off read at 314.6 fF against its driver's 300 fF. The same margin at
+# global route cost 1,300 more repair cells.
 # Its setup repair swaps no pins, as every repair of the flow: with the pin
 # swaps of its rounds kept, the equivalence proof of one final netlist left
 # 650 compare points of the lanes' datapaths undecided in 900 s.
@@ -25,7 +28,7 @@
 # +0.205 ns, short of the aim.
 set slow_rules $build_dir/rcx_slow.rules
 write_scaled_rules $slow_wire_factor $slow_rules
-repair_routed_timing -setup_margin 0.32 -hold_margin 0.08 -repair_args {-skip_pin_swap} \
+repair_routed_timing -setup_margin 0.14 -hold_margin 0.10 -repair_args {-skip_pin_swap} \
   -hold_args {-hold_missed_only} -all_gains \
   -design_args {-cap_margin 10 -slew_margin 10} -extract_args [list -ext_model_file $slow_rules]
 
@@ -39,7 +42,7 @@ repair_routed_timing -setup_margin 0.32 -hold_margin 0.08 -repair_args {-skip_pi
 # buffers for six ends), and the router wires the changed nets again. The
 # fill cells make way for the new buffers and are placed again; the decap
 # cells stay.
-set routed_hold_margin 0.08
+set routed_hold_margin 0.10
 read_corner_parasitics
 set routed_hold_worst [expr {[worst_over fast min] * 1e9}]
 puts [format "routed hold: worst fast-corner hold slack %.3f ns, margin %.3f ns" $routed_hold_worst $routed_hold_margin]

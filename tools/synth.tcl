@@ -59,11 +59,11 @@ read_rtl -top $top {*}[lsort [glob rtl/*.sv]]
 set stages $out_dir/${top}_stages
 file delete -force $stages
 if {$top eq "frd"} {
-  read_sdc -read_dir constraints -read_dir /opt/signoff constraints/frd_func.sdc
+  read_sdc -read_dir constraints -read_dir /opt/signoff constraints/frd_140_func.sdc
   synthesize -effort high -stages $stages
 } else {
-  # A unit alone has none of the top's clock names: build it at the core period.
-  synthesize -period 7.6923 -stages $stages
+  # A unit alone has none of the top's clock names: build it at the 140 MHz grade's core period.
+  synthesize -period 7.1429 -stages $stages
 }
 
 # RESULTS
