@@ -13,8 +13,8 @@ EXTRACTION_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 COPIED_VIEWS := $(VIEWS_DIR)/frd.gds $(VIEWS_DIR)/frd.v
 SPEF_VIEWS := $(VIEW_CORNERS:%=$(VIEWS_DIR)/frd_%.spef)
 LIBERTY_VIEWS := $(VIEW_CORNERS:%=$(VIEWS_DIR)/frd_%.lib)
-VIEW_SDC := $(VIEWS_DIR)/constraints/frd_func.sdc $(VIEWS_DIR)/constraints/frd_func_body.sdc \
-  $(VIEWS_DIR)/constraints/frd_common.sdc
+VIEW_SDC := $(VIEWS_DIR)/constraints/frd_func.sdc $(VIEWS_DIR)/constraints/frd_140_func.sdc \
+  $(VIEWS_DIR)/constraints/frd_func_body.sdc $(VIEWS_DIR)/constraints/frd_common.sdc
 
 .PHONY: views view-check FORCE
 
@@ -22,7 +22,7 @@ VIEW_SDC := $(VIEWS_DIR)/constraints/frd_func.sdc $(VIEWS_DIR)/constraints/frd_f
 .NOTPARALLEL: views
 
 views: $(COPIED_VIEWS) $(VIEWS_DIR)/frd.lef $(SPEF_CORNERS:%=$(VIEWS_DIR)/frd_%.spef) \
-  $(LIBERTY_VIEWS) $(VIEWS_DIR)/frd.sdc $(VIEWS_DIR)/frd_scan.txt $(VIEWS_DIR)/frd_bist.rst
+  $(LIBERTY_VIEWS) $(VIEWS_DIR)/frd.sdc $(VIEWS_DIR)/frd_140.sdc $(VIEWS_DIR)/frd_scan.txt $(VIEWS_DIR)/frd_bist.rst
 
 # Each view opens with the commit of the checkout that wrote it and the
 # stage that it was written from. GDS has no comment, so it goes without.
@@ -79,14 +79,22 @@ $(LIBERTY_VIEWS): $(VIEWS_DIR)/frd_%.lib: $(VIEWS_DIR)/frd_%.lib.key
 	VIEWS_TASK=timing VIEWS_CORNER=$* FLOW_BUILD=$(VIEW_LAYOUT) $(LAYOUT) $(VIEWS_SCRIPT) > $(VIEWS_DIR)/timing_$*.log 2>&1
 	$(STAMP) $@
 
-# The integrator's constraints: the func mode as read at the slow corner,
-# each port budget referred to a register clock pin, and no driving cells.
-$(VIEWS_DIR)/frd.sdc.key: $(VIEWS_DIR)/frd_slow_1p08V_125C.spef $(VIEW_SDC) FORCE
+# The integrator's constraints, one file for each grade: the func mode as
+# read at the slow corner, each port budget referred to a register clock
+# pin, and no driving cells. frd.sdc is the specification's 130 MHz and
+# frd_140.sdc the 140 MHz grade. The timing models are written from the
+# 130 MHz constraints and serve both grades, since their arcs do not depend
+# on the period.
+grade_sdc_frd := frd_func.sdc
+grade_sdc_frd_140 := frd_140_func.sdc
+
+$(VIEWS_DIR)/frd.sdc.key $(VIEWS_DIR)/frd_140.sdc.key: $(VIEWS_DIR)/%.sdc.key: $(VIEWS_DIR)/frd_slow_1p08V_125C.spef $(VIEW_SDC) FORCE
 	$(call update_key,$(VIEW_LAYOUT)/final.odb $(VIEWS_DIR)/frd_slow_1p08V_125C.spef $(VIEW_SDC) $(VIEWS_SCRIPT) \
 	  $(STAMP_SCRIPT))
 
-$(VIEWS_DIR)/frd.sdc: $(VIEWS_DIR)/frd.sdc.key
-	VIEWS_TASK=constraints VIEWS_CORNER=slow_1p08V_125C FLOW_BUILD=$(VIEW_LAYOUT) $(LAYOUT) $(VIEWS_SCRIPT) > $(VIEWS_DIR)/constraints.log 2>&1
+$(VIEWS_DIR)/frd.sdc $(VIEWS_DIR)/frd_140.sdc: $(VIEWS_DIR)/%.sdc: $(VIEWS_DIR)/%.sdc.key
+	VIEWS_TASK=constraints VIEWS_CORNER=slow_1p08V_125C VIEWS_GRADE_SDC=$(grade_sdc_$*) VIEWS_SDC_NAME=$*.sdc \
+	  FLOW_BUILD=$(VIEW_LAYOUT) $(LAYOUT) $(VIEWS_SCRIPT) > $(VIEWS_DIR)/constraints_$*.log 2>&1
 	$(STAMP) $@
 
 # SCAN DESCRIPTION

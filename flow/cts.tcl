@@ -5,10 +5,13 @@
 # and axi_aclk leaves at the mean arrival of the register block. The lead is
 # 1.1 ns at the slow corner, not 0.8: the tree shrinks to under half at the
 # fast corner, where the macros still ask 0.35 to 0.45 ns of input hold, and
-# 0.8 left about a third more hold buffers in a trial.
+# 0.8 left about a third more hold buffers in a trial (1,076 against 874 on
+# the tree of revision 4). Taps over 400 um from their pins get a second
+# buffer beside the pins.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set macro_lead 1.1
+set far_tap_um 400
 set tap_buffer_delay 0.12
 
 set early_groups {}
@@ -51,13 +54,16 @@ $axi_input disconnect
 # arrival and sign-off holds port registers within 300 ps of it.
 # No root buffer is named: a buf_16 behind the register clock gate, whose
 # cell has one size only, slowed clk_reg by 1 ns against clk_core.
-# The leaf buffers are buf_2: a cluster of at most eight registers within
-# 60 um needs no more. Left to choose, the tree took buf_4 or buf_8 for 1,557
-# of 2,977 leaves; with buf_2 the tree holds more, smaller clusters, and in a
-# trial it took 5,454 um2 less area and 1.2 mW less power at sign-off, with
-# register clock pins at 0.130 ns slew at the slow corner.
-clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
-  -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.15 \
+# The leaf buffers are buf_2: a cluster of at most eight registers needs no
+# more, and with buf_2 the tree took 5,454 um2 less area and 1.2 mW less power
+# at sign-off in a trial of revision 3.
+# buf_16 in the list and clusters up to 120 um across make the core tree
+# shallower and the same from one placement to the next. Built on two
+# placements (revision 4's first trial and release 1.3's), the mean register
+# arrival at the slow corner fell from 2.77 and 2.85 ns to 1.96 and 1.96 ns,
+# with 3,222 and 3,327 tree cells against 4,827 and 4,384.
+clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 120 -max_skew 0.15 \
   -sink_clustering_buffer sg13g2_buf_2
 
 # Port budgets now count from the mean arrival at each clock's registers, so
@@ -78,8 +84,8 @@ proc rise_arrival {pin clock} {
   return ""
 }
 
-# Nets of the tree below a net, through buffers alone, so that no tap sits
-# behind a clock gate.
+# Nets of the tree below a net, through buffers and delay cells alone, so
+# that no tap sits behind a clock gate.
 proc tree_nets {root} {
   set found [list $root]
   set queue [list $root]
@@ -87,7 +93,7 @@ proc tree_nets {root} {
     set queue [lassign $queue net]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
         set out [[$inst findITerm X] getNet]
         if {$out ne "NULL"} {
           lappend found $out
@@ -186,6 +192,16 @@ proc hang_early {iterms candidates target pin clock name} {
   $input disconnect
   $input connect $net
   $buffer setLocation [expr {round($cx)}] [expr {round($cy)}]
+  # A far tap drives its wire from a second buffer beside the pins, since
+  # the macros' hold time grows with their clock's slew: 0.71 ns for a
+  # 512x32 address pin at 0.53 ns of slew, from a tap 2 mm away.
+  if {$distance > $::far_tap_um} {
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap iterm $iterms { sta_pin $iterm }] \
+      -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
+      -buffer_name ${name}_repeater -net_name ${name}_pins
+    estimate_parasitics -placement
+    set at [rise_arrival $pin $clock]
+  }
   list $arrival $distance $at
 }
 
@@ -217,6 +233,40 @@ proc mean_register_arrival {nets clock} {
   expr {$count ? $sum / $count : ""}
 }
 
+# PORT B READ LEAD
+# In BIST each result memory's port B runs on the core clock, and the 512x32
+# read takes 7.0 ns of the 7.14 ns period at the slow corner. Its clock can
+# be hung no earlier than the port B multiplexer's output, which also clocks
+# the registers that take the read data, so its lead over them was only the
+# depth of their own tree, 0.20 ns, and the read met by +0.032 ns in the
+# first trial at 140 MHz. A delay cell between the multiplexer and that tree
+# gives the memory about 0.3 ns more. Those registers launch the port B
+# address and the framer's read data with over 2.5 ns of setup slack, and
+# the later launch only adds to their hold.
+set port_b_delays {}
+foreach inst [$block getInsts] {
+  if {![string match {*/u_port_b_mux/u_mux} [string map {\\ {}} [$inst getName]]]} {
+    continue
+  }
+  set mux_net [[$inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$mux_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [sta_pin $iterm]
+    }
+  }
+  lassign [[$inst findITerm X] getAvgXY] ok x y
+  set name port_b_delay_[llength $port_b_delays]
+  set delay [insert_buffer -buffer_cell sg13g2_dlygate4sd2_1 -load_pins $loads \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name ${name}_clock]
+  set_dont_touch $delay
+  lappend port_b_delays $delay
+}
+if {[llength $port_b_delays] != 6} {
+  error "port B read lead: [llength $port_b_delays] multiplexers found, not 6"
+}
+detailed_placement
+
 set tap_report [open $report_dir/clock_taps.txt w]
 puts $tap_report [format "%-44s %-9s %7s %7s %7s %7s %7s" pins clock mean target tap wire_um pin]
 set candidates_of {}
@@ -231,6 +281,10 @@ foreach group $early_groups {
   }
   lassign [dict get $candidates_of $source] mean candidates
   set target [expr {$mean - $macro_lead}]
+  # Port B hangs on the multiplexer's output, ahead of its delay cell.
+  if {$clock eq "clk_fr"} {
+    set candidates [lsearch -all -inline -exact -index 0 $candidates [$block findNet $source]]
+  }
   lassign [hang_early $iterms $candidates $target [sta_pin [lindex $iterms 0]] $clock macro_clock_$index] arrival distance at
   puts $tap_report [format "%-44s %-9s %7.3f %7.3f %7.3f %7.0f %7.3f" [string map {\\ {}} $name] $clock \
     $mean $target $arrival $distance $at]

@@ -3,7 +3,11 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "build/synth/frd.v"}]
-set sdc_func constraints/frd_func.sdc
+# The layout is built for the 140 MHz grade, the faster of the two that it is
+# signed off at; the specification's 130 MHz clocks only lengthen every
+# period on the same cells and wires.
+set sdc_func constraints/frd_140_func.sdc
+set sdc_bist constraints/frd_140_bist.sdc
 set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 file mkdir $build_dir
 
@@ -63,7 +67,7 @@ foreach master $macro_masters {
 # Sign-off still times them in bist alone: +0.121 ns or more at the fast
 # corner in the record run of release 1.2.1.
 proc read_bist_mode {} {
-  read_sdc -mode bist constraints/frd_bist.sdc
+  read_sdc -mode bist $::sdc_bist
   set_propagated_clock [all_clocks]
   define_scene bist_slow -mode bist -liberty $::libraries(slow)
   define_scene bist_fast -mode bist -liberty $::libraries(fast)

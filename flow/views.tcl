@@ -92,13 +92,14 @@ read_spef $view_dir/frd_$corner.spef
 # The constraints are the func mode's without their driving cells, which
 # would add a slow-corner buffer to every input arc.
 set ::clock_tree_built 1
-read_sdc $view_dir/constraints/frd_func.sdc
+set grade_constraints [expr {[info exists ::env(VIEWS_GRADE_SDC)] ? $::env(VIEWS_GRADE_SDC) : "frd_func.sdc"}]
+read_sdc $view_dir/constraints/$grade_constraints
 set_propagated_clock [all_clocks]
 
 if {$task eq "timing"} {
   write_timing_model -library_name frd_$corner -cell_name frd $view_dir/frd_$corner.lib
 } elseif {$task eq "constraints"} {
-  write_sdc -map_hpins $view_dir/frd.sdc
+  write_sdc -map_hpins $view_dir/$::env(VIEWS_SDC_NAME)
 } else {
   error "unknown task $task"
 }

@@ -10,7 +10,7 @@ ADDED = [
     ("decap", r"^DECAP_"),
     ("fill", r"^FILLER_"),
     ("antenna diodes", r"^ANTENNA_"),
-    ("clock tree", r"^(clkbuf_|macro_clock_|axi_aclk_tap_buffer|port_b_select_buffer)"),
+    ("clock tree", r"^(clkbuf_|macro_clock_|axi_aclk_tap_(buffer|repeater)|port_b_delay_|port_b_select_buffer)"),
     ("hold buffers", r"^hold\d+$"),
     ("setup and load repair", r"^(rebuffer|fanout|load_slew|max_cap|max_length|split|gate_clone|wire)\d+$"),
     ("port buffers", r"^(input\d+|output\d+|scan_in_buffer_\d+)$"),

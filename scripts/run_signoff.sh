@@ -28,8 +28,11 @@ density=$!
 run equivalence make equivalence NETLIST="$LAYOUT/final.v" > build/checks/equivalence.out &
 equivalence=$!
 
-# SIGNOFF_ARGS adds options, such as --record for the run whose figures are kept.
-run command signoff run signoff/frd.toml -D "layout=$LAYOUT" -j 8 ${SIGNOFF_ARGS:-}
+# One layout, signed off at the 140 MHz grade and at the specification's
+# 130 MHz, one configuration after the other. SIGNOFF_ARGS adds options, such
+# as --record for the run whose figures are kept.
+run command-frd_140 signoff run signoff/frd_140.toml -D "layout=$LAYOUT" -j 8 ${SIGNOFF_ARGS:-}
+run command-frd signoff run signoff/frd.toml -D "layout=$LAYOUT" -j 8 ${SIGNOFF_ARGS:-}
 run scan-sim make scan-sim
 run xcheck make xcheck
 run bist-sim make bist-sim
@@ -44,9 +47,12 @@ run gate-cosim-fault make gate-cosim-fault
 run rtl-equivalence make rtl-equivalence
 run rtl-equivalence-fault make rtl-equivalence-fault
 
-# Figures for the record: the worst paths of each mode, the placed cells by
-# class with the tie cells' bound, and the hold buffers by path class.
-run worst-paths python3 scripts/worst_paths.py build/signoff/frd
+# Figures for the record: the worst paths of each mode at 140 MHz, the
+# endpoints near the limit by class at both clocks, the placed cells by class
+# with the tie cells' bound, and the hold buffers by path class.
+run worst-paths python3 scripts/worst_paths.py build/signoff/frd_140
+run endpoint-classes-140 python3 scripts/endpoint_classes.py build/signoff/frd_140/timing --mode bist
+run endpoint-classes-130 python3 scripts/endpoint_classes.py build/signoff/frd/timing --mode bist
 run layout-figures make layout-figures FLOW_DIR="$LAYOUT"
 
 wait "$density" || true
