@@ -159,13 +159,18 @@ SIGNOFF_CONFIG := signoff/frd.toml
 PYTHON ?= python3
 ODB_PYTHON = openroad -python -exit
 
-.PHONY: test ci signoff model-test function-check floorplan-check early-check flow-check density-check
+.PHONY: test ci signoff model-test function-check function-check-140 floorplan-check early-check flow-check density-check
 
 model-test:
 	$(PYTHON) -m pytest -q model
 
 function-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# The testbench at 140 MHz, whose runs that overrun the framer's bandwidth
+# are listed in signoff/pending.
+function-check-140:
+	signoff run signoff/frd_140.toml --only lock,design,bench --out build/signoff/function_140
 
 floorplan-check: $(FLOW_DIR)/placed.odb
 	$(ODB_PYTHON) scripts/check_floorplan.py -- $(FLOW_DIR)/floorplan.def --stage floorplan

@@ -40,6 +40,7 @@ step() {
 step lock signoff lock
 step model make model-test
 step function make function-check
+step function-140 make function-check-140
 step gate-cosim make gate-cosim
 step gate-cosim-fault make gate-cosim-fault
 step rtl-equivalence make rtl-equivalence
