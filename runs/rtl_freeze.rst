@@ -143,3 +143,14 @@ revision 3's power goal, which four layouts of the frozen RTL had missed.
      - register-by-register proof against b6f6d00 with the gates taken as
        enables (``make rtl-equivalence``), the side-by-side testbench
        (``make gate-cosim``), the locked bench and the mutant draw
+
+Revision 4
+----------
+
+The 140 MHz grade needs no RTL change. The trial of release 1.3's RTL at
+the grade's constraints (``trial_140.rst``) closed every func path in the
+layout, and the one class that the repair could not close, the 512x32
+result memory's read in BIST, is a clock lead in the layout. The three
+testbench runs that fail at 140 MHz fail on the framer port's bandwidth,
+which no RTL at the same pins and framer clock can raise. The RTL of
+release 2.0 is that of release 1.3 (a0ee28c).
