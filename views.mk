@@ -83,8 +83,9 @@ $(LIBERTY_VIEWS): $(VIEWS_DIR)/frd_%.lib: $(VIEWS_DIR)/frd_%.lib.key
 # read at the slow corner, each port budget referred to a register clock
 # pin, and no driving cells. frd.sdc is the specification's 130 MHz and
 # frd_140.sdc the 140 MHz grade. The timing models are written from the
-# 130 MHz constraints and serve both grades, since their arcs do not depend
-# on the period.
+# 130 MHz constraints and serve both grades: written from the 140 MHz ones,
+# the typical corner's model differed only in clk_core's minimum period
+# (4.443 against 4.460 ns), every arc the same.
 grade_sdc_frd := frd_func.sdc
 grade_sdc_frd_140 := frd_140_func.sdc
 

@@ -439,6 +439,13 @@ That is 19 + 3 + 3 + (3 + 1,536 + 24 + 3) x 1.3 = 2,061 core cycles. The
 shortest frame that never overruns with ``fr_ready`` held high is therefore 2,100 core cycles,
 which leaves about 2% margin. The testbench runs at that length.
 
+In the 140 MHz grade (section Clocks) the framer clock stays at 100 MHz, so
+the same sum with a ratio of 1.4 gives 2,217 core cycles, and the frame must
+be at least 2,240 core cycles (16.0 us) to keep the same margin. A frame of
+2,100 core cycles lasts 15.0 us at 140 MHz, in which the framer port can move
+at most 1,500 of the 1,536 words, so such frames overrun whatever the framer
+does.
+
 Memory BIST
 -----------
 
@@ -504,6 +511,13 @@ Clocks
      - port ``jtag_tck``
      - 40.0
      - TAP
+
+The block is also built and timed as a 140 MHz grade, with ``clk_core`` at
+7.1429 ns and ``clk_reg`` and ``axi_aclk`` at 14.2857 ns. ``clk_fr`` and
+``jtag_tck`` keep their periods, the port budgets keep their times in ns, and
+every cycle count at the ports is the same. One layout serves both grades.
+The framer's bandwidth then bounds the frame length (section Shortest frame
+without overrun).
 
 ``clk_reg`` is a gated branch of the ``clk_core`` tree, enabled by a phase
 register together with the synchronized reset, so paths between the two are
@@ -774,11 +788,17 @@ Revisions
        Clocks), with the
        input port buffers at their pins, on the same outline, pins and
        supply taps
+   * - 4
+     - 2.0
+     - the RTL of release 1.3 laid out for the 140 MHz grade and signed off
+       at 130 MHz, with a shallower clock tree and an earlier port B clock on
+       the result memories, on the same outline, pins and supply taps
 
 Revision 3 differs from revision 2 in the layout and the clock gates alone. Its RTL is revision
 2's change folded into the source, with every indexed read bounded to its
 array. A read past an array's end could happen only in states that no
 access or sample produces, so no register and no port behaves otherwise. The
-clock gates of release 1.3 change no register's value in any cycle. The interface's Revisions section gives the
-differences that software sees.
+clock gates of release 1.3 change no register's value in any cycle. Revision
+4 changes no RTL. The interface's Revisions section gives the differences
+that software sees.
 
