@@ -29,9 +29,14 @@ run equivalence make equivalence NETLIST="$LAYOUT/final.v" > build/checks/equiva
 equivalence=$!
 
 # One layout, signed off at the specification's 130 MHz and at the 140 MHz
-# grade, one configuration after the other. SIGNOFF_ARGS adds options, such
-# as --record for the run whose figures are kept.
-run command-frd signoff run signoff/frd.toml -D "layout=$LAYOUT" -j 8 ${SIGNOFF_ARGS:-}
+# grade side by side. SIGNOFF_ARGS adds options, such as --record for the
+# run whose figures are kept. The layout's own checks and the proofs (DRC,
+# LVS, routing, the netlist against the RTL and so on) do not depend on the
+# clocks and judge the same files in both, so the 140 MHz grade runs the
+# checks that do: the testbench and what repeats it, power, drop, timing,
+# the goals and the record.
+run command-frd signoff run signoff/frd.toml -D "layout=$LAYOUT" -j 8 ${SIGNOFF_ARGS:-} > build/checks/command-frd.out &
+command_frd=$!
 
 # A release run fails on any open item, so while signoff/pending lists the
 # 140 MHz grade, that grade runs without --release and ends open.
@@ -39,7 +44,11 @@ ARGS_140="${SIGNOFF_ARGS:-}"
 if grep -q '^frd_140:' signoff/pending; then
   ARGS_140="${ARGS_140//--release/}"
 fi
-run command-frd_140 signoff run signoff/frd_140.toml -D "layout=$LAYOUT" -j 8 $ARGS_140
+CHECKS_140=lock,design,bench,coverage,mutants,gatesim,size,placement,power,ir,timing,goals,record
+run command-frd_140 signoff run signoff/frd_140.toml -D "layout=$LAYOUT" -j 4 --only "$CHECKS_140" $ARGS_140
+wait "$command_frd" || true
+cat build/checks/command-frd.out
+grep -q "^PASS command-frd" build/checks/command-frd.out || failed=$((failed + 1))
 run scan-sim make scan-sim
 run xcheck make xcheck
 run bist-sim make bist-sim
