@@ -9,6 +9,10 @@ PATH_TYPES = {"setup": "max", "hold": "min"}
 ASYNCHRONOUS = {"setup": "recovery", "hold": "removal"}
 SLACK = re.compile(r"^\s*(-?\d+(?:\.\d+)?)\s+slack \((MET|VIOLATED)\)\s*$")
 ARRIVAL = re.compile(r"\s[\^v] (\S+) \(\S+\)\s*$")
+# At 140 MHz the timer finds no common period of clk_core and another clock
+# and says so ahead of the paths; those crossings are bounded by
+# set_max_delay, so the warning changes no path.
+COMMON_PERIOD = re.compile(r"^\[WARNING STA-1010\] No common period was found between clocks \S+ and \S+\.$")
 
 
 class ReportError(Exception):
@@ -33,7 +37,7 @@ def read_paths(path, check):
     for number, line in enumerate(open(path), 1):
         if line.startswith("Startpoint:"):
             blocks.append((number, []))
-        elif not blocks and line.strip():
+        elif not blocks and line.strip() and not COMMON_PERIOD.match(line):
             raise ReportError(f"{path}:{number}: text before the first path: {line.rstrip()}")
         if blocks:
             blocks[-1][1].append(line.rstrip("\n"))
