@@ -222,3 +222,71 @@ Runs
      - 0
      - 2,025,246
      - release_1_3.rst
+   * - a0ee28c's layout at 140 MHz
+     - sign-off timing of ``frd_140`` alone
+     - -0.145
+     - 
+     - +0.089
+     - 0
+     - 
+     - 2,025,246
+     - trial_140.rst
+   * - t1: a0ee28c's RTL at 140 MHz
+     - filled GDS; sign-off timing at 140 and 130 MHz, bench at 140 MHz
+       (three runs overrun the framer)
+     - +0.032
+     - 0
+     - +0.074
+     - 1
+     - 0
+     - 125,351 cells
+     - trial_140.rst
+   * - t2: tree with buf_16, port B delay cells
+     - filled GDS; sign-off timing and power at 130 MHz (153.85 mW)
+     - +0.758 at 130 MHz
+     - 0
+     - +0.059
+     - 1
+     - 0
+     - 124,055 cells
+     - release_2_0.rst
+   * - t3: macro lead 0.8 ns
+     - clock tree (1,076 hold buffers), stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release_2_0.rst
+   * - t4: far macro taps repeated
+     - filled GDS; sign-off timing at 140 MHz and timing and power at 130
+       MHz (153.74 mW)
+     - +0.154
+     - 0
+     - +0.053
+     - 3
+     - 0
+     - 123,692 cells
+     - release_2_0.rst
+   * - t5: routed hold margin 0.10 ns (5316799's layout)
+     - filled GDS; sign-off timing at 140 MHz and timing and power at 130
+       MHz (153.76 mW); final DEF equal to the clean checkout's
+     - +0.158
+     - 0
+     - +0.074
+     - 3
+     - 0
+     - 2,026,634
+     - release_2_0.rst
+   * - cec78a5 (release 2.0)
+     - clean checkout of 5316799, filled GDS; --record on t5's layout (frd
+       SIGNOFF PASS, 28 passed), then --release at 5427f12 and cec78a5: frd
+       SIGNOFF PASS, 29 passed; frd_140 PARTIAL, open items listed
+     - +0.691 (+0.158 at 140 MHz)
+     - 0
+     - +0.074
+     - 3
+     - 0
+     - 2,026,634
+     - release_2_0.rst

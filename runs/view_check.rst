@@ -178,6 +178,22 @@ slow corner fell from +5.412 to +4.019 ns, and the views carry it.
     axi_   fast_1p32V_m40C  frd_fast_1p32V_m40C.lib  4.821       4.739   -0.083  0.143      0.066   -0.077  OFF
     view check FAIL: 3 of 18 group figures beyond 50 ps or without a path (ns, slack)
 
+Release 2.0's views, written by ``make views`` in the release run's
+checkout (stamped cec78a5, stage ``final``), fail the check on ``axi_``
+alone, 52 to 126 ps pessimistic at the three corners, against 77 to 220 ps in
+release 1.3: the shallower tree shares less clock path between ``axi_aclk``
+and the register clock, so the credit that the model cannot carry is
+smaller. Every other group agrees within 3 ps. The check reads ``frd.sdc``,
+the 130 MHz constraints; ``frd_140.sdc`` differs in the periods alone.
+
+::
+
+    ch_    slow_1p08V_125C  frd_slow_1p08V_125C.lib  3.494       3.494   +0.000  -1.537     -1.536  +0.001  ok
+    axi_   slow_1p08V_125C  frd_slow_1p08V_125C.lib  1.909       1.783   -0.126  0.537      0.411   -0.126  OFF
+    axi_   typ_1p20V_25C    frd_typ_1p20V_25C.lib    4.053       3.973   -0.080  0.301      0.221   -0.079  OFF
+    axi_   fast_1p32V_m40C  frd_fast_1p32V_m40C.lib  5.222       5.170   -0.052  0.169      0.117   -0.052  OFF
+    view check FAIL: 3 of 18 group figures beyond 50 ps or without a path (ns, slack)
+
 Open
 ----
 
