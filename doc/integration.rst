@@ -9,44 +9,73 @@ in *MAPUTO-FRD specification*.
 Revision
 --------
 
-The block to integrate is revision 3, release 1.3 (commit a0ee28c).
-It has revision 2's function and register map exactly (``ID`` reads
-0x46524402) on a new layout of every layer, with clock gates on registers
-that hold their value in normal operation, which change no register's value
-and nothing at the ports. Releases 1.2 (6aae755) and 1.2.1 (279a6f2) were
-revision 3's earlier layouts of the RTL before the gates; release 1.3
-replaces them, and is the only one of the three signed off with every
-target of the revision met. Its outline, its pin names, layers and shapes,
-and its supply taps are release 1.1.1's: ``make dropin-check`` compares the
+The block to integrate is revision 4, release 2.0 (commit cec78a5).
+It is release 1.3's RTL, with the same function, register map and ``ID``
+(0x46524402), laid out anew for a 140 MHz core clock and signed off at the
+specification's 130 MHz. Its outline, its pin names, layers and shapes, and
+its supply taps are release 1.1.1's: ``make dropin-check`` compares the
 pins of the LEF view and the taps of the sign-off configuration with the
 table that commit 7b5f5ec writes (``tests/dropin/release_1_1_1.txt``), and
 ``make dropin-fault`` shows that the comparison fails on a copy with one pin
-moved. A chip that placed release 1.1.1 or 1.2.1 therefore takes release
-1.3 in place of it with no change to its floorplan, its supply or its
-constraints.
+moved. A chip that placed release 1.1.1, 1.2.1 or 1.3 therefore takes
+release 2.0 in place of it with no change to its floorplan, its supply or its
+constraints at 130 MHz.
 
-Every layer differs, so the chip takes all of release 1.3's views together
+Every layer differs, so the chip takes all of release 2.0's views together
 and repeats what it derives from them: its own DRC and LVS with the new GDS,
 timing with the new Liberty or SPEF, the drop of its supply, and its test
 patterns. The scan chains keep their number, ports, clocks and pin settings,
-but not the order of their registers, since every register was placed anew:
-``frd_scan.txt`` gives the new chains and their lengths. Revisions 2 and 3 both read
-0x46524402 from ``ID``, since they behave alike, and software needs no way to
-tell them apart. *MAPUTO-FRD interface*, section Revisions, lists what
-differs between the revisions.
+but not the order of their registers: ``frd_scan.txt`` gives the chains and
+their lengths. *MAPUTO-FRD interface*, section Revisions, lists what differs
+between the revisions that software sees; revision 4 adds nothing there.
+
+Clock grades
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - core clock
+     - release to integrate
+     - constraints
+     - status
+   * - 130 MHz (``clk_core`` 7.6923 ns, ``clk_reg`` and ``axi_aclk``
+       15.3846 ns)
+     - 2.0 (or 1.3, a0ee28c)
+     - ``frd.sdc``
+     - signed off
+   * - 140 MHz (``clk_core`` 7.1429 ns, ``clk_reg`` and ``axi_aclk``
+       14.2857 ns)
+     - none
+     - ``frd_140.sdc``
+     - not signed off
+
+Release 2.0 meets setup (+0.158 ns) and hold (+0.074 ns) at 140 MHz in every
+mode and corner, but the 140 MHz grade is not signed off, and no release
+should be integrated at that clock with the testbench's frames. With
+``clk_fr`` at 100 MHz the framer moves at most 1,500 words in a 2,100-cycle
+frame at 140 MHz, fewer than the 1,536 that the lanes hand over, so such
+frames overrun. At 140 MHz a frame must be at least 2,240 core cycles long
+with a 100 MHz framer clock (*MAPUTO-FRD specification*, section Shortest
+frame without overrun). A chip that wants 140 MHz must keep its frames that
+long, or a faster framer clock, and sign the block off at that condition
+itself; the block's function at 140 MHz has not been run with either. The
+timing models serve both grades: only ``clk_core``'s minimum period differs
+between models written from the two constraint files (4.443 against 4.460 ns
+at the typical corner), every arc being the same.
 
 Releases 1.0 (466bc14) and 1.1.1 (7b5f5ec) stay buildable from their own
 commits: ``make release-1.0`` and ``make release-1.1.1`` rebuild and sign
-each off in a worktree under ``build/releases``. Releases 1.2 (6aae755) and
-1.2.1 (279a6f2) are rebuilt by ``make signoff`` in a checkout of their
-commit. The input ports of release 1.3 load the chip with one buffer at
+each off in a worktree under ``build/releases``. Releases 1.2 (6aae755),
+1.2.1 (279a6f2) and 1.3 (a0ee28c) are rebuilt by ``make signoff`` in a
+checkout of their commit. The input ports load the chip with one buffer at
 each pin, and the wire to the logic is the block's (its ``ch_`` budgets in
 the views carry it).
 
 Views
 -----
 
-``make views`` writes the hand-off views of revision 3 into
+``make views`` writes the hand-off views of revision 4 into
 ``build/views/`` from the routed and filled layout, ``build/flow/final.*``.
 The GDS to integrate is ``build/views/frd.gds``, a copy of
 ``build/flow/final.gds``: the merged layout with the SRAMs' and cells' own
@@ -72,8 +101,8 @@ the flow stage that it was written from (``final``).
    * - parasitics, one corner each
      - ``frd_slow_1p08V_125C.spef``, ``frd_typ_1p20V_25C.spef``,
        ``frd_fast_1p32V_m40C.spef``
-   * - constraints
-     - ``frd.sdc``
+   * - constraints, 130 MHz and 140 MHz
+     - ``frd.sdc``, ``frd_140.sdc``
    * - scan chains, traced in the layout
      - ``frd_scan.txt``
    * - memory BIST, with the macro of each fail bit
@@ -163,15 +192,15 @@ layers the block draws, from the kit's density deck on the filled GDS:
    * - Metal1
      - 41.7%
    * - Metal2
-     - 39.6%
+     - 39.7%
    * - Metal3
-     - 41.4%
+     - 41.5%
    * - Metal4
-     - 47.2%
+     - 47.4%
    * - Metal5
-     - 50.2%
+     - 50.5%
    * - TopMetal1
-     - 36.7%
+     - 36.1%
 
 Supply and drop
 ---------------
@@ -190,19 +219,21 @@ five taps a rail, with the taps held at the supply.
      - block, at 1.25 times
      - left for the chip, at 1.25 times
    * - VDD
-     - 0.62%
-     - 0.77%
-     - 1.23%
+     - 0.66%
+     - 0.82%
+     - 1.18%
    * - VSS
-     - 0.68%
-     - 0.86%
-     - 1.14%
+     - 0.74%
+     - 0.92%
+     - 1.08%
 
-The workload's power is 153.5 mW at the typical corner. It rests on the
-SRAMs' typical Liberty views, which are the only ones with power, so it and
-the drop are estimates. The figures are from sign-off's whole run of
-a0ee28c (release 1.3), and the densities from the density check of the
-same run.
+The workload's power is 153.8 mW at the typical corner and 130 MHz. It rests
+on the SRAMs' typical Liberty views, which are the only ones with power, so
+it and the drop are estimates. At 140 MHz sign-off cannot measure it (its
+workload run overruns the framer), and the 130 MHz figure scaled by 140/130,
+165.6 mW, is only an estimate. The figures are from sign-off's release run
+of cec78a5 (release 2.0), and the densities from the density check of
+the same run.
 
 Clocks
 ------
@@ -231,6 +262,11 @@ Clocks
      - input ``jtag_tck``
      - 40.0
      - TAP, asynchronous to both
+
+The periods are those of the specification's 130 MHz. The 140 MHz grade
+(section Clock grades) shortens ``clk_core`` to 7.1429 ns and the register
+clock to 14.2857 ns, and keeps the others and every port budget in ns; its
+constraints are ``frd_140.sdc``.
 
 The phase of the register clock against ``clk_core`` is set by when the core
 reset is released, so the master may not use a divided ``clk_core`` of its

@@ -536,7 +536,11 @@ and 1.03 ns on data at the slow corner, 0.35 to 0.45 ns at the fast corner),
 leaves the rest to a few hundred hold buffers, and gives the read paths the
 same time. Each result memory's port B clock comes
 from ``frd_clock_mux``: ``clk_fr`` in functional use, ``clk_core`` during
-BIST.
+BIST. Its read takes 7.0 ns at the slow corner, and the registers that take
+the read data hang on the same multiplexer, so since revision 4 a delay cell
+between the multiplexer and their branch of the tree delays them by about
+0.33 ns. Port B then leads them by 0.38 ns, which the BIST read needs at
+140 MHz.
 
 Every clock gate is ``frd_clock_gate``, with its test enable tied to
 ``test_mode``, so that scan shift and capture clock every register. Outside
