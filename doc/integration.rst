@@ -58,8 +58,10 @@ frame at 140 MHz, fewer than the 1,536 that the lanes hand over, so such
 frames overrun. At 140 MHz a frame must be at least 2,240 core cycles long
 with a 100 MHz framer clock (*MAPUTO-FRD specification*, section Shortest
 frame without overrun). A chip that wants 140 MHz must keep its frames that
-long, or a faster framer clock, and sign the block off at that condition
-itself; the block's function at 140 MHz has not been run with either. The
+long or run the framer clock faster, and sign the block off at that
+condition itself. Neither was run with the project's testbench; only a
+scratch copy of it with a 107.7 MHz framer clock ran at 140 MHz, outside
+the project's checks, and passed every run. The
 timing models serve both grades: only ``clk_core``'s minimum period differs
 between models written from the two constraint files (4.443 against 4.460 ns
 at the typical corner), every arc being the same.
