@@ -40,8 +40,9 @@ stopped on when run by hand on this run's 140 MHz reports. In 45 min 32 s:
   results, drop-in and its fault case, the side-by-side testbench and the
   proof of release 1.3's gated RTL against revision 3's, density.
 
-A CI dry run of 2ae3189 (clone, ``env -i``, empty HOME) passed 20 of 20
-steps in 39 min 34 s beside the record run, the flow 21 min of it.
+CI dry runs (clone, ``env -i``, empty HOME) passed 20 of 20 steps: 2ae3189
+in 39 min 34 s beside the record run, and 57bd3dd in 35 min 37 s on an
+otherwise idle machine, the flow 19 to 21 min of it.
 In the same checkout ``make views`` stamped every view cec78a5 (stage
 ``final``) and wrote ``frd.sdc`` and ``frd_140.sdc``; ``make view-check``
 failed on ``axi_`` alone, 52 to 126 ps pessimistic, as in every release

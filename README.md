@@ -237,6 +237,6 @@ drop-in check of the LEF view's pins and the supply taps against release
 leaves to `make signoff` the sign-off command on the layout and the density
 check. A
 step that fails while `signoff/pending` lists it is reported as open. A dry
-run of commit 2ae3189 (a clone, `env -i` and an empty HOME, beside a
-sign-off run on the same machine) passed 20 of 20 steps in 39 min 34 s,
-21 min of it the flow at 8 threads.
+run of commit 57bd3dd (a clone, `env -i` and an empty HOME, the machine
+otherwise idle) passed 20 of 20 steps in 35 min 37 s, 19 min of it the flow
+at 8 threads; one of 2ae3189 beside a sign-off run took 39 min 34 s.
