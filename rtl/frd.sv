@@ -107,6 +107,7 @@ module frd #(
 
   // MEMORY BIST
   logic                bist_start_req;
+  logic                bist_start_ack;
   logic                bist_busy;
   logic                bist_clk_sel;
   logic                port_b_clk_sel;  // held on clk_fr in test mode
@@ -117,7 +118,7 @@ module frd #(
   logic [4*LANES-1:0]  bist_fail_lane;
   logic                bist_done;
   logic                bist_failed;
-  logic                bist_running;
+  logic                bist_started;
   logic [4*LANES-1:0]  bist_fail_map;
   logic                park_req;
   logic                park_ack;
@@ -290,6 +291,7 @@ module frd #(
     .rst_n          (core_rst_n),
     .srst_n         (core_srst_n),
     .start_req      (bist_start_req),
+    .start_ack      (bist_start_ack),
     .st_paused      (st_paused),
     .st_banks_idle  (st_banks_idle),
     .ld_busy        (ld_busy),
@@ -306,7 +308,7 @@ module frd #(
     .done           (bist_done),
     .failed         (bist_failed),
     .fail_map       (bist_fail_map),
-    .running        (bist_running)
+    .started        (bist_started)
   );
 
   // TEST ACCESS PORT
@@ -319,7 +321,8 @@ module frd #(
     .jtag_tdi       (jtag_tdi),
     .jtag_tdo       (jtag_tdo),
     .bist_start_req (bist_start_req),
-    .bist_running   (bist_running),
+    .bist_start_ack (bist_start_ack),
+    .bist_started   (bist_started),
     .bist_done      (bist_done),
     .bist_failed    (bist_failed),
     .bist_fail_map  (bist_fail_map)

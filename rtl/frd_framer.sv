@@ -176,10 +176,9 @@ module frd_framer #(
         bank_ack[i] <= req_sync[i] & (bank_ack[i] | (finish && drain_lane == 3'(i / 2) && drain_bank == i[0]));
       end
       for (int k = 0; k < LANES; k++) begin
-        if (outstanding[2*k] && !outstanding[2*k+1]) begin
-          first_bank[k] <= 1'b0;
-        end else if (outstanding[2*k+1] && !outstanding[2*k]) begin
-          first_bank[k] <= 1'b1;
+        // Cleared while neither bank waits, so two requests seen together take bank 0 first.
+        if (!(outstanding[2*k] && outstanding[2*k+1])) begin
+          first_bank[k] <= outstanding[2*k+1];
         end
       end
     end

@@ -6,6 +6,7 @@ module frd_mbist_ctrl #(
   input  logic               rst_n,
   input  logic               srst_n,
   input  logic               start_req,
+  output logic               start_ack,
   input  logic [LANES-1:0]   st_paused,
   input  logic [LANES-1:0]   st_banks_idle,
   input  logic               ld_busy,
@@ -22,7 +23,7 @@ module frd_mbist_ctrl #(
   output logic               done,
   output logic               failed,
   output logic [4*LANES-1:0] fail_map,
-  output logic               running
+  output logic               started
 );
 
   typedef enum logic [3:0] {
@@ -51,12 +52,16 @@ module frd_mbist_ctrl #(
   logic       enable_off;
 
   // START REQUEST
+  // The synchronized request is the acknowledge, so the TAP sees it for as
+  // long as the core sees its request.
   frd_sync u_start_sync (
     .clk   (clk_core),
     .rst_n (rst_n),
     .d     (start_req),
     .q     (start_sync)
   );
+
+  assign start_ack = start_sync;
 
   frd_sync u_park_sync (
     .clk   (clk_core),
@@ -73,6 +78,7 @@ module frd_mbist_ctrl #(
       delay        <= 2'd0;
       start_seen   <= 1'b0;
       bist_busy    <= 1'b0;
+      started      <= 1'b0;
       park_req     <= 1'b0;
       bist_start   <= 1'b0;
       bank_discard <= 1'b0;
@@ -88,13 +94,15 @@ module frd_mbist_ctrl #(
       end
       case (state)
         IDLE: begin
+          // A start changes done alone (started only on the first run), and the
+          // fail bits keep the last result, so the TAP never captures a pair of
+          // status bits that the core did not hold.
           if (start_sync && !start_seen) begin
             state     <= LOAD_WAIT;
             delay     <= 2'd3;
             bist_busy <= 1'b1;
+            started   <= 1'b1;
             done      <= 1'b0;
-            failed    <= 1'b0;
-            fail_map  <= '0;
           end
         end
         LOAD_WAIT: begin
@@ -197,6 +205,5 @@ module frd_mbist_ctrl #(
 
   assign bist_clk_sel = bist_clk_sel_q;
   assign bist_en      = bist_en_q;
-  assign running      = bist_busy;
 
 endmodule

@@ -187,7 +187,7 @@ module frd_regs #(
   assign load_issue = write_load | read_load;
 
   assign run_written = LANES'(merge({{(32-LANES){1'b0}}, cfg_run}, axi_wdata, write_mask));
-  assign run_refused = bist_busy && (|run_written);
+  assign run_refused = bist_busy && (|(axi_wdata[LANES-1:0] & write_mask[LANES-1:0]));
 
   assign load_complete = ld_busy && ld_tgl == ld_done_tgl;
 
@@ -253,7 +253,7 @@ module frd_regs #(
     status[8+LANES-1:8]     = st_waiting;
     status[16]              = bist_busy;
     status[17]              = bist_done;
-    status[18]              = bist_failed;
+    status[18]              = bist_done & bist_failed;
     status[24]              = fr_parked;
   end
 
@@ -289,7 +289,7 @@ module frd_regs #(
       KIND_SCRATCH:   read_value = scratch;
       KIND_RUN:       read_value[LANES-1:0] = cfg_run;
       KIND_STATUS:    read_value = status;
-      KIND_BIST_FAIL: read_value[4*LANES-1:0] = bist_fail_map;
+      KIND_BIST_FAIL: read_value[4*LANES-1:0] = bist_done ? bist_fail_map : '0;
       KIND_LOAD_ADDR: read_value[14:0] = {load_lane, 1'b0, load_target, load_half, load_channel};
       KIND_RAMP_STEP: read_value[15:0] = lane_step;
       KIND_GAIN_PI:   read_value = {lane_gain_i, lane_gain_p};

@@ -8,7 +8,8 @@ module frd_tap #(
   input  logic               jtag_tdi,
   output logic               jtag_tdo,
   output logic               bist_start_req,
-  input  logic               bist_running,
+  input  logic               bist_start_ack,
+  input  logic               bist_started,
   input  logic               bist_done,
   input  logic               bist_failed,
   input  logic [4*LANES-1:0] bist_fail_map
@@ -45,8 +46,11 @@ module frd_tap #(
   logic [31:0] dr_shift;
   logic [31:0] status;
   logic        long_dr;
-  logic        running_sync;
+  logic        started_sync;
   logic        done_sync;
+  logic        ack_sync;
+  logic        start_update;
+  logic        start_wanted;
 
   // CONTROLLER
   always_comb begin
@@ -96,11 +100,11 @@ module frd_tap #(
   end
 
   // STATUS CAPTURE
-  frd_sync u_running_sync (
+  frd_sync u_started_sync (
     .clk   (jtag_tck),
     .rst_n (rst_n),
-    .d     (bist_running),
-    .q     (running_sync)
+    .d     (bist_started),
+    .q     (started_sync)
   );
 
   frd_sync u_done_sync (
@@ -114,7 +118,7 @@ module frd_tap #(
   always_comb begin
     status                = '0;
     status[4*LANES-1:0]   = done_sync ? bist_fail_map : '0;
-    status[29]            = running_sync;
+    status[29]            = started_sync & !done_sync;
     status[30]            = done_sync;
     status[31]            = done_sync & bist_failed;
   end
@@ -141,14 +145,30 @@ module frd_tap #(
   end
 
   // BIST START
-  // A level held until the core shows running, because a toggle would flip on a TAP reset.
+  // Four-phase handshake: the request is held until the core's acknowledge is
+  // seen, and a new one is raised only after the acknowledge has fallen, so it
+  // needs no jtag_tck edge while the run goes on. An Update-DR that comes while
+  // the last handshake finishes is kept until it can be raised.
+  frd_sync u_ack_sync (
+    .clk   (jtag_tck),
+    .rst_n (rst_n),
+    .d     (bist_start_ack),
+    .q     (ack_sync)
+  );
+
+  assign start_update = state == UPDATE_DR && instruction == MBIST_START && dr_shift[0];
+
   always_ff @(posedge jtag_tck or negedge rst_n) begin
     if (!rst_n) begin
       bist_start_req <= 1'b0;
-    end else if (running_sync) begin
-      bist_start_req <= 1'b0;
-    end else if (state == UPDATE_DR && instruction == MBIST_START && dr_shift[0]) begin
-      bist_start_req <= 1'b1;
+      start_wanted   <= 1'b0;
+    end else begin
+      if (bist_start_req) begin
+        bist_start_req <= !ack_sync;
+      end else begin
+        bist_start_req <= (start_update || start_wanted) && !ack_sync;
+      end
+      start_wanted <= (start_update || start_wanted) && (bist_start_req || ack_sync);
     end
   end
 
