@@ -473,7 +473,9 @@ Memory BIST
 MBIST_START starts a run unless one is requested or running, in which case it
 is ignored. The request reaches the core within 12 ``clk_core`` cycles and
 one ``jtag_tck`` cycle after Update-DR, and loads and resumes answer SLVERR
-from then on. A start asked for while the core is in reset runs once the core
+from then on. ``jtag_tck`` may stop in Run-Test/Idle during a run. After a run
+in which it stood still, the TAP needs about three ``jtag_tck`` cycles before
+it can pass the next request on, which any scan to the next Update-DR gives. A start asked for while the core is in reset runs once the core
 leaves reset. A core reset during a run ends it, and a TAP reset does not. From the request on:
 
 - loads and resumes answer SLVERR; a load already accepted finishes
@@ -481,7 +483,11 @@ leaves reset. A core reset during a run ends it, and a TAP reset does not. From 
   the macros are tested with no ``tc_valid`` or ``fr_valid`` raised
 - every bank handed over and not fully drained is discarded, and each lane's
   frame count restarts at 0, so the first frame after a resume is frame 1
-- ``STATUS`` and MBIST_STATUS show done and the fail bits when the run ends
+- ``STATUS`` and MBIST_STATUS show done and the fail bits when the run ends.
+  While a run is requested or running, ``STATUS`` bit 16 and MBIST_STATUS
+  bit 29 are 1 and done and the fail bits read 0. MBIST_STATUS follows the
+  core two or three ``jtag_tck`` cycles late, and a capture at a start or an
+  end shows the state just before it or just after it, never a mix
 
 The lanes stay paused after BIST, because every word of every memory then
 holds zero, the background on which March C- ends. A run takes about 6,000 core cycles from the request.
@@ -545,4 +551,28 @@ lanes, the framer, BIST and the TAP are the same in all three.
    * - write to an offset that the table does not name
      - SLVERR, nothing changes
      - OKAY, nothing changes
+
+Revision 5 (release 2.1) has the register map and ``ID`` of revisions 2 to
+4. It corrects four cases in which earlier revisions broke a rule above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - revisions 1 to 4
+     - revision 5
+   * - a lane's two banks handed over within one ``clk_fr`` cycle, after a
+       frame drained from bank 1
+     - bank 1 can go first
+     - bank 0 first
+   * - ``RUN`` write with byte 0 unselected, accepted in the cycle in which a
+       BIST request lands
+     - SLVERR
+     - OKAY
+   * - MBIST_START after a run during which ``jtag_tck`` stood still
+     - ignored until ``jtag_trst_n``
+     - starts a run
+   * - MBIST_STATUS captured as a run ends
+     - can read neither running nor done
+     - reads running or done
 

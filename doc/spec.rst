@@ -474,6 +474,7 @@ Entry and exit run in ``frd_mbist_ctrl``:
    their bank requests and restart their frame counts at 0, and the framer, seeing them fall, abandons any drain
    and drops its acknowledges. Wait until every lane sees its banks free.
 7. Release the framer park and record done and the pass or fail of each macro.
+   The fail bits of a run hold until the next run records its own.
 
 No ``tc_valid`` or ``fr_valid`` is raised during BIST.
 The framer abandons a drain whenever the synchronized request of the bank
@@ -613,9 +614,26 @@ two-flop synchronizer:
   core); the framer's memory reads are qualified by the synchronized request
 - BIST park request (core to framer) and acknowledge (framer to core)
 - the framer's status bits into the register block
-- the BIST start request (TAP to core, a level that the TAP holds until it
-  sees BIST running) and BIST running and done (core to TAP); the pass and
-  fail bits are qualified by the synchronized done
+- the BIST start request (TAP to core) and its acknowledge (core to TAP),
+  and the BIST status bits started and done (core to TAP); the pass and fail
+  bits are qualified by the synchronized done
+
+The BIST start is a four-phase handshake on ``jtag_tck``. The TAP raises the
+request at Update-DR and holds it until it sees the acknowledge, which is the
+core's synchronized copy of the request. It raises the next request only after
+the acknowledge has fallen, and an Update-DR that comes while the last
+handshake finishes is kept until then. The core starts a run on each rising
+edge of its synchronized request while it is idle. A run therefore needs no
+``jtag_tck`` edge while it goes on, and a host may stop the clock in
+Run-Test/Idle.
+
+The status crosses as two levels that never change on the same core edge.
+Started rises at the first run after a core reset and stays high. Done falls
+at each start and rises at each end, and the fail bits change only while done
+is low. The TAP shows running as started and not done. A capture then shows
+either the state before the edge or the state after it, so it never reads
+neither running nor done once a run has started, and a capture that shows done
+shows the fail bits of the run that ended.
 
 Resets
 ------
@@ -797,12 +815,20 @@ Revisions
      - the RTL of release 1.3 laid out for the 140 MHz grade and signed off
        at 130 MHz, with a shallower clock tree and an earlier port B clock on
        the result memories, on the same outline, pins and supply taps
+   * - 5
+     - 2.1
+     - four RTL repairs (bank order of two requests seen together, ``RUN``
+       refusal during BIST, the BIST start handshake and the BIST status
+       crossing), with a new layout on the same outline, pins and supply
+       taps
 
 Revision 3 differs from revision 2 in the layout and the clock gates alone. Its RTL is revision
 2's change folded into the source, with every indexed read bounded to its
 array. A read past an array's end could happen only in states that no
 access or sample produces, so no register and no port behaves otherwise. The
 clock gates of release 1.3 change no register's value in any cycle. Revision
-4 changes no RTL. The interface's Revisions section gives the differences
-that software sees.
+4 changes no RTL. Revision 5 changes the framer, the register block, the TAP
+and the BIST sequencer where they broke a rule of this specification or of the
+interface, and nothing else. The interface's Revisions section gives the
+differences that software sees.
 

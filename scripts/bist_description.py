@@ -93,12 +93,12 @@ def read_registers(text):
     if len(registers) != 2:
         fail("no STATUS or BIST_FAIL address in the register block")
     bits = {}
-    for bit, source in re.findall(r"^\s*status\[(\d+)\]\s*=\s*(bist_\w+);", text, re.M):
+    for bit, source in re.findall(r"^\s*status\[(\d+)\]\s*=\s*(?:bist_done & )?(bist_\w+);", text, re.M):
         bits[source] = int(bit)
     for source in ("bist_busy", "bist_done", "bist_failed"):
         if source not in bits:
             fail(f"STATUS carries no {source}")
-    find(r"KIND_BIST_FAIL:\s+read_value\[4\*LANES-1:0\] = bist_fail_map;", text, "BIST_FAIL read")
+    find(r"KIND_BIST_FAIL:\s+read_value\[4\*LANES-1:0\] = bist_done \? bist_fail_map : '0;", text, "BIST_FAIL read")
     registers["bits"] = bits
     return registers
 
@@ -237,7 +237,7 @@ def main():
     codes = tap["codes"]
     ir = tap["ir_length"]
     status_bit = {source: bit for bit, source in tap["status"].items()}
-    running = status_bit["running_sync"]
+    running = status_bit["started_sync & !done_sync"]
     done = status_bit["done_sync"]
     failed = status_bit["done_sync & bist_failed"]
     pass_value = 1 << done

@@ -28,8 +28,8 @@ reason = "the AXI4-Lite protection bits are accepted and ignored, as the interfa
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["gen_lane[*].u_lane.bank_req", "u_framer.bank_ack", "u_framer.fr_busy", "u_framer.park_ack", "u_mbist.bist_busy", "u_mbist.done", "u_mbist.park_req", "u_tap.bist_start_req"]
-reason = "bank hand-over, framer busy, framer park and BIST start and status levels, each through a two-flop synchronizer"
+from = ["gen_lane[*].u_lane.bank_req", "u_framer.bank_ack", "u_framer.fr_busy", "u_framer.park_ack", "u_mbist.started", "u_mbist.done", "u_mbist.park_req", "u_mbist.u_start_sync.q", "u_tap.bist_start_req"]
+reason = "bank hand-over, framer busy, framer park, the BIST start request and its acknowledge, and the BIST status levels, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -53,7 +53,7 @@ reason = "TAP reset, released through its synchronizer on jtag_tck"
 scheme = "qualified"
 from = ["u_mbist.fail_map", "u_mbist.failed"]
 to = ["u_tap.dr_shift"]
-reason = "the TAP captures the BIST fail bits only while the synchronized done is high, and they hold until the next start"
+reason = "the TAP captures the BIST fail bits only while the synchronized done is high, and they change only while done is low"
 
 [[crossing]]
 scheme = "static"
