@@ -58,7 +58,7 @@ $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.key
 place: $(FLOW_DIR)/placed.odb $(FLOW_DIR)/placed.png
 
 $(FLOW_DIR)/placed.key: $(FLOW_DIR)/floorplan.odb FORCE
-	$(call update_key,$(FLOW_DIR)/floorplan.key flow/place.tcl flow/scan_chains.tcl flow/trees.tcl flow/spares.tcl flow/ties.tcl flow/route_layers.tcl)
+	$(call update_key,$(FLOW_DIR)/floorplan.key flow/place.tcl flow/scan_chains.tcl flow/trees.tcl flow/spares.tcl flow/spare_coverage.tcl flow/ties.tcl flow/route_layers.tcl)
 
 $(FLOW_DIR)/placed.odb: $(FLOW_DIR)/placed.key
 	FLOW_FROM=floorplan FLOW_STEPS="place" FLOW_TO=placed \
@@ -107,7 +107,7 @@ GDS_VIEWS := $(KIT_VIEWS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 final: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
 
 $(FLOW_DIR)/final.key: $(FLOW_DIR)/routed.odb FORCE
-	$(call update_key,$(FLOW_DIR)/routed.key flow/final.tcl)
+	$(call update_key,$(FLOW_DIR)/routed.key flow/final.tcl flow/spare_coverage.tcl)
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.key
 	FLOW_FROM=routed FLOW_STEPS="final" FLOW_TO=final \

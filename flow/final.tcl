@@ -40,8 +40,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Coverage: the point of the core farthest from a spare group, on a 20 um
-# grid, each group taken as the box that its cells fill.
+# Coverage of the core by the spare groups
 set boxes {}
 dict for {group points} $spare_points {
   set xs [lmap point $points { lindex $point 0 }]
@@ -49,29 +48,21 @@ dict for {group points} $spare_points {
   lappend boxes [list [expr {[tcl::mathfunc::min {*}$xs] / $dbu}] [expr {[tcl::mathfunc::min {*}$ys] / $dbu}] \
     [expr {[tcl::mathfunc::max {*}$xs] / $dbu + 4.0}] [expr {[tcl::mathfunc::max {*}$ys] / $dbu + 3.78}]]
 }
+source flow/spare_coverage.tcl
 set core [$block getCoreArea]
-set farthest 0.0
-for {set x [expr {[$core xMin] / double($dbu)}]} {$x <= [$core xMax] / double($dbu)} {set x [expr {$x + 20.0}]} {
-  for {set y [expr {[$core yMin] / double($dbu)}]} {$y <= [$core yMax] / double($dbu)} {set y [expr {$y + 20.0}]} {
-    set nearest 1e9
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1
-      set nearest [expr {min($nearest, hypot(max(0.0, $x0 - $x, $x - $x1), max(0.0, $y0 - $y, $y - $y1)))}]
-    }
-    set farthest [expr {max($farthest, $nearest)}]
-  }
-}
+lassign [spare_coverage $boxes [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+  [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]] farthest found
 set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
 
 set physical [open $report_dir/physical.txt w]
 puts $physical [format "cells %d\ncell_area_um2 %.0f\nmacro_area_um2 %.0f\ncore_area_um2 %.0f\nutilization_pct %.1f" \
   $cell_count $cell_area $macro_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 puts $physical [format "decap_area_um2 %.0f\ndecap_pct %.2f" $decap_area [expr {100.0 * $decap_area / $cell_area}]]
-puts $physical [format "spare_groups %d\nspare_area_um2 %.0f\nspare_pct %.2f\nspare_farthest_um %.0f" \
-  [llength $boxes] $spare_area [expr {100.0 * $spare_area / $cell_area}] $farthest]
+puts $physical [format "spare_groups %d\nspare_area_um2 %.0f\nspare_pct %.2f\nspare_farthest_um %.1f\nspare_farthest_found_um %.1f" \
+  [llength $boxes] $spare_area [expr {100.0 * $spare_area / $cell_area}] $farthest $found]
 close $physical
-puts [format "physical: decap %.2f%% and spares %.2f%% of %.0f um2 of cells, farthest point %.0f um from a spare group" \
-  [expr {100.0 * $decap_area / $cell_area}] [expr {100.0 * $spare_area / $cell_area}] $cell_area $farthest]
+puts [format "physical: decap %.2f%% and spares %.2f%% of %.0f um2 of cells, no point of the core farther than %.1f um from a spare group (%.1f um reached)" \
+  [expr {100.0 * $decap_area / $cell_area}] [expr {100.0 * $spare_area / $cell_area}] $cell_area $farthest $found]
 
 # CHECKS
 drt::check_drc -output_file $report_dir/final_drc.rpt

@@ -135,29 +135,12 @@ proc add_spare_group {prefix x y} {
   lappend ::spare_boxes [list $x $y [expr {$x + 42.0}] [expr {$y + 8.0}]]
 }
 
-# The point of the core farthest from every group, on a 25 um grid, each
-# group taken as the box that its cells fill.
 proc distance_to_box {x y box} {
   lassign $box x0 y0 x1 y1
   expr {hypot(max(0.0, $x0 - $x, $x - $x1), max(0.0, $y0 - $y, $y - $y1))}
 }
 
-proc farthest_point {} {
-  global core_x0 core_y0 core_x1 core_y1
-  set worst {0.0 0.0 0.0}
-  for {set x $core_x0} {$x <= $core_x1} {set x [expr {$x + 25.0}]} {
-    for {set y $core_y0} {$y <= $core_y1} {set y [expr {$y + 25.0}]} {
-      set nearest 1e9
-      foreach box $::spare_boxes {
-        set nearest [expr {min($nearest, [distance_to_box $x $y $box])}]
-      }
-      if {$nearest > [lindex $worst 0]} {
-        set worst [list $nearest $x $y]
-      }
-    }
-  }
-  return $worst
-}
+source flow/spare_coverage.tcl
 
 set spare_count 0
 set spare_area 0.0
@@ -171,22 +154,22 @@ for {set column 0} {$column < $columns} {incr column} {
 }
 
 # Groups pushed off the macros can leave the middle of a macro stack too far
-# from all of them; another group goes to the free spot nearest each such
-# point while that brings the point within 240 um, which leaves room for
-# legalizing.
+# from all of them. While some point is over 235 um from every group, which
+# leaves room for legalizing, another group goes to the free spot nearest the
+# farthest point, as long as that brings the point closer.
 set extra 0
-lassign [farthest_point] distance x y
-while {$distance > 240.0} {
+lassign [spare_coverage $spare_boxes $core_x0 $core_y0 $core_x1 $core_y1] bound distance x y
+while {$bound > 235.0} {
   lassign [free_spot $x $y] spot_x spot_y
-  if {[distance_to_box $x $y [list $spot_x $spot_y [expr {$spot_x + 42.0}] [expr {$spot_y + 8.0}]]] > 240.0} {
+  if {[distance_to_box $x $y [list $spot_x $spot_y [expr {$spot_x + 42.0}] [expr {$spot_y + 8.0}]]] > $distance - 1.0} {
     break
   }
   add_spare_group spare_extra_$extra $spot_x $spot_y
   incr extra
-  lassign [farthest_point] distance x y
+  lassign [spare_coverage $spare_boxes $core_x0 $core_y0 $core_x1 $core_y1] bound distance x y
 }
 
 global_connect
 
-puts [format "spares: %d groups on a %d x %d grid and %d more, %d cells, %.0f um2, %.2f%% of %.0f um2 of cells, farthest point %.0f um" \
-  [expr {$columns * $rows}] $columns $rows $extra $spare_count $spare_area [expr {100.0 * $spare_area / $cell_area}] $cell_area $distance]
+puts [format "spares: %d groups on a %d x %d grid and %d more, %d cells, %.0f um2, %.2f%% of %.0f um2 of cells, no point farther than %.1f um" \
+  [expr {$columns * $rows}] $columns $rows $extra $spare_count $spare_area [expr {100.0 * $spare_area / $cell_area}] $cell_area $bound]
