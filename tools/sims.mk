@@ -71,3 +71,43 @@ gate-cosim-fault: $(GATES_FROZEN) $(GATES_BENCH) $(GATES_DIR)/fault/frd_lane.sv
 	[ "$$verdict" != PASS ] || verdict="PASS, every seed found the difference, seed $(firstword $(GATES_SEEDS)) $$(grep -m1 -o 'at [0-9.]* ns: .*' $(GATES_DIR)/fault/seed$(firstword $(GATES_SEEDS)).log)"; \
 	echo "gate-cosim-fault: $$verdict ($$(( $$(date +%s) - start )) s)"; \
 	case "$$verdict" in PASS*) ;; *) exit 1 ;; esac
+
+# BIST STATUS CAPTURE
+# The whole block's RTL with the kit's SRAM models, and a testbench that holds
+# the TAP's done synchronizer one jtag_tck cycle late after each change and
+# captures MBIST_STATUS scan after scan through three BIST runs.
+STATUS_DIR := build/bist_status
+STATUS_BENCH := tests/bist_status/frd_bist_status_tb.sv
+status_sim = poppy sim -DFUNCTIONAL -nospecify --threads 1 --build-threads 4 --top frd_bist_status_tb $(1)
+
+.PHONY: bist-status bist-status-fault
+
+bist-status: $(STATUS_BENCH)
+	@mkdir -p $(STATUS_DIR)
+	@start=$$(date +%s); log=$(STATUS_DIR)/bist_status.log; \
+	if $(call status_sim,$(SIM_MODELS) $(sort $(wildcard rtl/*.sv)) $(STATUS_BENCH)) > $$log 2>&1 \
+	   && grep -q '^MBIST_STATUS PASS' $$log; then \
+	  verdict="PASS, $$(grep -m1 -o 'PASS: .*' $$log | cut -c7-)"; \
+	else \
+	  verdict="FAIL, $$(grep -m1 '^MBIST_STATUS FAIL' $$log || echo 'no verdict'), log $$log"; \
+	fi; \
+	echo "bist-status: $$verdict ($$(( $$(date +%s) - start )) s)"; \
+	case "$$verdict" in PASS*) ;; *) exit 1 ;; esac
+
+# The same testbench on the RTL before the BIST status repair of
+# STATUS_MENDS must find a capture that reads neither running nor done.
+STATUS_MENDS := 93b9a0f
+
+bist-status-fault: $(STATUS_BENCH)
+	@rm -rf $(STATUS_DIR)/fault; mkdir -p $(STATUS_DIR)/fault/rtl
+	@for file in $$(git ls-tree --name-only $(STATUS_MENDS)~1 rtl/); do \
+	  git show $(STATUS_MENDS)~1:$$file > $(STATUS_DIR)/fault/$$file; done
+	@start=$$(date +%s); log=$(STATUS_DIR)/fault/bist_status.log; \
+	$(call status_sim,$(SIM_MODELS) $(STATUS_DIR)/fault/rtl/*.sv $(STATUS_BENCH)) > $$log 2>&1; \
+	if grep -q '^MBIST_STATUS FAIL .*shows neither running nor done' $$log; then \
+	  verdict="PASS, the RTL before $(STATUS_MENDS) fails as it must: $$(grep -m1 -o 'run [0-9]*, capture .*' $$log)"; \
+	else \
+	  verdict="FAIL, the RTL before $(STATUS_MENDS) showed no capture without running and done, log $$log"; \
+	fi; \
+	echo "bist-status-fault: $$verdict ($$(( $$(date +%s) - start )) s)"; \
+	case "$$verdict" in PASS*) ;; *) exit 1 ;; esac
