@@ -82,7 +82,10 @@
    "+test=bist",
    "+test=reset_core",
    "+test=reset_fr",
-   "+test=reset_min"
+   "+test=reset_min",
+   "+test=bank_order",
+   "+test=bist_run_write",
+   "+test=bist_tck_stop"
   ]
  },
  "spec": "doc/spec.rst",

@@ -45,3 +45,12 @@ class frd_bank_list;
     items[1] = first;
   endfunction
 endclass
+
+// Banks 0 and 1 of one lane handed over one edge apart, as the framer should send them.
+class frd_bank_pair;
+  frd_bank   first;                      // bank 0, handed over first
+  frd_bank   second;                     // bank 1, one edge later
+  realtime   phase;                      // from the latest clk_fr rising edge to the bank 0 hand-over edge
+  bit        first_seen;
+  bit        second_seen;
+endclass

@@ -15,6 +15,7 @@ interface frd_clock_if;
   logic core_drive = 1'b0;                 // pulses 1 ns after each clk_core falling edge
   logic fr_drive = 1'b0;                   // pulses 1 ns after each clk_fr falling edge
   logic tck_drive = 1'b0;                  // pulses 2 ns after each jtag_tck falling edge
+  bit tck_hold = 1'b0;                     // jtag_tck stays low from its next cycle while set
   longint core_edge;                       // index of the latest clk_core rising edge
   longint tick_edge;                       // index of the clk_core rising edge that the latest core_tick precedes
   realtime tick_edge_time;                 // time of that edge

@@ -39,7 +39,7 @@ class frd_env;
     lane_monitor = new(lanes_vif, clocks, model);
     framer_monitor = new(stream_vif, clocks, model);
     reader = new(stream_vif, clocks);
-    tap = new(tap_vif);
+    tap = new(tap_vif, clocks);
   endfunction
 
   task run();

@@ -3,10 +3,12 @@ typedef int frd_int_list [$];
 // IEEE 1149.1 host: TMS and TDI change on the falling edge of TCK, TDO is taken on the rising edge.
 class frd_tap_driver;
   virtual frd_tap_if vif;
+  virtual frd_clock_if clocks;
   realtime update_time;                   // rising edge of the latest Update-DR
 
-  function new(virtual frd_tap_if vif);
+  function new(virtual frd_tap_if vif, virtual frd_clock_if clocks);
     this.vif = vif;
+    this.clocks = clocks;
   endfunction
 
   // No cycle, and so no TDO, is taken before jtag_trst_n has acted.
@@ -115,4 +117,15 @@ class frd_tap_driver;
     repeat (cycles)
       move(0);
   endtask
+
+  // From Run-Test/Idle, jtag_tck stays low after the given number of rising edges there, until restart_tck. The
+  // first edge after the restart finds TMS low, so the TAP stays in Run-Test/Idle.
+  task automatic stop_tck(int edges);
+    idle(edges);
+    clocks.tck_hold = 1;
+  endtask
+
+  function void restart_tck();
+    clocks.tck_hold = 0;
+  endfunction
 endclass

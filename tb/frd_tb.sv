@@ -115,16 +115,21 @@ module frd_tb;
     end
   end
 
+  // A held jtag_tck drops whole cycles, so it comes back on its old phase.
   initial begin
     #7.1;
     forever begin
-      clocks.jtag_tck = 1;
-      clocks.tck_drive = 0;
-      #20.0;
-      clocks.jtag_tck = 0;
-      #2.0;
-      clocks.tck_drive = 1;
-      #18.0;
+      if (clocks.tck_hold)
+        #40.0;
+      else begin
+        clocks.jtag_tck = 1;
+        clocks.tck_drive = 0;
+        #20.0;
+        clocks.jtag_tck = 0;
+        #2.0;
+        clocks.tck_drive = 1;
+        #18.0;
+      end
     end
   end
 
@@ -194,6 +199,9 @@ module frd_tb;
       "reset_core": tests.reset_core();
       "reset_fr": tests.reset_fr();
       "reset_min": tests.reset_min();
+      "bank_order": tests.bank_order();
+      "bist_run_write": tests.bist_run_write();
+      "bist_tck_stop": tests.bist_tck_stop();
       default: frd_report::fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
@@ -203,7 +211,8 @@ module frd_tb;
   // Each run has a time limit well above its length, and a run with hundreds of mismatches stops early.
   initial begin
     longint limits [string] = '{"workload": 400, "registers": 1000, "lanes": 700, "ramp": 200, "framer": 300,
-                                "bist": 2000, "reset_core": 1200, "reset_fr": 700, "reset_min": 300};
+                                "bist": 2000, "reset_core": 1200, "reset_fr": 700, "reset_min": 300,
+                                "bank_order": 500, "bist_run_write": 400, "bist_tck_stop": 400};
     #1;
     if (limits.exists(test_name))
       watchdog_us = limits[test_name];

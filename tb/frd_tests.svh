@@ -919,6 +919,227 @@ class frd_tests;
     env.core_cycles(2 * frame_length);
   endtask
 
+  // BANK ORDER
+  // One lane at a time, with fr_ready high and every frame start placed here. Each round ends a bank 0 frame
+  // with two frame starts one edge apart, so bank 0 is handed over at t + 19 and bank 1, holding a frame of one
+  // sample, at t + 20. The frame started at t + 1 overruns on bank 0, and the next one overruns on bank 1, which
+  // is still being drained, so bank 1 is the last bank drained before each bank 0 frame. The two requests reach
+  // the framer in the same clk_fr cycle only at some phases of clk_fr, so the rounds place t at phases spread
+  // over the clk_fr period. The second lane is paused and resumed inside that second overrun frame of every
+  // round after its first.
+  localparam int ORDER_ROUNDS = 10;
+  localparam int ORDER_SPACING = 830;     // least clk_core edges between the double frame starts of two rounds
+  localparam int ORDER_OVERRUN = 440;     // from a double frame start to the frame that overruns on bank 1
+  localparam int ORDER_BANK0 = 500;       // from a double frame start to the next bank 0 frame
+  realtime core_time_base;
+  longint  core_edge_base;
+  realtime core_period_seen;
+  realtime fr_time_base;
+  longint  fr_edge_base;
+  realtime fr_period_seen;
+  frd_bank_pair order_pairs [$];
+  int      order_pairs_done;
+  int      order_banks_seen [LANES];
+  bit      order_watching;
+
+  // Both periods are measured from the first call on, because the clock loops round each half period to the
+  // time step.
+  task automatic mark_clocks(bit measure);
+    @(posedge clocks.core_tick);
+    if (measure)
+      core_period_seen = (clocks.tick_edge_time - core_time_base) / (clocks.tick_edge - core_edge_base);
+    else begin
+      core_edge_base = clocks.tick_edge;
+      core_time_base = clocks.tick_edge_time;
+    end
+    @(posedge clocks.fr_tick);
+    if (measure)
+      fr_period_seen = ($realtime + 0.1 - fr_time_base) / (clocks.fr_edge + 1 - fr_edge_base);
+    else begin
+      fr_edge_base = clocks.fr_edge + 1;
+      fr_time_base = $realtime + 0.1;
+    end
+  endtask
+
+  // time from the latest clk_fr rising edge to a clk_core edge
+  function realtime fr_phase(longint edge_index);
+    realtime at = core_time_base + (edge_index - core_edge_base) * core_period_seen;
+    real cycles = (at - fr_time_base) / fr_period_seen;
+    return (cycles - $floor(cycles)) * fr_period_seen;
+  endfunction
+
+  // the edge from earliest on whose bank 0 hand-over lies nearest a phase
+  function longint order_double_start(longint earliest, realtime target);
+    longint best = earliest;
+    realtime best_distance = 1.0e9;
+    for (longint e = earliest; e < earliest + 14; e++) begin
+      realtime distance = fr_phase(e + frd_lane_model::HANDOVER) - target;
+      if (distance < 0)
+        distance = -distance;
+      if (distance > fr_period_seen / 2)
+        distance = fr_period_seen - distance;
+      if (distance < best_distance) begin
+        best_distance = distance;
+        best = e;
+      end
+    end
+    return best;
+  endfunction
+
+  function void order_bank_arrived(frd_bank_pair pair, bit second);
+    if (second && !pair.first_seen)
+      frd_report::fail($sformatf("framer sends lane %0d's bank 1 (frame %0d, handed over at edge %0d) before its bank 0 (frame %0d, handed over at edge %0d, %0.3f ns after a clk_fr edge), expected bank 0 first",
+                                 pair.first.lane, pair.second.frame, pair.second.handover_edge, pair.first.frame,
+                                 pair.first.handover_edge, pair.phase));
+    if (second)
+      pair.second_seen = 1;
+    else
+      pair.first_seen = 1;
+    if (pair.first_seen && pair.second_seen) begin
+      void'(order_pairs.pop_front());
+      order_pairs_done++;
+    end
+  endfunction
+
+  // Each bank on the stream is told by the first channel whose words in the two banks are known and differ.
+  task automatic watch_bank_order();
+    int identity [LANES];                 // -1 not yet told, 0 bank 0, 1 bank 1, 2 neither
+    for (int lane = 0; lane < LANES; lane++)
+      identity[lane] = 2;
+    while (order_watching) begin
+      int lane, channel;
+      bit [31:0] data;
+      @(posedge clocks.fr_tick);
+      if (env.stream_vif.rst_n !== 1'b1 || env.stream_vif.valid !== 1'b1 || env.stream_vif.ready !== 1'b1)
+        continue;
+      lane = env.stream_vif.lane;
+      channel = env.stream_vif.channel;
+      data = env.stream_vif.data;
+      if (lane >= LANES)
+        continue;
+      if (channel == 0)
+        identity[lane] = -1;
+      if (identity[lane] < 0 && order_pairs.size() > 0 && order_pairs[0].first.lane == lane) begin
+        frd_bank_pair pair = order_pairs[0];
+        if (pair.first.known[channel] && pair.second.known[channel] &&
+            pair.first.words[channel] != pair.second.words[channel]) begin
+          identity[lane] = (data == pair.first.words[channel]) ? 0 : (data == pair.second.words[channel]) ? 1 : 2;
+          if (identity[lane] < 2)
+            order_bank_arrived(pair, identity[lane] == 1);
+        end
+      end
+      if (env.stream_vif.last === 1'b1)
+        order_banks_seen[lane]++;
+    end
+  endtask
+
+  task automatic bank_order_series(int lane, bit pause_each);
+    bit [5:0] lane_bit = 6'(1 << lane);
+    int handover = frd_lane_model::HANDOVER;
+    int rounds = pause_each ? ORDER_ROUNDS + 1 : ORDER_ROUNDS;
+    int banks_before = order_banks_seen[lane];
+    int pairs_before = order_pairs_done;
+    longint first, double_start, earliest;
+    env.set_gains(lane, ORDER_SPACING);
+    env.load_channels(lane, 0, 24);
+    mark_clocks(1);
+    env.channelizer.cycle(lane, 24, 0);
+    env.poke(12'h010, {26'b0, lane_bit});
+
+    // a bank 1 frame handed over alone, then the first bank 0 frame
+    first = clocks.core_edge + 40;
+    env.channelizer.extra_starts[lane].put(first);
+    env.channelizer.extra_starts[lane].put(first + 60);
+    earliest = first + 60 + ORDER_BANK0;
+    double_start = 0;
+
+    for (int round = 0; round < rounds; round++) begin
+      int sweep = (pause_each && round > 0) ? round - 1 : round;
+      realtime target = (sweep + 0.5) * fr_period_seen / ORDER_ROUNDS;
+      frd_bank_pair pair;
+      int size;
+      int distinct = 0;
+
+      // overrun on bank 1, pause and resume, bank 0 frame
+      if (round > 0) begin
+        longint overrun_start = double_start + ORDER_OVERRUN;
+        longint bank0_start = double_start + ORDER_BANK0;
+        env.channelizer.extra_starts[lane].put(overrun_start);
+        if (pause_each) begin
+          env.until_edge(overrun_start + 45);
+          env.poke(12'h010, 0);
+          env.wait_paused(lane_bit);
+          env.poke(12'h010, {26'b0, lane_bit});
+          if (bank0_start < env.scoreboard.last_write_edge + 40)
+            bank0_start = env.scoreboard.last_write_edge + 40;
+        end
+        env.channelizer.extra_starts[lane].put(bank0_start);
+        earliest = double_start + ORDER_SPACING;
+        if (earliest < bank0_start + 40)
+          earliest = bank0_start + 40;
+      end
+
+      // the double frame start, then the two banks it hands over
+      double_start = order_double_start(earliest, target);
+      env.channelizer.extra_starts[lane].put(double_start);
+      env.channelizer.extra_starts[lane].put(double_start + 1);
+      env.until_edge(double_start + 3);
+      size = env.model.banks[lane].size();
+      if (size < 2) begin
+        frd_report::fail($sformatf("bench: lane %0d handed over no two banks after the frame starts of edges %0d and %0d",
+                                   lane, double_start, double_start + 1));
+        continue;
+      end
+      pair = new();
+      pair.first = env.model.banks[lane].get(size - 2);
+      pair.second = env.model.banks[lane].get(size - 1);
+      pair.phase = fr_phase(double_start + handover);
+      if (pair.first.bank != 0 || pair.second.bank != 1 || pair.first.optional || pair.second.optional ||
+          pair.first.handover_edge != double_start + handover || pair.second.handover_edge != double_start + handover + 1) begin
+        frd_report::fail($sformatf("bench: lane %0d frame starts of edges %0d and %0d did not end a bank 0 and a bank 1 frame",
+                                   lane, double_start, double_start + 1));
+        continue;
+      end
+      for (int ch = 0; ch < 256; ch++)
+        distinct += pair.first.known[ch] && pair.second.known[ch] && pair.first.words[ch] != pair.second.words[ch];
+      if (distinct == 0) begin
+        frd_report::fail($sformatf("bench: lane %0d banks of frames %0d and %0d hold no known word that differs", lane,
+                                   pair.first.frame, pair.second.frame));
+        continue;
+      end
+      order_pairs.push_back(pair);
+      frd_report::note($sformatf("lane %0d frames %0d and %0d handed over at edges %0d and %0d, %0.3f ns after a clk_fr edge",
+                                 lane, pair.first.frame, pair.second.frame, double_start + handover,
+                                 double_start + handover + 1, pair.phase));
+    end
+
+    // pause in the last overrun frame
+    env.until_edge(double_start + ORDER_SPACING);
+    env.poke(12'h010, 0);
+    env.wait_paused(lane_bit);
+    stop_traffic(lane_bit);
+    env.core_cycles(100);
+    check_counters(lane, env.model.counter_exact(lane, COUNT_DROP, clocks.core_edge), 0, 2 * rounds - 1);
+    expect_equal($sformatf("lane %0d banks sent", lane), order_banks_seen[lane] - banks_before, 1 + 2 * rounds);
+    expect_equal($sformatf("lane %0d double frame starts with both banks sent", lane),
+                 order_pairs_done - pairs_before, rounds);
+  endtask
+
+  task automatic bank_order();
+    env.framer_monitor.ready_always = 1;
+    mark_clocks(0);
+    order_pairs_done = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      order_banks_seen[lane] = 0;
+    order_watching = 1;
+    fork
+      watch_bank_order();
+    join_none
+    bank_order_series(1, 0);
+    bank_order_series(4, 1);
+    order_watching = 0;
+  endtask
+
   // MEMORY BIST
   task automatic tap_basics();
     bit [3:0] bypass_codes [4] = '{4'b1111, 4'b0101, 4'b0000, 4'b1110};
@@ -1381,12 +1602,226 @@ class frd_tests;
     end
   endtask
 
+  // RUN WRITES AGAINST A BIST START
+  // Every lane runs with RUN at 0x3F when MBIST_START is shifted in. RUN writes with byte 0 unselected go back to
+  // back from a few cycles before its Update-DR, so that one of them meets the axi_aclk edge where the request
+  // first shows in the register block. None of them sets a bit, so each must answer OKAY. Each BIST run moves the
+  // writes on by one axi_aclk cycle, until every axi_aclk edge from 4 clk_core edges before the first one after
+  // Update-DR to 20 after it has taken a write, which is past the interface's bound for the request. While BIST
+  // is on, a write that sets a bit in byte 0 must answer SLVERR and change nothing, and one with byte 0 at 0
+  // must answer OKAY.
+  localparam int RUN_CHAIN = 8;
+
+  task automatic bist_run_write();
+    int offsets [int];                    // edges after the first axi_aclk edge after Update-DR that took a write
+    int runs = 1;
+    int spacing = 0;
+    bit [3:0] set_strobes [3] = '{4'hF, 4'h1, 4'h3};
+    bit [31:0] set_data [3] = '{32'h0000_003F, 32'h0000_0001, 32'h0000_0120};
+
+    @(posedge env.axi_vif.aclk);
+    edge_base_index = clocks.tick_edge;
+    edge_base = clocks.tick_edge_time;
+    @(posedge env.axi_vif.aclk);
+    edge_period = (clocks.tick_edge_time - edge_base) / (clocks.tick_edge - edge_base_index);
+
+    for (int run = 0; run < runs; run++) begin
+      frd_axi_txn parts [$];
+      longint request_edge, first_edge, first_accept;
+      realtime start_time, planned_update, update_time;
+      int idle = 0;
+      bit [31:0] value;
+      bit [1:0] resp;
+      bit done;
+
+      // every lane running, past its frame start
+      env.write(12'h010, 32'h3F, resp);
+      expect_equal("response of RUN 0x3F with no BIST", resp, 0);
+      for (int lane = 0; lane < LANES; lane++)
+        env.channelizer.extra_starts[lane].put(clocks.core_edge + 30);
+      env.until_edge(clocks.core_edge + 60);
+      env.peek(12'h014, value);
+      expect_equal("STATUS paused and waiting bits before BIST", value & 32'h3F3F, 0);
+      env.peek(12'h010, value);
+      expect_equal("RUN before BIST", value, 32'h3F);
+
+      // Update-DR away from every clk_core edge, and the first write 6 to 2 edges before the first axi_aclk edge
+      // after it
+      @(posedge env.tap_vif.tck);
+      start_time = $realtime;
+      for (int k = 4; k >= 0; k--) begin
+        realtime update = start_time + (START_TO_UPDATE + k) * 40.0;
+        if (!at_core_edge(update) && !at_core_edge(update + 20.0) && !at_core_edge(update + 40.0))
+          idle = k;
+      end
+      planned_update = start_time + (START_TO_UPDATE + idle) * 40.0;
+      first_edge = nearest_aclk_edge(planned_update);
+      if (edge_time(first_edge) < planned_update)
+        first_edge += 2;
+      first_accept = first_edge - 6 + 2 * run;
+      repeat (RUN_CHAIN)
+        parts.push_back(env.write_part(12'h010, $urandom(), 4'b1110));
+
+      // An idle driver given the chain at an axi_aclk edge has its first write accepted 4 clk_core edges later.
+      // The model pauses the lanes from there on, which is safe because they take no sample.
+      fork
+        tap_start_bist_marked(update_time, request_edge, idle);
+        begin
+          while (clocks.tick_edge < first_accept - 4)
+            @(posedge env.axi_vif.aclk);
+          bist_requested(clocks.tick_edge);
+          env.chain(parts);
+        end
+      join
+      if (update_time > planned_update + 0.001 || update_time < planned_update - 0.001)
+        frd_report::fail($sformatf("bench: Update-DR at %0.3f ns, planned at %0.3f ns", update_time, planned_update));
+      if (parts[0].accept_edge != first_accept)
+        frd_report::fail($sformatf("bench: first RUN write accepted at edge %0d, planned at %0d", parts[0].accept_edge,
+                                   first_accept));
+      foreach (parts[i]) begin
+        int offset = int'(parts[i].accept_edge - first_edge);
+        offsets[offset] = 1;
+        if (parts[i].resp != 0)
+          frd_report::fail($sformatf("RUN write of %h with strobes 1110 accepted at edge %0d, %0d clk_core edges from the first axi_aclk edge after the MBIST_START Update-DR: response %0d, expected OKAY (0)",
+                                     parts[i].data, parts[i].accept_edge, offset, parts[i].resp));
+      end
+      frd_report::note($sformatf("BIST run %0d: RUN writes accepted from %0d to %0d clk_core edges after the first axi_aclk edge after Update-DR",
+                                 run + 1, parts[0].accept_edge - first_edge, parts[RUN_CHAIN - 1].accept_edge - first_edge));
+      if (run == 0) begin
+        spacing = int'(parts[1].accept_edge - parts[0].accept_edge);
+        runs = (spacing + 1) / 2;
+        frd_report::note($sformatf("RUN writes chained %0d clk_core edges apart, %0d BIST runs", spacing, runs));
+      end
+
+      // refused and accepted RUN writes while BIST is requested
+      env.peek(12'h014, value);
+      expect_equal("STATUS BIST requested after the RUN writes", value[16], 1);
+      env.write(12'h010, set_data[run % 3], resp, set_strobes[run % 3]);
+      expect_equal($sformatf("response of RUN %h with strobes %b during BIST", set_data[run % 3], set_strobes[run % 3]),
+                   resp, 2);
+      env.peek(12'h010, value);
+      expect_equal("RUN after a refused write during BIST", value, 0);
+      env.write(12'h010, {24'($urandom()), 8'h00}, resp, 4'hF);
+      expect_equal("response of a RUN write with byte 0 at 0 during BIST", resp, 0);
+      env.wait_paused(6'h3F);
+      env.lane_monitor.tc_quiet = 1;
+      env.framer_monitor.quiet = 1;
+
+      // again once the engines run
+      env.until_edge(request_edge + 1500);
+      env.write(12'h010, 32'(1 << (run % LANES)), resp, 4'h1);
+      expect_equal("response of a RUN write that resumes one lane during BIST", resp, 2);
+      env.write(12'h010, $urandom() & 32'hFFFF_FF00, resp, 4'($urandom_range(1, 15)));
+      expect_equal("response of a RUN write with byte 0 at 0 while the engines run", resp, 0);
+      env.peek(12'h010, value);
+      expect_equal("RUN while the engines run", value, 0);
+
+      wait_bist_done(request_edge, done);
+      env.model.bist_finished(clocks.core_edge, 0);
+      env.model.march_pattern();
+      env.scoreboard.run_bits = 0;
+      env.framer_monitor.bist_done();
+      env.lane_monitor.tc_quiet = 0;
+      env.framer_monitor.quiet = 0;
+      env.peek(12'h010, value);
+      expect_equal("RUN after BIST", value, 0);
+      env.peek(12'h014, value);
+      expect_equal("STATUS paused bits after BIST", value[5:0], 6'h3F);
+      check_mbist_status(32'h4000_0000);
+    end
+
+    for (int offset = -4; offset <= 20; offset += 2)
+      if (!offsets.exists(offset))
+        frd_report::fail($sformatf("bench: no RUN write accepted %0d clk_core edges from the first axi_aclk edge after Update-DR",
+                                   offset));
+  endtask
+
   task automatic check_mbist_status(bit [31:0] expected);
     bit [3:0] captured_ir;
     bit [63:0] captured;
     env.tap.shift_ir(4'b1001, captured_ir);
     env.tap.shift_dr(32, 64'h0, captured);
     expect_equal("MBIST_STATUS after the run", captured[31:0], expected);
+  endtask
+
+  // TCK STOPPED IN RUN-TEST/IDLE
+  // The host stops jtag_tck in Run-Test/Idle after each MBIST_START Update-DR and lets it run again only after the
+  // run has ended. The stop comes at the edge from Update-DR or one edge later, and the core shows BIST running
+  // between the two, so the TAP may see nothing of the run or only its first cycle. TCK comes back with a data
+  // scan alone, with an instruction scan first, and after an MBIST_STATUS scan and a second stop.
+  task automatic bist_tck_stop();
+    string restarts [4] = '{"first start", "data scan alone", "instruction scan", "data scan after a stop in Run-Test/Idle"};
+    int stop_edges [4] = '{0, 1, 0, 1};
+    string stops [2] = '{"TCK stopped on entering Run-Test/Idle", "TCK stopped one edge later"};
+    bit [3:0] captured_ir;
+    bit [63:0] captured;
+
+    env.tap.reset_by_tms();
+    foreach (restarts[run]) begin
+      string name = $sformatf("run %0d (%s, %s)", run + 1, restarts[run], stops[stop_edges[run]]);
+      longint request_edge;
+      bit [31:0] value;
+      bit started;
+
+      // restart and MBIST_START
+      env.tap.restart_tck();
+      if (run == 3) begin
+        check_mbist_status(32'h4000_0000);
+        env.tap.shift_ir(4'b1000, captured_ir);
+        env.tap.stop_tck(0);
+        env.core_cycles(50);
+        env.tap.restart_tck();
+      end else if (run != 1)
+        env.tap.shift_ir(4'b1000, captured_ir);
+      env.tap.shift_dr(1, 64'h1, captured);
+      request_edge = clocks.core_edge;
+      bist_requested(request_edge);
+      env.tap.stop_tck(stop_edges[run]);
+
+      expect_bist_start(name, env.tap.update_time, value, started);
+      if (started) begin
+        while (value[16] && clocks.core_edge < request_edge + 12000) begin
+          env.core_cycles(40);
+          env.peek(12'h014, value);
+        end
+        if (value[16])
+          frd_report::fail($sformatf("%s: memory BIST not done 12000 clk_core cycles after the request", name));
+        else begin
+          $display("NOTE %s: memory BIST done %0d clk_core cycles after the request", name, clocks.core_edge - request_edge);
+          expect_equal($sformatf("%s: STATUS after the run", name), value, 32'h0002_003F);
+          env.model.bist_finished(clocks.core_edge, 0);
+          env.model.march_pattern();
+          env.scoreboard.run_bits = 0;
+          env.framer_monitor.bist_done();
+          env.peek(12'h018, value);
+          expect_equal($sformatf("%s: BIST_FAIL after the run", name), value, 0);
+        end
+      end
+    end
+
+    env.tap.restart_tck();
+    check_mbist_status(32'h4000_0000);
+  endtask
+
+  // STATUS is read until it shows BIST requested, which must hold for every read accepted later than 12 clk_core
+  // cycles and one jtag_tck cycle after Update-DR.
+  task automatic expect_bist_start(string name, realtime update_time, output bit [31:0] value, output bit started);
+    realtime deadline = update_time + 40.0 + 12 * clocks.core_period;
+    realtime accept_time = 0;
+    started = 0;
+    while (!started && accept_time <= deadline) begin
+      frd_axi_txn txn = new(AXI_READ, 12'h014);
+      env.send(txn);
+      accept_time = clocks.tick_edge_time - (clocks.tick_edge - txn.accept_edge) * clocks.core_period;
+      value = txn.rdata;
+      started = value[16];
+    end
+    if (!started)
+      frd_report::fail($sformatf("%s: STATUS %h at a read %0.1f clk_core cycles after the MBIST_START Update-DR, expected bit 16 (BIST requested) within 12 clk_core cycles and one jtag_tck cycle",
+                                 name, value, (accept_time - update_time) / clocks.core_period));
+    else
+      frd_report::note($sformatf("%s: BIST requested at a read %0.1f clk_core cycles after the MBIST_START Update-DR",
+                                 name, (accept_time - update_time) / clocks.core_period));
   endtask
 
   // RESETS
