@@ -43,6 +43,8 @@ step function make function-check
 step function-140 make function-check-140
 step gate-cosim make gate-cosim
 step gate-cosim-fault make gate-cosim-fault
+step bist-status make bist-status
+step bist-status-fault make bist-status-fault
 step rtl-equivalence make rtl-equivalence
 step rtl-equivalence-fault make rtl-equivalence-fault
 step flow make "$FLOW_TARGET"

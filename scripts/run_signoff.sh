@@ -60,6 +60,8 @@ run dropin make dropin-check VIEW_LAYOUT="$LAYOUT"
 run dropin-fault make dropin-fault VIEW_LAYOUT="$LAYOUT"
 run gate-cosim make gate-cosim
 run gate-cosim-fault make gate-cosim-fault
+run bist-status make bist-status
+run bist-status-fault make bist-status-fault
 run rtl-equivalence make rtl-equivalence
 run rtl-equivalence-fault make rtl-equivalence-fault
 
