@@ -154,3 +154,47 @@ result memory's read in BIST, is a clock lead in the layout. The three
 testbench runs that fail at 140 MHz fail on the framer port's bandwidth,
 which no RTL at the same pins and framer clock can raise. The RTL of
 release 2.0 is that of release 1.3 (a0ee28c).
+
+Revision 5
+----------
+
+Revision 5 changes the RTL after the freeze in four places, each where
+release 2.0 broke a rule of the specification or the interface
+(commit 93b9a0f):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - fault
+     - change
+   * - framer
+     - a lane's bank 1 went first when both its requests were seen in one
+       ``clk_fr`` cycle after a drain of bank 1, since ``first_bank`` kept
+       the 1 of that drain
+     - ``first_bank`` follows the lone waiting bank and is 0 while neither
+       waits
+   * - register block
+     - a ``RUN`` write with byte 0 unselected answered SLVERR in the one
+       cycle in which the BIST request had landed and ``RUN`` was not yet
+       cleared, because the refusal looked at the merged value
+     - the refusal looks at the run bits that the write itself sets
+   * - TAP and BIST sequencer
+     - the TAP dropped the start request only when it saw BIST running, so
+       after a run during which ``jtag_tck`` stood still the request stayed
+       high and every later MBIST_START was lost
+     - four-phase handshake: the core's synchronized request is the
+       acknowledge, and the TAP raises a new request only after it has
+       fallen
+   * - BIST sequencer and TAP
+     - running and done changed on one core edge and crossed through two
+       synchronizers, so a capture could read neither
+     - the core sends started and done, which change one at a time, and
+       keeps the fail bits until the next run records its own; the
+       register block reads them under done
+
+The clock gates of release 1.3 are untouched. ``make rtl-equivalence``
+proves them against revision 3's frozen RTL (b6f6d00) with the same four
+changes applied as a patch, taken from git by the make rule, and
+``make gate-cosim`` runs the frozen lane and framer with the framer's change
+applied beside the present ones.

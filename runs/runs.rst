@@ -290,3 +290,35 @@ Runs
      - 0
      - 2,026,634
      - release_2_0.rst
+   * - 93b9a0f: revision 5 RTL, release 2.0's spare loop
+     - placement (stopped at the tree: spare bound 250.5 um at placement,
+       over the rule)
+     - +0.144 (flow, 140 MHz)
+     - 0
+     - 
+     - 0
+     - 
+     - 
+     - release_2_1.rst
+   * - before 5997b86: the exact bound with release 2.0's stopping rule
+     - placement (stopped: spare bound 265.0 um, the loop ended at the first
+       point whose nearest free spot was over 235 um away)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release_2_1.rst
+   * - 66d3514 (release 2.1)
+     - filled GDS; --record at 0df3c40: frd SIGNOFF PASS, 29 passed;
+       frd_140 PARTIAL, open items listed; then --release at 66d3514
+       (frd SIGNOFF PASS, 29 passed, record 19 of 19; frd_140 PARTIAL,
+       open items listed; scripts 0 failed)
+     - +0.640 (+0.107 at 140 MHz)
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 2,037,586
+     - release_2_1.rst

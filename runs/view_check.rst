@@ -194,6 +194,20 @@ the 130 MHz constraints; ``frd_140.sdc`` differs in the periods alone.
     axi_   fast_1p32V_m40C  frd_fast_1p32V_m40C.lib  5.222       5.170   -0.052  0.169      0.117   -0.052  OFF
     view check FAIL: 3 of 18 group figures beyond 50 ps or without a path (ns, slack)
 
+Release 2.1's views, written by ``make views`` in the release run's
+checkout (stamped 66d3514, stage ``final``), fail the check on ``axi_`` at
+the slow and typical corners alone, 99 and 76 ps pessimistic, and agree
+within 50 ps at the fast corner (50 ps on setup, 40 ps on hold). Every other
+group agrees within 6 ps (``scan_`` setup at the slow corner).
+
+::
+
+    axi_   slow_1p08V_125C  frd_slow_1p08V_125C.lib  1.946       1.846   -0.099  0.408      0.310   -0.098  OFF
+    axi_   typ_1p20V_25C    frd_typ_1p20V_25C.lib    4.179       4.103   -0.076  0.234      0.172   -0.062  OFF
+    axi_   fast_1p32V_m40C  frd_fast_1p32V_m40C.lib  5.367       5.317   -0.050  0.131      0.090   -0.040  ok
+    scan_  slow_1p08V_125C  frd_slow_1p08V_125C.lib  0.424       0.418   -0.006  -1.356     -1.356  -0.000  ok
+    view check FAIL: 2 of 18 group figures beyond 50 ps or without a path (ns, slack)
+
 Open
 ----
 
