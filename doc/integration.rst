@@ -9,25 +9,28 @@ in *MAPUTO-FRD specification*.
 Revision
 --------
 
-The block to integrate is revision 4, release 2.0 (commit cec78a5).
-It is release 1.3's RTL, with the same function, register map and ``ID``
-(0x46524402), laid out anew for a 140 MHz core clock and signed off at the
-specification's 130 MHz. Its outline, its pin names, layers and shapes, and
+The block to integrate is revision 5, release 2.1 (commit 66d3514).
+It is release 2.0's RTL with four repairs (*MAPUTO-FRD interface*, section
+Revisions) and the same register map and ``ID`` (0x46524402), laid out anew
+for a 140 MHz core clock and signed off at the specification's 130 MHz. Its outline, its pin names, layers and shapes, and
 its supply taps are release 1.1.1's: ``make dropin-check`` compares the
 pins of the LEF view and the taps of the sign-off configuration with the
 table that commit 7b5f5ec writes (``tests/dropin/release_1_1_1.txt``), and
 ``make dropin-fault`` shows that the comparison fails on a copy with one pin
-moved. A chip that placed release 1.1.1, 1.2.1 or 1.3 therefore takes
-release 2.0 in place of it with no change to its floorplan, its supply or its
+moved. A chip that placed release 1.1.1, 1.2.1, 1.3 or 2.0 therefore takes
+release 2.1 in place of it with no change to its floorplan, its supply or its
 constraints at 130 MHz.
 
-Every layer differs, so the chip takes all of release 2.0's views together
+Every layer differs, so the chip takes all of release 2.1's views together
 and repeats what it derives from them: its own DRC and LVS with the new GDS,
 timing with the new Liberty or SPEF, the drop of its supply, and its test
 patterns. The scan chains keep their number, ports, clocks and pin settings,
 but not the order of their registers: ``frd_scan.txt`` gives the chains and
 their lengths. *MAPUTO-FRD interface*, section Revisions, lists what differs
-between the revisions that software sees; revision 4 adds nothing there.
+between the revisions that software sees. Revision 5's are the bank order
+of two requests seen together, the response to a ``RUN`` write that sets no
+run bit as BIST is requested, a BIST start after a run with ``jtag_tck``
+stopped, and MBIST_STATUS captured as a run ends.
 
 Clock grades
 ~~~~~~~~~~~~
@@ -41,7 +44,7 @@ Clock grades
      - status
    * - 130 MHz (``clk_core`` 7.6923 ns, ``clk_reg`` and ``axi_aclk``
        15.3846 ns)
-     - 2.0 (or 1.3, a0ee28c)
+     - 2.1
      - ``frd.sdc``
      - signed off
    * - 140 MHz (``clk_core`` 7.1429 ns, ``clk_reg`` and ``axi_aclk``
@@ -50,7 +53,7 @@ Clock grades
      - ``frd_140.sdc``
      - not signed off
 
-Release 2.0 meets setup (+0.158 ns) and hold (+0.074 ns) at 140 MHz in every
+Release 2.1 meets setup (+0.107 ns) and hold (+0.079 ns) at 140 MHz in every
 mode and corner, but the 140 MHz grade is not signed off, and no release
 should be integrated at that clock with the testbench's frames. With
 ``clk_fr`` at 100 MHz the framer moves at most 1,500 words in a 2,100-cycle
@@ -192,17 +195,17 @@ layers the block draws, from the kit's density deck on the filled GDS:
    * - GatPoly
      - 19.9%
    * - Metal1
-     - 41.7%
+     - 41.8%
    * - Metal2
-     - 39.7%
+     - 39.8%
    * - Metal3
-     - 41.5%
+     - 41.7%
    * - Metal4
-     - 47.4%
+     - 47.7%
    * - Metal5
-     - 50.5%
+     - 50.6%
    * - TopMetal1
-     - 36.1%
+     - 36.3%
 
 Supply and drop
 ---------------
@@ -221,20 +224,20 @@ five taps a rail, with the taps held at the supply.
      - block, at 1.25 times
      - left for the chip, at 1.25 times
    * - VDD
-     - 0.66%
-     - 0.82%
-     - 1.18%
+     - 0.70%
+     - 0.88%
+     - 1.12%
    * - VSS
      - 0.74%
      - 0.92%
      - 1.08%
 
-The workload's power is 153.8 mW at the typical corner and 130 MHz. It rests
+The workload's power is 154.8 mW at the typical corner and 130 MHz. It rests
 on the SRAMs' typical Liberty views, which are the only ones with power, so
 it and the drop are estimates. At 140 MHz sign-off cannot measure it (its
 workload run overruns the framer), and the 130 MHz figure scaled by 140/130,
-165.6 mW, is only an estimate. The figures are from sign-off's release run
-of cec78a5 (release 2.0), and the densities from the density check of
+166.8 mW, is only an estimate. The figures are from sign-off's record run of
+release 2.1's layout (0df3c40), and the densities from the density check of
 the same run.
 
 Clocks
@@ -365,7 +368,11 @@ through MBIST_STATUS (1001), or through the registers ``STATUS`` and
 cycles, the March algorithm, each macro with its fail bit, and what a pass
 and a fail look like at the TAP and in the registers. The test program
 should time BIST out at twice that length, since a fault in the BIST
-sequence's clock gate enable would leave ``done`` low.
+sequence's clock gate enable would leave ``done`` low. ``jtag_tck`` may stop
+in Run-Test/Idle while a run goes on, and every MBIST_START after it starts a
+new run. Releases up to 2.0 ignore every MBIST_START after a run during which
+``jtag_tck`` stood still, until ``jtag_trst_n``, so a program written for them
+keeps the clock running.
 
 Every clock gate opens while ``test_mode`` is 1, so scan capture does not
 test the logic of the gate enables. A stuck-at fault there shows only in
