@@ -151,6 +151,9 @@ drop) are estimates.
   in that window, are checked by no bench. The bench is the project's own,
   since it holds a synchronizer late by a force inside the design, which
   the sign-off testbench may not do.
+- A core reset after a finished run clears started and done at once, so a
+  capture in the two or three `jtag_tck` cycles after it can read running
+  for a run that did not start. No bench covers this case.
 - The testbench's twelve runs take 41 to 49 s together on a loaded
   machine, over the 40 s that sign-off asks for; sign-off notes it.
 - The shallow clock tree leaves no taps near the macros at the arrival that
