@@ -159,8 +159,10 @@ In the same clone ``make views`` stamped every view 66d3514 (stage
 corners alone (``view_check.rst``), and ``make dropin-check`` passed: 510
 pins, 576 shapes and 10 taps as in release 1.1.1.
 
-CI dry run of 0df3c40 (a clone, ``env -i``, empty HOME, beside the record
-run): 22 of 22 steps passed in 45 min 25 s, the flow 25 min 37 s of it.
+CI dry runs (a clone, ``env -i``, empty HOME) passed 22 of 22 steps: 0df3c40
+in 45 min 25 s beside the record run (the flow 25 min 37 s of it), and
+0f23795 in 42 min 48 s on an otherwise idle machine (the flow 21 min 39 s).
+Both final DEFs are byte for byte the working checkout's.
 
 Before and after
 ----------------

@@ -259,7 +259,8 @@ drop-in check of the LEF view's pins and the supply taps against release
 leaves to `make signoff` the sign-off command on the layout and the density
 check. A
 step that fails while `signoff/pending` lists it is reported as open. A dry
-run of commit 0df3c40 (a clone, `env -i` and an empty HOME, beside the
-record run) passed 22 of 22 steps in 45 min 25 s, 25 min 37 s of it the
-flow at 8 threads; its final DEF is byte for byte that of the working
-checkout.
+run of commit 0f23795 (a clone, `env -i` and an empty HOME, the machine
+otherwise idle) passed 22 of 22 steps in 42 min 48 s, 21 min 39 s of it the
+flow at 8 threads, over the 30 min aimed at; one of 0df3c40 beside the
+record run took 45 min 25 s. Both built a final DEF byte for byte that of
+the working checkout.
