@@ -368,11 +368,12 @@ through MBIST_STATUS (1001), or through the registers ``STATUS`` and
 cycles, the March algorithm, each macro with its fail bit, and what a pass
 and a fail look like at the TAP and in the registers. The test program
 should time BIST out at twice that length, since a fault in the BIST
-sequence's clock gate enable would leave ``done`` low. ``jtag_tck`` may stop
-in Run-Test/Idle while a run goes on, and every MBIST_START after it starts a
-new run. Releases up to 2.0 ignore every MBIST_START after a run during which
-``jtag_tck`` stood still, until ``jtag_trst_n``, so a program written for them
-keeps the clock running.
+sequence's clock gate enable would leave ``done`` low. A run waits for the
+framer to park, so with ``rst_fr_n`` low the time-out counts from its
+release. ``jtag_tck`` may stop in Run-Test/Idle while a run goes on, and
+every MBIST_START after it starts a new run. Releases up to 2.0 ignore every
+MBIST_START after a run during which ``jtag_tck`` stood still, until
+``jtag_trst_n``, so a program written for them keeps the clock running.
 
 Every clock gate opens while ``test_mode`` is 1, so scan capture does not
 test the logic of the gate enables. A stuck-at fault there shows only in

@@ -234,15 +234,25 @@ rising edge where ``fr_valid`` and ``fr_ready`` are both high. Once
 A lane's bank is sent as 256 words, channels 0 to 255 in order, with
 ``fr_last`` on channel 255. Banks of different lanes never interleave. The
 framer serves waiting lanes in round-robin order after the lane it served
-last. With ``fr_ready`` held high it sends a word every cycle within a bank
-and leaves at most four cycles between banks.
+last, starting at lane 0 after ``rst_fr_n``. A lane's banks leave in the order
+they are handed over, except that bank 0 may leave first when bank 1 was
+handed over in the core cycle before it. An idle framer offers its first
+word within 8 ``clk_fr`` cycles of a hand-over. With ``fr_ready`` held high it
+sends a word every cycle within a bank and leaves at most four cycles between
+banks.
 
 A result word is ``fr_data[31:16]`` the phase, ``fr_data[15]`` the frame tag
 and ``fr_data[14:0]`` the amplitude, each after the channel's last sample of
 the frame. The tag is bit 1 of the lane's frame count. A word whose tag is
 not that of its bank's fresh words belongs to a channel with no sample in the
-frame. After an overrun or a pause a word left from four frames before can
-carry the same tag as the fresh words.
+frame. An old word carries the fresh tag in these cases:
+
+- it is left from four frames before, because the bank's previous frame wrote
+  no result for the channel (an overrun, a pause, or no sample of the channel
+  in that frame either)
+- in frame 1 after BIST, it is the BIST pattern (0, tag 0)
+- in frames 1 and 2 after ``rst_core_n``, it was written before the reset
+  with the same tag
 
 Frame and bank rules
 ~~~~~~~~~~~~~~~~~~~~
@@ -263,8 +273,8 @@ timed against ``axi_aclk``. It holds one write and one read at a time.
 
 - A write is accepted when both ``axi_awvalid`` and ``axi_wvalid`` are high:
   ``axi_awready`` and ``axi_wready`` rise together for one cycle.
-  ``axi_bvalid`` follows one or more cycles later and holds until
-  ``axi_bready``.
+  ``axi_bvalid`` follows one cycle later for registers, and within 8 cycles
+  for ``LOAD_DATA``. It holds until ``axi_bready``.
 - A read is accepted with ``axi_arready``; ``axi_rvalid`` follows one cycle
   later for registers, and within 8 cycles for ``LOAD_DATA``. It holds until
   ``axi_rready``.
@@ -393,6 +403,8 @@ taken at edge ``m + 1``: a pause still processes the sample and the frame
 start of edge ``m`` (a frame start counts there with or without a sample),
 and a resume counts a frame start taken at ``m + 1`` but not one at ``m``.
 A ``STATUS`` read accepted at edge ``m`` returns the state just before ``m``.
+A lane that takes its frame start at edge ``n`` after a resume still shows
+waiting to a read accepted at edge ``n + 1``, and no longer from ``n + 2``.
 
 Writing 1 to a lane's ``RUN`` bit resumes it. It then waits for the next
 ``ch_frame_start`` and processes from that cycle on. Writing 0 pauses it: it
@@ -439,8 +451,11 @@ ready are both high.
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register (capture value
-0001). TDO changes on the falling edge of ``jtag_tck``.
+The TAP controller, the 4-bit instruction register (capture value 0001) and
+the data-register scans follow IEEE 1149.1. As a TAP inside the SoC it has no
+boundary-scan register, and so no SAMPLE/PRELOAD or EXTEST, drives
+``jtag_tdo`` in every state and carries no JEDEC maker code. TDO changes on
+the falling edge of ``jtag_tck``.
 
 .. list-table::
    :header-rows: 1
@@ -453,11 +468,11 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register (capture value
      - 32 bits, 0x1FD0_0001; selected after reset
    * - MBIST_START
      - 1000
-     - 1 bit; Update-DR with a 1 shifted in starts memory BIST
+     - 1 bit, captures 0; Update-DR with a 1 shifted in starts memory BIST
    * - MBIST_STATUS
      - 1001
-     - 32 bits captured: [23:0] fail bit per macro, [29] running, [30] done,
-       [31] failed
+     - 32 bits captured: [23:0] fail bit per macro, [28:24] 0, [29] running,
+       [30] done, [31] failed
    * - BYPASS
      - 1111 and every other code
      - 1 bit, captures 0
@@ -485,12 +500,15 @@ leaves reset. A core reset during a run ends it, and a TAP reset does not. From 
   frame count restarts at 0, so the first frame after a resume is frame 1
 - ``STATUS`` and MBIST_STATUS show done and the fail bits when the run ends.
   While a run is requested or running, ``STATUS`` bit 16 and MBIST_STATUS
-  bit 29 are 1 and done and the fail bits read 0. MBIST_STATUS follows the
-  core two or three ``jtag_tck`` cycles late, and a capture at a start or an
-  end shows the state just before it or just after it, never a mix
+  bit 29 are 1 and done, failed and the fail bits read 0, whatever an earlier
+  run left. MBIST_STATUS follows the core two or three ``jtag_tck`` cycles
+  late, and a capture at a start or an end shows the state just before it or
+  just after it, never a mix
 
 The lanes stay paused after BIST, because every word of every memory then
-holds zero, the background on which March C- ends. A run takes about 6,000 core cycles from the request.
+holds zero, the background on which March C- ends. A run takes about 6,000
+core cycles from the request. While ``rst_fr_n`` is low, a run waits at its
+park step for the framer to leave reset and park.
 
 Where requests meet
 -------------------
@@ -517,7 +535,7 @@ Where requests meet
    * - channel back within 23 cycles
      - dropped and counted as an early return
    * - channel with no sample in a frame
-     - its word keeps its older content, with the other tag
+     - its word keeps its older content (section Framer port gives its tag)
    * - resume in mid-frame
      - samples dropped and counted until the next frame start
    * - ``rst_core_n`` during a drain

@@ -61,7 +61,7 @@ Units
    * - ``frd_mbist_ctrl``
      - BIST entry and exit sequence, pass and fail collection
    * - ``frd_tap``
-     - IEEE 1149.1 TAP with IDCODE, BYPASS, MBIST_START and MBIST_STATUS
+     - TAP with IDCODE, BYPASS, MBIST_START and MBIST_STATUS
    * - ``frd_clkrst``
      - register-clock gate, forwarded ``axi_aclk``, reset synchronizers
    * - wrappers
@@ -226,6 +226,11 @@ in bits 15:8. A term's bits 7:6 select off (00 or 10), plus (01) or minus
     term(t, v) = 0, v >>> n, -(v >>> n)   for off, plus, minus
     G(v)       = term(t0, v) + term(t1, v)       (18-bit signed)
 
+Gains are meant to be set while the lane is paused. A write accepted at
+``clk_core`` edge ``m`` to a running lane applies to ``Gp``, ``Gi`` and ``Ga``
+from the sample taken at edge ``m - 13``, and to ``Go`` from the sample taken
+at edge ``m - 11``, since the gains act in cycles 13 and 11 of the pipeline.
+
 Updates
 ~~~~~~~
 
@@ -340,9 +345,15 @@ channel's state after its last sample in the frame.
 A channel with no sample in a frame keeps what its word held before, which is
 the result of an earlier frame, the BIST pattern after memory BIST, or
 unknown after power-up. A word left from two frames before carries the other
-tag, so the reader can tell it from the fresh words. A word left from four
-frames before, which only an overrun or a pause can leave, carries the same
-tag and cannot be told apart.
+tag, so the reader can tell it from the fresh words. An old word carries the
+fresh tag, and cannot be told apart, in these cases:
+
+- it is left from four frames before, because the bank's previous frame wrote
+  no result for the channel (an overrun, a pause, or no sample of the channel
+  in that frame either)
+- in frame 1 after BIST, it is the BIST pattern (0, tag 0)
+- in frames 1 and 2 after ``rst_core_n``, it was written before the reset
+  with the same tag
 
 A bank is handed to the framer when the last sample of its frame has left the
 pipeline, 19 cycles after the frame start that ends the frame. At a frame
@@ -350,9 +361,10 @@ start the lane needs the other bank to be free. If the framer still holds it,
 the new frame is an overrun: the lane counts it, processes and corrects its
 samples as usual, writes no results for it and hands nothing over at its end.
 
-The framer drains each lane's banks on its own, in the order they are handed
-over, and ends each lane's 256 words with ``fr_last``. A lane that is paused
-hands nothing over.
+The framer drains each lane's banks on its own, in the order their requests
+are seen, bank 0 first when both are seen together (section Framer), and ends
+each lane's 256 words with ``fr_last``. A lane that is paused hands nothing
+over.
 
 Bank hand-over
 ~~~~~~~~~~~~~~
@@ -368,11 +380,13 @@ shows, per lane, that it is draining that lane (``fr_busy``).
 4. The lane drops ``bank_req[b]``; the framer then drops ``bank_ack[b]``.
 
 Bank ``b`` is free to the lane while ``bank_req[b]`` and the synchronized
-``bank_ack[b]`` are both low and no hand-over of it is still to come. A frame
-of 19 cycles or fewer therefore finds the other bank still owned by the
-frame before it, and is an overrun. The framer reads a bank only while its
-synchronized request is high and the lane writes it only while free, so the
-memory never has a writer and a reader on one bank.
+``bank_ack[b]`` are both low and no hand-over of it is still to come. A
+drained bank is free again more than 3 core cycles plus 2 ``clk_fr`` cycles,
+and at most 6 core cycles plus 3 ``clk_fr`` cycles, after the ``clk_fr`` edge
+that moves its last word. A frame of 19 cycles or fewer finds the other bank
+still owned by the frame before it, and is an overrun. The framer reads a bank
+only while its synchronized request is high and the lane writes it only while
+free, so the memory never has a writer and a reader on one bank.
 
 Pause
 ~~~~~
@@ -390,12 +404,12 @@ and it is free again at the next resume. The lane reports paused from the
 first cycle with no accepted sample in the 23 cycles before, once the last
 sample has left both the pipeline and the early-return window, and its
 pipeline clock gate then stops. A frame start in that window ends its frame
-with a hand-over, so the lane reports paused no earlier than that
-hand-over. A
-resume while the pipeline is still draining goes straight to waiting for a
-frame start. ``run`` at 0 wins over a frame start in the same cycle. Samples that arrive
-while a lane is paused or waiting for a frame start are dropped and counted,
-one count per sample, since the channelizer has no backpressure.
+with a hand-over, and the lane reports paused from that hand-over, or later
+where the 23-cycle rule above asks it. A resume while the pipeline is still
+draining goes straight to waiting for a frame start. ``run`` at 0 wins over a
+frame start in the same cycle. Samples that arrive while a lane is paused or
+waiting for a frame start are dropped and counted, one count per sample,
+since the channelizer has no backpressure.
 
 Reference and loop-state loads use the lane's memory ports and are accepted
 only while the lane reports paused and no memory BIST is requested or
@@ -689,9 +703,11 @@ What each reset does alone:
   bank requests low), the register block, the BIST sequencer and engines.
   ``axi_aclk`` stops while it is low. The lanes' bank requests fall with
   the reset. The framer sees them fall through its synchronizers, finishes
-  the word on its port, abandons the drain and drops its acknowledges. A
-  lane uses no bank after a core reset until it has seen the framer's busy
-  bit for it low. Memory contents are kept.
+  the word on its port, abandons the drain and drops its acknowledges. Its
+  busy bit for the lane falls once the abandoned drain's reads have landed.
+  The word still on the port is then held in the framer's buffer and holds no
+  bank. A lane uses no bank after a core reset until it has seen the framer's
+  busy bit for it low. Memory contents are kept.
 - ``rst_fr_n`` clears the framer: ``fr_valid`` falls at once and the words of
   an unfinished drain are lost. Every bank that a lane still requests is
   drained again from its first word once the framer leaves reset. Lanes keep
