@@ -118,7 +118,7 @@ module frd #(
   logic [4*LANES-1:0]  bist_fail_lane;
   logic                bist_done;
   logic                bist_failed;
-  logic                bist_started;
+  logic [2:0]          bist_status_code;
   logic [4*LANES-1:0]  bist_fail_map;
   logic                park_req;
   logic                park_ack;
@@ -290,6 +290,7 @@ module frd #(
     .clk_core       (clk_core),
     .rst_n          (core_rst_n),
     .srst_n         (core_srst_n),
+    .tap_rst_n      (tck_rst_n),
     .start_req      (bist_start_req),
     .start_ack      (bist_start_ack),
     .st_paused      (st_paused),
@@ -308,7 +309,7 @@ module frd #(
     .done           (bist_done),
     .failed         (bist_failed),
     .fail_map       (bist_fail_map),
-    .started        (bist_started)
+    .status_code    (bist_status_code)
   );
 
   // TEST ACCESS PORT
@@ -322,8 +323,7 @@ module frd #(
     .jtag_tdo       (jtag_tdo),
     .bist_start_req (bist_start_req),
     .bist_start_ack (bist_start_ack),
-    .bist_started   (bist_started),
-    .bist_done      (bist_done),
+    .bist_status    (bist_status_code),
     .bist_failed    (bist_failed),
     .bist_fail_map  (bist_fail_map)
   );

@@ -5,6 +5,7 @@ module frd_mbist_ctrl #(
   input  logic               clk_core,
   input  logic               rst_n,
   input  logic               srst_n,
+  input  logic               tap_rst_n,
   input  logic               start_req,
   output logic               start_ack,
   input  logic [LANES-1:0]   st_paused,
@@ -23,7 +24,7 @@ module frd_mbist_ctrl #(
   output logic               done,
   output logic               failed,
   output logic [4*LANES-1:0] fail_map,
-  output logic               started
+  output logic [2:0]         status_code
 );
 
   typedef enum logic [3:0] {
@@ -44,6 +45,15 @@ module frd_mbist_ctrl #(
   logic [1:0] delay;
   logic       start_sync;
   logic       start_seen;
+  logic       core_live;
+  logic       start_new;
+  logic       take;
+  logic       record;
+  logic       finish;
+  logic       started;
+  logic       tap_live;
+  logic       code_started;
+  logic       code_done;
   logic       bist_clk_sel_q;
   logic       bist_en_q;
   logic       clock_on;
@@ -52,16 +62,29 @@ module frd_mbist_ctrl #(
   logic       enable_off;
 
   // START REQUEST
-  // The synchronized request is the acknowledge, so the TAP sees it for as
-  // long as the core sees its request.
+  // The request's synchronizer and its seen copy, which is the acknowledge,
+  // are outside the core reset, so a request that a run took stays taken
+  // through a core reset while the TAP still holds it. The seen copy moves
+  // only while the core is out of reset, so a request raised during a reset
+  // is taken once it ends. A request that comes while a run goes on is
+  // acknowledged and ignored.
   frd_sync u_start_sync (
     .clk   (clk_core),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (start_req),
     .q     (start_sync)
   );
 
-  assign start_ack = start_sync;
+  assign core_live = rst_n & srst_n;
+  assign start_new = start_sync & !start_seen & core_live;
+
+  always_ff @(posedge clk_core) begin
+    if (core_live) begin
+      start_seen <= start_sync;
+    end
+  end
+
+  assign start_ack = start_seen;
 
   frd_sync u_park_sync (
     .clk   (clk_core),
@@ -76,17 +99,11 @@ module frd_mbist_ctrl #(
     if (!rst_n) begin
       state        <= IDLE;
       delay        <= 2'd0;
-      start_seen   <= 1'b0;
       bist_busy    <= 1'b0;
-      started      <= 1'b0;
       park_req     <= 1'b0;
       bist_start   <= 1'b0;
       bank_discard <= 1'b0;
-      done         <= 1'b0;
-      failed       <= 1'b0;
-      fail_map     <= '0;
     end else begin
-      start_seen   <= start_sync;
       bist_start   <= 1'b0;
       bank_discard <= 1'b0;
       if (delay != 2'd0) begin
@@ -94,15 +111,10 @@ module frd_mbist_ctrl #(
       end
       case (state)
         IDLE: begin
-          // A start changes done alone (started only on the first run), and the
-          // fail bits keep the last result, so the TAP never captures a pair of
-          // status bits that the core did not hold.
-          if (start_sync && !start_seen) begin
+          if (start_new) begin
             state     <= LOAD_WAIT;
             delay     <= 2'd3;
             bist_busy <= 1'b1;
-            started   <= 1'b1;
-            done      <= 1'b0;
           end
         end
         LOAD_WAIT: begin
@@ -139,9 +151,8 @@ module frd_mbist_ctrl #(
         TEST_WAIT: begin
           // The delay skips the done bits of the previous run until the engines clear them.
           if (delay == 2'd0 && (&bist_done_lane)) begin
-            state    <= FINISH_WAIT;
-            delay    <= 2'd2;
-            fail_map <= bist_fail_lane;
+            state <= FINISH_WAIT;
+            delay <= 2'd2;
           end
         end
         FINISH_WAIT: begin
@@ -167,14 +178,71 @@ module frd_mbist_ctrl #(
           if (!fr_parked) begin
             state     <= IDLE;
             bist_busy <= 1'b0;
-            done      <= 1'b1;
-            failed    <= |fail_map;
           end
         end
         default: begin
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // RESULT
+  // Started and done change on the machine's own edges and clear on the
+  // synchronized core reset, so they change only on clock edges. The fail
+  // bits keep the last result through a core reset, since they are read only
+  // under done.
+  assign take   = state == IDLE && start_new;
+  assign record = state == TEST_WAIT && delay == 2'd0 && (&bist_done_lane);
+  assign finish = state == RELEASE_WAIT && !fr_parked;
+
+  always_ff @(posedge clk_core) begin
+    if (!srst_n) begin
+      started <= 1'b0;
+      done    <= 1'b0;
+    end else if (take) begin
+      started <= 1'b1;
+      done    <= 1'b0;
+    end else if (finish) begin
+      done <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (record) begin
+      fail_map <= bist_fail_lane;
+    end
+    if (finish) begin
+      failed <= |fail_map;
+    end
+  end
+
+  // STATUS TO THE TAP
+  // Three levels, of which one moves at each change of started and done: bit
+  // 0 when started changes alone, bit 1 when done changes alone, and bit 2
+  // when both change, which a core reset after a finished run does. The TAP
+  // reads started as bit 0 ^ bit 2 and done as bit 1 ^ bit 2, so a capture
+  // sees each change whole or not at all. The levels follow the core one
+  // cycle late and start from zero while the TAP is in reset.
+  frd_sync u_tap_reset_sync (
+    .clk   (clk_core),
+    .rst_n (1'b1),
+    .d     (tap_rst_n),
+    .q     (tap_live)
+  );
+
+  assign code_started = status_code[0] ^ status_code[2];
+  assign code_done    = status_code[1] ^ status_code[2];
+
+  always_ff @(posedge clk_core) begin
+    if (!tap_live) begin
+      status_code <= '0;
+    end else if (code_started != started && code_done != done) begin
+      status_code[2] <= !status_code[2];
+    end else if (code_started != started) begin
+      status_code[0] <= !status_code[0];
+    end else if (code_done != done) begin
+      status_code[1] <= !status_code[1];
     end
   end
 

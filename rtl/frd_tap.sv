@@ -9,8 +9,7 @@ module frd_tap #(
   output logic               jtag_tdo,
   output logic               bist_start_req,
   input  logic               bist_start_ack,
-  input  logic               bist_started,
-  input  logic               bist_done,
+  input  logic [2:0]         bist_status,
   input  logic               bist_failed,
   input  logic [4*LANES-1:0] bist_fail_map
 );
@@ -48,8 +47,13 @@ module frd_tap #(
   logic        long_dr;
   logic        started_sync;
   logic        done_sync;
+  logic        cleared_sync;
+  logic        started_seen;
+  logic        done_seen;
+  logic        running_seen;
   logic        ack_sync;
   logic        start_update;
+  logic        start_taken;
   logic        start_wanted;
 
   // CONTROLLER
@@ -100,27 +104,40 @@ module frd_tap #(
   end
 
   // STATUS CAPTURE
+  // One of the three levels moves at each change of the core's status, so
+  // every capture reads the state before a change or the state after it.
   frd_sync u_started_sync (
     .clk   (jtag_tck),
     .rst_n (rst_n),
-    .d     (bist_started),
+    .d     (bist_status[0]),
     .q     (started_sync)
   );
 
   frd_sync u_done_sync (
     .clk   (jtag_tck),
     .rst_n (rst_n),
-    .d     (bist_done),
+    .d     (bist_status[1]),
     .q     (done_sync)
   );
+
+  frd_sync u_cleared_sync (
+    .clk   (jtag_tck),
+    .rst_n (rst_n),
+    .d     (bist_status[2]),
+    .q     (cleared_sync)
+  );
+
+  assign started_seen = started_sync ^ cleared_sync;
+  assign done_seen    = done_sync ^ cleared_sync;
+  assign running_seen = started_seen & !done_seen;
 
   // The fail bits are stable while done is high, so they are read only then.
   always_comb begin
     status                = '0;
-    status[4*LANES-1:0]   = done_sync ? bist_fail_map : '0;
-    status[29]            = started_sync & !done_sync;
-    status[30]            = done_sync;
-    status[31]            = done_sync & bist_failed;
+    status[4*LANES-1:0]   = done_seen ? bist_fail_map : '0;
+    status[29]            = running_seen;
+    status[30]            = done_seen;
+    status[31]            = done_seen & bist_failed;
   end
 
   // DATA REGISTERS
@@ -147,8 +164,11 @@ module frd_tap #(
   // BIST START
   // Four-phase handshake: the request is held until the core's acknowledge is
   // seen, and a new one is raised only after the acknowledge has fallen, so it
-  // needs no jtag_tck edge while the run goes on. An Update-DR that comes while
-  // the last handshake finishes is kept until it can be raised.
+  // needs no jtag_tck edge while the run goes on. An Update-DR is ignored
+  // while a request is up, or while the acknowledge is up and the status
+  // shows running. One that comes while the acknowledge of a run that has
+  // ended is still up is kept until it can be raised. Any other is raised at
+  // once, and the core ignores it if a run is going on.
   frd_sync u_ack_sync (
     .clk   (jtag_tck),
     .rst_n (rst_n),
@@ -157,6 +177,7 @@ module frd_tap #(
   );
 
   assign start_update = state == UPDATE_DR && instruction == MBIST_START && dr_shift[0];
+  assign start_taken  = start_update && !bist_start_req && !(ack_sync && running_seen);
 
   always_ff @(posedge jtag_tck or negedge rst_n) begin
     if (!rst_n) begin
@@ -166,9 +187,9 @@ module frd_tap #(
       if (bist_start_req) begin
         bist_start_req <= !ack_sync;
       end else begin
-        bist_start_req <= (start_update || start_wanted) && !ack_sync;
+        bist_start_req <= (start_taken || start_wanted) && !ack_sync;
       end
-      start_wanted <= (start_update || start_wanted) && (bist_start_req || ack_sync);
+      start_wanted <= (start_taken || start_wanted) && ack_sync;
     end
   end
 

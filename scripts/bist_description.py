@@ -14,7 +14,7 @@ MEMORIES = {
 
 # What each wait of the sequencer stands for.
 WAITS = {
-    "start_sync && !start_seen": "the start request, through a two-flop synchronizer",
+    "start_new": "a new start request, through a two-flop synchronizer",
     "!ld_busy": "no register load in progress",
     "&st_paused": "every lane paused",
     "fr_parked": "the framer parked (synchronized acknowledge)",
@@ -82,7 +82,7 @@ def read_tap(text):
     for bit, source in re.findall(r"^\s*status\[(\d+)\]\s*=\s*(.+);", text, re.M):
         status[int(bit)] = source.strip()
     tap["status"] = status
-    find(r"status\[4\*LANES-1:0\]\s*=\s*done_sync \? bist_fail_map : '0;", text, "fail map in the status")
+    find(r"status\[4\*LANES-1:0\]\s*=\s*done_seen \? bist_fail_map : '0;", text, "fail map in the status")
     return tap
 
 
@@ -237,9 +237,9 @@ def main():
     codes = tap["codes"]
     ir = tap["ir_length"]
     status_bit = {source: bit for bit, source in tap["status"].items()}
-    running = status_bit["started_sync & !done_sync"]
-    done = status_bit["done_sync"]
-    failed = status_bit["done_sync & bist_failed"]
+    running = status_bit["running_seen"]
+    done = status_bit["done_seen"]
+    failed = status_bit["done_seen & bist_failed"]
     pass_value = 1 << done
     fail_value = (1 << done) | (1 << failed)
     example = 1 << owners[0]["bit"]
@@ -325,8 +325,9 @@ def main():
 
     lines += [
         f"A run therefore takes at least {fixed:,} core cycles from the request reaching the core. "
-        f"The request crosses from ``jtag_tck`` through a two-flop synchronizer, and done and "
-        f"running cross back the same way before MBIST_STATUS shows them.",
+        f"The request crosses from ``jtag_tck`` through a two-flop synchronizer, and the status "
+        f"crosses back as three levels, one of which moves at each change, before MBIST_STATUS "
+        f"shows it.",
         "",
     ]
     measured = None

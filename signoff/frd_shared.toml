@@ -28,8 +28,8 @@ reason = "the AXI4-Lite protection bits are accepted and ignored, as the interfa
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["gen_lane[*].u_lane.bank_req", "u_framer.bank_ack", "u_framer.fr_busy", "u_framer.park_ack", "u_mbist.started", "u_mbist.done", "u_mbist.park_req", "u_mbist.u_start_sync.q", "u_tap.bist_start_req"]
-reason = "bank hand-over, framer busy, framer park, the BIST start request and its acknowledge, and the BIST status levels, each through a two-flop synchronizer"
+from = ["gen_lane[*].u_lane.bank_req", "u_framer.bank_ack", "u_framer.fr_busy", "u_framer.park_ack", "u_mbist.status_code", "u_mbist.park_req", "u_mbist.start_seen", "u_tap.bist_start_req", "u_clkrst.u_tck_reset_sync.held"]
+reason = "bank hand-over, framer busy, framer park, the BIST start request and its acknowledge, the three BIST status levels, and the TAP reset into the core for the status levels' clear, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -46,14 +46,14 @@ reason = "framer reset: asserted at once, released through the framer reset sync
 [[crossing]]
 scheme = "reset"
 from = ["jtag_trst_n"]
-to = ["u_clkrst.u_tck_reset_sync.held", "u_clkrst.u_tck_reset_sync.meta"]
-reason = "TAP reset, released through its synchronizer on jtag_tck"
+to = ["u_clkrst.u_tck_reset_sync.held", "u_clkrst.u_tck_reset_sync.meta", "u_mbist.u_tap_reset_sync.meta"]
+reason = "TAP reset, released through its synchronizer on jtag_tck, and synchronized into the core for the synchronous clear of the BIST status levels"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.fail_map", "u_mbist.failed"]
 to = ["u_tap.dr_shift"]
-reason = "the TAP captures the BIST fail bits only while the synchronized done is high, and they change only while done is low"
+reason = "the TAP captures the BIST fail bits only while the done that it reads from the synchronized status levels is high, and they change only while done is low; a core reset leaves them"
 
 [[crossing]]
 scheme = "static"
