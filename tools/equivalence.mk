@@ -62,10 +62,10 @@ equivalence-fault: $(FLOW_DIR)/final.odb $(SYNTH_DIR)/frd.v
 # present gate form (current_lowered) left 212 datapath compare points open
 # after 3,600 s, so it is not in the default list; the final netlist is
 # proved against the present RTL by the equivalence target. The frozen side
-# takes the functional repairs of commit EQ_MENDS as a patch, so that only the
-# clock gates stand between the two sides.
+# takes the functional repairs of the commits in EQ_MENDS as patches, in
+# order, so that only the clock gates stand between the two sides.
 EQ_FROZEN ?= b6f6d00
-EQ_MENDS ?= 93b9a0f
+EQ_MENDS ?= 93b9a0f 3bde9f9
 EQ_CURRENT_RTL ?= $(EQ_RTL)
 EQ_RTL_RUN ?= build/eq/rtl
 EQ_RTL_WALL ?= 1800
@@ -87,8 +87,10 @@ rtl-equivalence:
 	set -e; run=$$(realpath $(EQ_RTL_RUN)); \
 	for file in $$(git ls-tree --name-only $(EQ_FROZEN) rtl/); do \
 	  git show $(EQ_FROZEN):$$file > $$run/frozen/$$(basename $$file); done; \
-	git diff $(EQ_MENDS)~1 $(EQ_MENDS) -- rtl/ | patch -s -p2 -d $$run/frozen > $$run/mends.log 2>&1 \
-	  || { echo "eqcheck: the repairs of $(EQ_MENDS) do not apply to $(EQ_FROZEN)"; cat $$run/mends.log; exit 1; }; \
+	for mend in $(EQ_MENDS); do \
+	  git diff $$mend~1 $$mend -- rtl/ | patch -s -p2 -d $$run/frozen >> $$run/mends.log 2>&1 \
+	    || { echo "eqcheck: the repairs of $$mend do not apply to $(EQ_FROZEN)"; cat $$run/mends.log; exit 1; }; \
+	done; \
 	cp $(EQ_CURRENT_RTL) $$run/current/; \
 	diff -ru $$run/frozen $$run/current > $$run/rtl.diff || true; \
 	for side in frozen current; do \

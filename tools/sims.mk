@@ -12,7 +12,7 @@ WRITE_NETLIST = openroad -no_init -exit
 
 # GATE CO-SIMULATION
 # The lane and framer of the frozen commit, with the functional repairs of
-# GATES_MENDS applied and their module names given the suffix _frozen, run
+# the commits in GATES_MENDS applied and their module names given the suffix _frozen, run
 # beside the present ones on one random stimulus. The
 # testbench stops at the first output or gated register that differs. The
 # seeds run one after another, each on one simulation and one build thread.
@@ -21,7 +21,7 @@ WRITE_NETLIST = openroad -no_init -exit
 # difference.
 GATES_DIR := build/gates
 GATES_COMMIT := b6f6d00
-GATES_MENDS := 93b9a0f
+GATES_MENDS := 93b9a0f 3bde9f9
 GATES_SEEDS := 1 2 3
 GATES_CYCLES := 300000
 GATES_BENCH := tests/gates/frd_gates_tb.sv
@@ -32,8 +32,12 @@ gates_sim = poppy sim -DFUNCTIONAL -nospecify --threads 1 --build-threads 1 --to
 $(GATES_DIR)/frozen/%_frozen.sv:
 	@mkdir -p $(dir $@)
 	@git show $(GATES_COMMIT):rtl/$*.sv > $@.base
-	@git diff $(GATES_MENDS)~1 $(GATES_MENDS) -- rtl/$*.sv | patch -s $@.base > $@.log 2>&1 \
-	  || { echo "gate-cosim: the repairs of $(GATES_MENDS) do not apply to rtl/$*.sv of $(GATES_COMMIT)"; cat $@.log; exit 1; }
+	@rm -f $@.log; for mend in $(GATES_MENDS); do \
+	  git diff $$mend~1 $$mend -- rtl/$*.sv > $@.diff; \
+	  test -s $@.diff || continue; \
+	  patch -s $@.base < $@.diff >> $@.log 2>&1 \
+	    || { echo "gate-cosim: the repairs of $$mend do not apply to rtl/$*.sv of $(GATES_COMMIT)"; cat $@.log; exit 1; }; \
+	done
 	@sed 's/^module $* /module $*_frozen /' $@.base > $@.part
 	@grep -q '^module $*_frozen ' $@.part || { echo "gate-cosim: no module $* in rtl/$*.sv of $(GATES_COMMIT)"; exit 1; }
 	@mv $@.part $@
