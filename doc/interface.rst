@@ -486,12 +486,17 @@ Memory BIST
 -----------
 
 MBIST_START starts a run unless one is requested or running, in which case it
-is ignored. The request reaches the core within 12 ``clk_core`` cycles and
-one ``jtag_tck`` cycle after Update-DR, and loads and resumes answer SLVERR
-from then on. ``jtag_tck`` may stop in Run-Test/Idle during a run. After a run
-in which it stood still, the TAP needs about three ``jtag_tck`` cycles before
-it can pass the next request on, which any scan to the next Update-DR gives. A start asked for while the core is in reset runs once the core
-leaves reset. A core reset during a run ends it, and a TAP reset does not. From the request on:
+is ignored; one whose Update-DR comes within three ``jtag_tck`` cycles of a
+run's end may be ignored or may start a run. The request reaches the core within 12 ``clk_core`` cycles and one
+``jtag_tck`` cycle after Update-DR, and loads and resumes answer SLVERR from
+then on. ``jtag_tck`` may stop in Run-Test/Idle during a run. After a run in
+which it stood still, the TAP needs about three ``jtag_tck`` cycles to finish
+the last handshake; an MBIST_START that comes meanwhile is kept and starts a
+run when the handshake ends. A start asked for while the core is in reset
+runs once the core leaves reset. A core reset during a run ends it, whether
+``jtag_tck`` runs or stands still, and no run starts after it until the next
+MBIST_START. A TAP reset does not end a run, and withdraws a start that has
+not yet reached the core. From the request on:
 
 - loads and resumes answer SLVERR; a load already accepted finishes
 - every lane is paused (its ``RUN`` bit cleared), the framer is parked, and
@@ -501,9 +506,10 @@ leaves reset. A core reset during a run ends it, and a TAP reset does not. From 
 - ``STATUS`` and MBIST_STATUS show done and the fail bits when the run ends.
   While a run is requested or running, ``STATUS`` bit 16 and MBIST_STATUS
   bit 29 are 1 and done, failed and the fail bits read 0, whatever an earlier
-  run left. MBIST_STATUS follows the core two or three ``jtag_tck`` cycles
-  late, and a capture at a start or an end shows the state just before it or
-  just after it, never a mix
+  run left. After a core reset, both show neither running nor done.
+  MBIST_STATUS follows the core two or three ``jtag_tck`` cycles late, and a
+  capture at a start, an end or a core reset shows the state just before it
+  or just after it, never a mix
 
 The lanes stay paused after BIST, because every word of every memory then
 holds zero, the background on which March C- ends. A run takes about 6,000
@@ -593,4 +599,27 @@ Revision 5 (release 2.1) has the register map and ``ID`` of revisions 2 to
    * - MBIST_STATUS captured as a run ends
      - can read neither running nor done
      - reads running or done
+
+Revision 6 (release 2.2) has the register map and ``ID`` of revisions 2 to
+5. It corrects three cases of the BIST start and status in which earlier
+revisions broke a rule above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - earlier revisions
+     - revision 6
+   * - a second MBIST_START Update-DR a few ``jtag_tck`` cycles after the
+       first, ``jtag_tck`` then stopped until the run has ended
+     - revision 5 starts a second run once ``jtag_tck`` runs again;
+       revisions 1 to 4 run once
+     - one run
+   * - core reset during a run with ``jtag_tck`` stopped since its
+       MBIST_START
+     - the run starts again after the reset (revisions 1 to 5)
+     - no run until the next MBIST_START
+   * - MBIST_STATUS captured as a core reset follows a finished run
+     - revision 5 can read running; revisions 1 to 4 read done or neither
+     - reads done or neither
 

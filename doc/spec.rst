@@ -488,7 +488,8 @@ Entry and exit run in ``frd_mbist_ctrl``:
    their bank requests and restart their frame counts at 0, and the framer, seeing them fall, abandons any drain
    and drops its acknowledges. Wait until every lane sees its banks free.
 7. Release the framer park and record done and the pass or fail of each macro.
-   The fail bits of a run hold until the next run records its own.
+   The fail bits of a run hold until the next run records its own, through a
+   core reset as well; they are read only while done is high.
 
 No ``tc_valid`` or ``fr_valid`` is raised during BIST.
 The framer abandons a drain whenever the synchronized request of the bank
@@ -629,25 +630,44 @@ two-flop synchronizer:
 - BIST park request (core to framer) and acknowledge (framer to core)
 - the framer's status bits into the register block
 - the BIST start request (TAP to core) and its acknowledge (core to TAP),
-  and the BIST status bits started and done (core to TAP); the pass and fail
-  bits are qualified by the synchronized done
+  the three BIST status levels (core to TAP), and the TAP reset (into the
+  core, where it clears the status levels); the pass and fail bits are
+  qualified by the done that the TAP reads from the levels
 
 The BIST start is a four-phase handshake on ``jtag_tck``. The TAP raises the
-request at Update-DR and holds it until it sees the acknowledge, which is the
-core's synchronized copy of the request. It raises the next request only after
-the acknowledge has fallen, and an Update-DR that comes while the last
-handshake finishes is kept until then. The core starts a run on each rising
-edge of its synchronized request while it is idle. A run therefore needs no
-``jtag_tck`` edge while it goes on, and a host may stop the clock in
-Run-Test/Idle.
+request at Update-DR and holds it until it sees the acknowledge, then drops
+it, and raises the next request only after the acknowledge has fallen. The
+acknowledge is the core's seen copy of its synchronized request. The copy
+follows the request only while the core is out of reset, and neither it nor
+the request's synchronizer is cleared by a core reset. The core starts a run
+when the synchronized request is high and the copy low while it is idle; a
+request that comes while a run goes on is acknowledged and ignored. A request
+that a run has taken therefore stays taken through a core reset while the
+TAP still holds it, and one raised during a core reset is taken when the
+reset ends. A run needs no ``jtag_tck`` edge while it goes on, and a host may
+stop the clock in Run-Test/Idle.
 
-The status crosses as two levels that never change on the same core edge.
-Started rises at the first run after a core reset and stays high. Done falls
-at each start and rises at each end, and the fail bits change only while done
-is low. The TAP shows running as started and not done. A capture then shows
-either the state before the edge or the state after it, so it never reads
-neither running nor done once a run has started, and a capture that shows done
-shows the fail bits of the run that ended.
+The TAP ignores an Update-DR while its request is up, and while the
+acknowledge is up and the status shows running. One that comes while the
+acknowledge is up and the status shows done or neither, which follows a run
+during which ``jtag_tck`` stood still, is kept until the acknowledge falls
+and then raised. Any other Update-DR raises the request at once.
+
+The status crosses as three levels, of which one changes at each change of
+the core's started and done: the first when started changes alone, the second
+when done changes alone, and the third when both change, which a core reset
+after a finished run does. The TAP reads started as the first level xor the
+third and done as the second xor the third, and shows running as started and
+not done. Started rises at the first run after a core reset and stays high,
+done falls at each start and rises at each end, and both clear on the
+synchronized core reset. The levels follow them one core cycle later. While
+the TAP is in reset the levels are held at zero, and they take the core's
+state again within four core cycles of its release. The fail bits and failed
+change only while done is low, and a core reset leaves them. A capture
+therefore shows either the state before a change or the state after it: it
+never reads neither running nor done once a run has started, never reads
+running after a core reset that follows a finished run, and a capture that
+shows done shows the fail bits of the run that ended.
 
 Resets
 ------
@@ -701,7 +721,10 @@ What each reset does alone:
 
 - ``rst_core_n`` clears the lanes (paused, counters zero, frame counts zero,
   bank requests low), the register block, the BIST sequencer and engines.
-  ``axi_aclk`` stops while it is low. The lanes' bank requests fall with
+  A BIST run stops. Started and done clear on the synchronized reset, and the
+  BIST start request's synchronizer, its seen copy and the fail bits are kept
+  (section Crossings), so a request that a run has taken does not start
+  another run after the reset. ``axi_aclk`` stops while it is low. The lanes' bank requests fall with
   the reset. The framer sees them fall through its synchronizers, finishes
   the word on its port, abandons the drain and drops its acknowledges. Its
   busy bit for the lane falls once the abandoned drain's reads have landed.
@@ -712,7 +735,8 @@ What each reset does alone:
   an unfinished drain are lost. Every bank that a lane still requests is
   drained again from its first word once the framer leaves reset. Lanes keep
   running and a frame that ends meanwhile may overrun.
-- ``jtag_trst_n`` clears the TAP to Test-Logic-Reset with IDCODE selected. A
+- ``jtag_trst_n`` clears the TAP to Test-Logic-Reset with IDCODE selected,
+  and withdraws a BIST start request that the core has not yet taken. A
   BIST run that has started goes on, and its result stays readable through
   the register block.
 
@@ -837,6 +861,12 @@ Revisions
        refusal during BIST, the BIST start handshake and the BIST status
        crossing), with a new layout on the same outline, pins and supply
        taps
+   * - 6
+     - 2.2
+     - three RTL repairs in the BIST start and status logic (a start that
+       comes during a run, a core reset while ``jtag_tck`` stands still, the
+       status at a core reset), with a new layout on the same outline, pins
+       and supply taps
 
 Revision 3 differs from revision 2 in the layout and the clock gates alone. Its RTL is revision
 2's change folded into the source, with every indexed read bounded to its
@@ -845,6 +875,7 @@ access or sample produces, so no register and no port behaves otherwise. The
 clock gates of release 1.3 change no register's value in any cycle. Revision
 4 changes no RTL. Revision 5 changes the framer, the register block, the TAP
 and the BIST sequencer where they broke a rule of this specification or of the
-interface, and nothing else. The interface's Revisions section gives the
+interface, and nothing else. Revision 6 changes the TAP and the BIST
+sequencer in the same way. The interface's Revisions section gives the
 differences that software sees.
 
