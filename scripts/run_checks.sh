@@ -45,6 +45,7 @@ step gate-cosim make gate-cosim
 step gate-cosim-fault make gate-cosim-fault
 step bist-status make bist-status
 step bist-status-fault make bist-status-fault
+step bist-status-reset-fault make bist-status-reset-fault
 step rtl-equivalence make rtl-equivalence
 step rtl-equivalence-fault make rtl-equivalence-fault
 step flow make "$FLOW_TARGET"

@@ -62,6 +62,7 @@ run gate-cosim make gate-cosim
 run gate-cosim-fault make gate-cosim-fault
 run bist-status make bist-status
 run bist-status-fault make bist-status-fault
+run bist-status-reset-fault make bist-status-reset-fault
 run rtl-equivalence make rtl-equivalence
 run rtl-equivalence-fault make rtl-equivalence-fault
 

@@ -63,6 +63,30 @@ class frd_tap_driver;
     move(0);
   endtask
 
+  // Data scans from Run-Test/Idle, each after the first entered from the Update-DR before it through Select-DR,
+  // the last back to Run-Test/Idle. updates holds the rising edge into each Update-DR.
+  task automatic shift_dr_chain(int length, bit [63:0] data [$], output bit [63:0] captured [$],
+                                output realtime updates [$]);
+    bit tdo;
+    captured.delete();
+    updates.delete();
+    move(1);
+    foreach (data[k]) begin
+      bit [63:0] word = 0;
+      move(0);
+      move(0);
+      for (int i = 0; i < length; i++) begin
+        clock(i == length - 1, data[k][i], tdo);
+        word[i] = tdo;
+      end
+      captured.push_back(word);
+      move(1);
+      update_time = $realtime;
+      updates.push_back(update_time);
+      move(k < data.size() - 1);
+    end
+  endtask
+
   // A scan from Run-Test/Idle that leaves Shift through Exit1 into Pause before each bit listed in breaks
   // (0 leaves Capture straight for Exit1), stays in Pause for pause_cycles, and comes back through Exit2. With
   // end_paused the scan also pauses after its last bit and goes to Update from Exit2.

@@ -212,7 +212,7 @@ module frd_tb;
   initial begin
     longint limits [string] = '{"workload": 400, "registers": 1000, "lanes": 700, "ramp": 200, "framer": 300,
                                 "bist": 2000, "reset_core": 1200, "reset_fr": 700, "reset_min": 300,
-                                "bank_order": 500, "bist_run_write": 400, "bist_tck_stop": 400};
+                                "bank_order": 500, "bist_run_write": 400, "bist_tck_stop": 700};
     #1;
     if (limits.exists(test_name))
       watchdog_us = limits[test_name];

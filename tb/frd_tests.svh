@@ -1801,6 +1801,255 @@ class frd_tests;
 
     env.tap.restart_tck();
     check_mbist_status(32'h4000_0000);
+
+    tck_stop_second_start();
+    tck_stop_core_reset();
+    tck_stop_start_in_reset();
+  endtask
+
+  // SECOND START DURING A RUN
+  // From the Update-DR of MBIST_START the TAP goes straight on to a second data scan with a 1, and leaves its
+  // Update-DR five jtag_tck edges after the first. The run is running by then, so the second start must be
+  // ignored, both with jtag_tck stopped in Run-Test/Idle until the run has ended and with jtag_tck running on.
+  task automatic tck_stop_second_start();
+    string names [2] = '{"two starts 5 jtag_tck edges apart, TCK stopped after the second",
+                         "two starts 5 jtag_tck edges apart, TCK running"};
+    bit [3:0] captured_ir;
+
+    foreach (names[variant]) begin
+      bit [63:0] data [$] = '{64'h1, 64'h1};
+      bit [63:0] captured [$];
+      realtime updates [$];
+      longint request_edge;
+      bit [31:0] value;
+      bit [31:0] word;
+      bit started;
+
+      env.tap.shift_ir(4'b1000, captured_ir);
+      request_edge = clocks.core_edge;
+      bist_requested(request_edge);
+      env.tap.shift_dr_chain(1, data, captured, updates);
+      if (variant == 0)
+        env.tap.stop_tck(0);
+      expect_bist_start(names[variant], updates[0], value, started);
+      if (!started)
+        return;
+      finish_bist(names[variant], request_edge);
+
+      // no second run, also once TCK runs again
+      load_witness(names[variant], 0, 7, word);
+      env.tap.restart_tck();
+      fork
+        begin
+          env.tap.idle(8);
+          expect_mbist_capture($sformatf("%s: MBIST_STATUS after the run", names[variant]), 32'h4000_0000);
+        end
+        expect_no_bist(names[variant], 2000);
+      join
+      check_witness(names[variant], 0, 7, word);
+    end
+  endtask
+
+  // CORE RESET IN A RUN WITH TCK STOPPED
+  // jtag_tck stops at the edge from Update-DR, so the TAP still holds its request when rst_core_n cuts the run
+  // short. No run may follow until the next MBIST_START, neither while jtag_tck stands still nor once it runs
+  // again. The next start must then run as usual.
+  task automatic tck_stop_core_reset();
+    string name = "core reset in a run, TCK stopped";
+    string next_name = "first start after a core reset in a run";
+    int delay = $urandom_range(100, 4000);
+    int length = $urandom_range(16, 24);
+    bit [3:0] captured_ir;
+    bit [63:0] captured;
+    longint request_edge;
+    bit [31:0] value;
+    bit [31:0] word;
+    bit started;
+
+    env.tap.shift_ir(4'b1000, captured_ir);
+    env.tap.shift_dr(1, 64'h1, captured);
+    request_edge = clocks.core_edge;
+    bist_requested(request_edge);
+    env.tap.stop_tck(0);
+    expect_bist_start(name, env.tap.update_time, value, started);
+    if (!started)
+      return;
+
+    // The reset ends the run, so the model forgets what the run had written.
+    frd_report::note($sformatf("%s: rst_core_n low for %0d clk_core cycles, %0d cycles after STATUS showed the run",
+                               name, length, delay));
+    env.core_cycles(delay);
+    pulse_core_reset(length);
+    forget_memories(0);
+    load_witness(name, 1, 9, word);
+    expect_no_bist($sformatf("%s, TCK still stopped", name), 8000);
+
+    env.tap.restart_tck();
+    fork
+      begin
+        env.tap.idle(8);
+        expect_mbist_capture($sformatf("%s: MBIST_STATUS once TCK runs again", name), 32'h0000_0000);
+      end
+      expect_no_bist($sformatf("%s, TCK running again", name), 2000);
+    join
+    check_witness(name, 1, 9, word);
+
+    // the next start runs
+    env.tap.shift_ir(4'b1000, captured_ir);
+    env.tap.shift_dr(1, 64'h1, captured);
+    request_edge = clocks.core_edge;
+    bist_requested(request_edge);
+    expect_bist_start(next_name, env.tap.update_time, value, started);
+    if (!started)
+      return;
+    finish_bist(next_name, request_edge);
+    expect_mbist_capture($sformatf("%s: MBIST_STATUS after the run", next_name), 32'h4000_0000);
+  endtask
+
+  // START DURING A CORE RESET
+  // The Update-DR of MBIST_START comes while rst_core_n is low, and jtag_tck stops at the edge from it. The run
+  // starts once the core leaves reset and runs exactly once, also after jtag_tck runs again. The reset is long
+  // enough to hold the whole data scan.
+  task automatic tck_stop_start_in_reset();
+    string name = "start during a core reset, TCK stopped";
+    bit [3:0] captured_ir;
+    bit [63:0] captured;
+    realtime release_time;
+    longint request_edge;
+    bit [31:0] value;
+    bit [31:0] word;
+    bit started;
+    bit update_in_reset;
+
+    env.tap.shift_ir(4'b1000, captured_ir);
+    fork
+      pulse_core_reset(48);
+      begin
+        @(negedge clocks.rst_core_n);
+        env.tap.shift_dr(1, 64'h1, captured);
+        env.tap.stop_tck(0);
+        update_in_reset = !clocks.rst_core_n;
+        request_edge = clocks.core_edge;
+        bist_requested(request_edge);
+        if (update_in_reset)
+          @(posedge clocks.rst_core_n);
+        release_time = $realtime;
+      end
+    join
+    if (!update_in_reset)
+      frd_report::fail($sformatf("bench: %s: rst_core_n rose before the edge from Update-DR", name));
+    expect_bist_after_reset(name, release_time, value, started);
+    if (!started)
+      return;
+    finish_bist(name, request_edge);
+
+    load_witness(name, 2, 11, word);
+    env.tap.restart_tck();
+    fork
+      begin
+        env.tap.idle(8);
+        expect_mbist_capture($sformatf("%s: MBIST_STATUS after the run", name), 32'h4000_0000);
+      end
+      expect_no_bist($sformatf("%s, after the run", name), 2000);
+    join
+    check_witness(name, 2, 11, word);
+  endtask
+
+  function void expect_word(string what, bit [31:0] seen, bit [31:0] expected);
+    if (seen != expected)
+      frd_report::fail($sformatf("%s: %h, expected %h", what, seen, expected));
+  endfunction
+
+  task automatic expect_mbist_capture(string what, bit [31:0] expected);
+    bit [3:0] captured_ir;
+    bit [63:0] captured;
+    env.tap.shift_ir(4'b1001, captured_ir);
+    env.tap.shift_dr(32, 64'h0, captured);
+    expect_word(what, captured[31:0], expected);
+  endtask
+
+  // The end of a run: STATUS and BIST_FAIL are checked, and the model takes the March pattern.
+  task automatic finish_bist(string name, longint request_edge);
+    bit [31:0] value;
+    env.peek(12'h014, value);
+    while (value[16] && clocks.core_edge < request_edge + 12000) begin
+      env.core_cycles(40);
+      env.peek(12'h014, value);
+    end
+    if (value[16]) begin
+      frd_report::fail($sformatf("%s: memory BIST not done 12000 clk_core cycles after the request", name));
+      return;
+    end
+    frd_report::note($sformatf("%s: memory BIST done %0d clk_core cycles after the request", name,
+                               clocks.core_edge - request_edge));
+    expect_word($sformatf("%s: STATUS after the run", name), value, 32'h0002_003F);
+    env.model.bist_finished(clocks.core_edge, 0);
+    env.model.march_pattern();
+    env.scoreboard.run_bits = 0;
+    env.framer_monitor.bist_done();
+    env.peek(12'h018, value);
+    expect_word($sformatf("%s: BIST_FAIL after the run", name), value, 0);
+  endtask
+
+  // STATUS is read every 40 clk_core cycles over the given span and must never show BIST requested. A run that
+  // starts anyway is reported, waited out and taken into the model, so that the later steps start from a
+  // finished run.
+  task automatic expect_no_bist(string name, int cycles);
+    longint first_edge = clocks.core_edge;
+    bit [31:0] value;
+    bit seen = 0;
+    while (!seen && clocks.core_edge < first_edge + cycles) begin
+      env.peek(12'h014, value);
+      seen = value[16];
+      if (!seen)
+        env.core_cycles(40);
+    end
+    if (seen) begin
+      longint edge_index = clocks.core_edge;
+      frd_report::fail($sformatf("%s: STATUS %h %0d clk_core cycles into a stretch with no MBIST_START, expected bit 16 (BIST requested) low for %0d cycles",
+                                 name, value, edge_index - first_edge, cycles));
+      bist_requested(edge_index);
+      finish_bist($sformatf("%s, run with no MBIST_START", name), edge_index);
+    end
+  endtask
+
+  // A start asked for in a core reset must show within the bound of a start, counted from the release.
+  task automatic expect_bist_after_reset(string name, realtime release_time, output bit [31:0] value, output bit started);
+    realtime deadline = release_time + 40.0 + 12 * clocks.core_period;
+    realtime accept_time = 0;
+    started = 0;
+    while (!started && accept_time <= deadline) begin
+      frd_axi_txn txn = new(AXI_READ, 12'h014);
+      env.send(txn);
+      accept_time = clocks.tick_edge_time - (clocks.tick_edge - txn.accept_edge) * clocks.core_period;
+      value = txn.rdata;
+      started = value[16];
+    end
+    if (!started)
+      frd_report::fail($sformatf("%s: STATUS %h at a read %0.1f clk_core cycles after rst_core_n rose, expected bit 16 (BIST requested) within 12 clk_core cycles and one jtag_tck cycle",
+                                 name, value, (accept_time - release_time) / clocks.core_period));
+    else
+      frd_report::note($sformatf("%s: BIST requested at a read %0.1f clk_core cycles after rst_core_n rose", name,
+                                 (accept_time - release_time) / clocks.core_period));
+  endtask
+
+  // A loop-state word is loaded while no BIST runs and read back later, to show that no run has cleared it.
+  task automatic load_witness(string name, int lane, int channel, output bit [31:0] word);
+    bit [1:0] resp;
+    word = $urandom() | 32'h1;
+    env.poke(12'h020, env.load_address(lane, 1, channel));
+    env.write(12'h024, word, resp);
+    expect_equal($sformatf("%s: response of a load with no BIST", name), resp, 0);
+  endtask
+
+  task automatic check_witness(string name, int lane, int channel, bit [31:0] word);
+    bit [31:0] value;
+    bit [1:0] resp;
+    env.poke(12'h020, env.load_address(lane, 1, channel));
+    env.read(12'h024, value, resp);
+    if (resp != 0 || value != word)
+      frd_report::fail($sformatf("%s: lane %0d state A channel %0d read back as %h with response %0d, expected %h with OKAY (0)",
+                                 name, lane, channel, value, resp, word));
   endtask
 
   // STATUS is read until it shows BIST requested, which must hold for every read accepted later than 12 clk_core

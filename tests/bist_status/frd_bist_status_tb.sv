@@ -1,4 +1,4 @@
-// MBIST_STATUS captures while the TAP's done synchronizer resolves one jtag_tck cycle late.
+// MBIST_STATUS captures while a status synchronizer of the TAP resolves one jtag_tck cycle late.
 `timescale 1ns / 1ps
 
 module frd_bist_status_tb;
@@ -291,6 +291,341 @@ module frd_bist_status_tb;
     end
   endfunction
 
+  // CORE RESET AFTER A RUN
+  // After the three runs, each status synchronizer of the TAP is held one jtag_tck cycle late in turn, and
+  // rst_core_n falls after a finished run while MBIST_STATUS is captured scan after scan. Each placement of the
+  // fall is run twice. The probe pass records the edges at which the held synchronizer's first flop changed, and
+  // the aimed pass repeats its run and reset from an Update-DR of the same parity with a capture two edges after
+  // each of those changes.
+  typedef enum int {SYNC_NONE, SYNC_STARTED, SYNC_CLEARED, SYNC_DONE} sync_t;
+
+  localparam int      PLACEMENTS       = 4;
+  localparam int      FALL_OFFSET [PLACEMENTS] = '{3, 2, 4, 1};                // edges from the fall to the next capture
+  localparam bit      FALL_ODD [PLACEMENTS]    = '{1'b0, 1'b1, 1'b0, 1'b1};    // fall after an edge of odd distance to Update-DR
+  localparam realtime FALL_DELAY [PLACEMENTS]  = '{1.5, 12.5, 31.5, 33.5};     // ns after that edge
+  localparam bit      FALL_FAULT [PLACEMENTS]  = '{1'b0, 1'b1, 1'b0, 1'b1};    // run with FAULT_MAP before the reset
+  localparam int      DONE_CAPTURES    = 2;            // captures of done before the probe places the fall
+  localparam int      NEITHER_CAPTURES = 3;            // captures of neither after the reset that end a pass
+  localparam int      RESET_TIMEOUT    = 400;          // jtag_tck cycles past RUN_TIMEOUT for the reset's captures
+
+`ifdef STATUS_TB_RUNNING_SYNC
+  `define STATUS_TB_STARTED_SYNC dut.u_tap.u_running_sync
+  `define STATUS_TB_NO_CLEARED_SYNC
+`else
+  `define STATUS_TB_STARTED_SYNC dut.u_tap.u_started_sync
+`endif
+
+  function automatic string sync_name(input sync_t sync);
+    case (sync)
+`ifdef STATUS_TB_RUNNING_SYNC
+      SYNC_STARTED: return "running";
+`else
+      SYNC_STARTED: return "started";
+`endif
+      SYNC_CLEARED: return "cleared";
+      SYNC_DONE:    return "done";
+      default:      return "no";
+    endcase
+  endfunction
+
+  // STATUS SYNCHRONIZER SKEW AT A CORE RESET
+  // The same hold as the done synchronizer's above, on the synchronizer that late_sync selects.
+  sync_t  late_sync = SYNC_NONE;
+  longint late_edges [$];                              // edges at which the held synchronizer's first flop changed
+  logic   held_started;
+  logic   held_cleared;
+  logic   held_reset_done;
+
+  always @(`STATUS_TB_STARTED_SYNC.meta) begin
+    if (late_sync == SYNC_STARTED) begin
+      late_edges.push_back(tck_edge);
+      held_started = `STATUS_TB_STARTED_SYNC.q;
+      force `STATUS_TB_STARTED_SYNC.q = held_started;
+      @(posedge jtag_tck);
+      @(negedge jtag_tck);
+      release `STATUS_TB_STARTED_SYNC.q;
+    end
+  end
+
+`ifndef STATUS_TB_NO_CLEARED_SYNC
+  always @(dut.u_tap.u_cleared_sync.meta) begin
+    if (late_sync == SYNC_CLEARED) begin
+      late_edges.push_back(tck_edge);
+      held_cleared = dut.u_tap.u_cleared_sync.q;
+      force dut.u_tap.u_cleared_sync.q = held_cleared;
+      @(posedge jtag_tck);
+      @(negedge jtag_tck);
+      release dut.u_tap.u_cleared_sync.q;
+    end
+  end
+`endif
+
+  always @(dut.u_tap.u_done_sync.meta) begin
+    if (late_sync == SYNC_DONE) begin
+      late_edges.push_back(tck_edge);
+      held_reset_done = dut.u_tap.u_done_sync.q;
+      force dut.u_tap.u_done_sync.q = held_reset_done;
+      @(posedge jtag_tck);
+      @(negedge jtag_tck);
+      release dut.u_tap.u_done_sync.q;
+    end
+  end
+
+  // CORE RESET
+  // The reset lasts its minimum and is timed from the jtag_tck edge alone, so the TAP host may scan across it.
+  bit reset_over = 1'b0;
+
+  task automatic core_reset(input longint fall_edge, input realtime delay);
+    while (tck_edge < fall_edge) begin
+      @(posedge jtag_tck);
+    end
+    #(delay);
+    rst_core_n = 1'b0;
+    repeat (CORE_RESET) @(posedge clk_core);
+    @(negedge clk_core) rst_core_n = 1'b1;
+    reset_over = 1'b1;
+  endtask
+
+  // CAPTURES AROUND A CORE RESET
+  // A capture shows this run's running, then its done with its own fail bits, then neither once the reset is
+  // seen. Running after the run ended, or done or running after neither, is a mix of the two sides of a change.
+  function automatic void check_reset_capture(input string where, input logic [31:0] status, input bit after_fall,
+                                              input logic [23:0] map, inout bit running_seen, inout bit done_seen,
+                                              inout bit neither_seen);
+    if ($isunknown(status)) begin
+      fail($sformatf("%s: MBIST_STATUS %b unknown", where, status));
+      return;
+    end
+    if (status[29] && status[30]) begin
+      fail($sformatf("%s: MBIST_STATUS %h shows running and done", where, status));
+      return;
+    end
+    if (status[29]) begin
+      if (done_seen && after_fall) begin
+        fail($sformatf("%s: MBIST_STATUS %h shows running after the core reset that followed a finished run",
+                       where, status));
+      end else if (done_seen) begin
+        fail($sformatf("%s: MBIST_STATUS %h shows running again after the run ended", where, status));
+      end
+      running_seen = 1'b1;
+      return;
+    end
+    if (status[30]) begin
+      if (neither_seen) begin
+        fail($sformatf("%s: MBIST_STATUS %h shows done again after the core reset had shown neither", where, status));
+      end else if (!running_seen) begin
+        fail($sformatf("%s: MBIST_STATUS %h shows done before the run showed running", where, status));
+      end else begin
+        done_seen = 1'b1;
+        if (status[23:0] !== map || status[31] !== (map != '0)) begin
+          fail($sformatf("%s: MBIST_STATUS %h shows done with fail bits %06h and failed %b, expected those of the run that ended: %06h and %b",
+                         where, status, status[23:0], status[31], map, map != '0));
+        end
+      end
+      return;
+    end
+    if (after_fall) begin
+      neither_seen = 1'b1;
+    end else begin
+      fail($sformatf("%s: MBIST_STATUS %h shows neither running nor done before the core reset", where, status));
+    end
+  endfunction
+
+  int     run_captures_total;
+  int     resets_total = 0;
+  int     reset_captures = 0;
+  int     late_changes [SYNC_DONE + 1];                // changes within reach of a capture
+  int     late_read [SYNC_DONE + 1];
+  int     late_read_at_reset [SYNC_DONE + 1];
+  longint probe_update;
+  longint probe_fall;
+  longint probe_changes [$];                           // edges after Update-DR
+
+  task automatic reset_pass(input int placement, input bit aimed, output logic [31:0] status);
+    logic [31:0] captured;
+    logic [23:0] map;
+    longint      update;
+    longint      fall_edge = -1;
+    longint      capture_edge;
+    longint      first_capture;
+    longint      window;
+    bit          running_seen = 1'b0;
+    bit          done_seen = 1'b0;
+    bit          done_before = 1'b0;
+    bit          neither_seen = 1'b0;
+    bit          after_fall;
+    bit          met;
+    int          first_change;
+    int          done_count = 0;
+    int          neither_count = 0;
+    int          captures = 0;
+    int          read = 0;
+    int          idle;
+    string       name = sync_name(late_sync);
+    string       pass;
+
+    resets_total++;
+    pass = $sformatf("core reset %0d (%s synchronizer late, %s)", resets_total, name, aimed ? "aimed" : "probe");
+    map = FALL_FAULT[placement] ? FAULT_MAP : '0;
+    if (FALL_FAULT[placement]) begin
+      force dut.gen_lane[2].u_lane.u_state_b_ram.u_macro.B_DOUT[13] = 1'b1;
+    end
+
+    // run from an even Update-DR
+    shift_ir(MBIST_START);
+    if ((tck_edge + UPDATE_EDGE) % PHASE_EDGES != 0) begin
+      tms_step(1'b0);
+    end
+    first_change = late_edges.size();
+    shift_dr(1, 32'h1, captured, update);
+    reset_over = 1'b0;
+    if (aimed) begin
+      fall_edge = update + probe_fall - probe_update;
+      foreach (probe_changes[k]) begin
+        targets.push_back(update + probe_changes[k] + 2);
+      end
+      fork
+        core_reset(fall_edge, FALL_DELAY[placement]);
+      join_none
+    end
+    shift_ir(MBIST_STATUS);
+
+    // back to back through the run and the reset
+    capture_edges.delete();
+    first_capture = tck_edge + CAPTURE_EDGE;
+    forever begin
+      capture_status(status, capture_edge);
+      captures++;
+      after_fall = fall_edge >= 0 && capture_edge > fall_edge;
+      check_reset_capture(after_fall ?
+                          $sformatf("%s, capture at edge %0d (%0d after the fall)", pass, capture_edge,
+                                    capture_edge - fall_edge) :
+                          $sformatf("%s, capture at edge %0d (%0d after Update-DR)", pass, capture_edge,
+                                    capture_edge - update),
+                          status, after_fall, map, running_seen, done_seen, neither_seen);
+      if (!after_fall && status[30] && done_seen) begin
+        done_before = 1'b1;
+        done_count++;
+      end
+      neither_count = (after_fall && status[31:29] == 3'b000) ? neither_count + 1 : 0;
+
+      // The next scan's capture edge sets the fall's edge, so idle cycles give the offset and the parity.
+      if (!aimed && fall_edge < 0 && (done_count >= DONE_CAPTURES || tck_edge > update + RUN_TIMEOUT)) begin
+        idle = 0;
+        while (idle + CAPTURE_EDGE < FALL_OFFSET[placement] ||
+               (tck_edge + idle + CAPTURE_EDGE - FALL_OFFSET[placement] - update) % PHASE_EDGES != FALL_ODD[placement]) begin
+          idle++;
+        end
+        fall_edge = tck_edge + idle + CAPTURE_EDGE - FALL_OFFSET[placement];
+        fork
+          core_reset(fall_edge, FALL_DELAY[placement]);
+        join_none
+        repeat (idle) tms_step(1'b0);
+      end
+
+      if (reset_over && neither_count >= NEITHER_CAPTURES && targets.size() == 0) begin
+        break;
+      end
+      if (tck_edge > update + RUN_TIMEOUT + RESET_TIMEOUT) begin
+        fail($sformatf("%s: MBIST_STATUS %h, not neither %0d jtag_tck cycles after Update-DR", pass, status,
+                       RUN_TIMEOUT + RESET_TIMEOUT));
+        wait (reset_over);
+        break;
+      end
+    end
+    targets.delete();
+    reset_captures += captures;
+    if (!done_before) begin
+      fail($sformatf("%s: no capture showed done before rst_core_n fell", pass));
+    end
+    if (FALL_FAULT[placement]) begin
+      release dut.gen_lane[2].u_lane.u_state_b_ram.u_macro.B_DOUT[13];
+    end
+
+    // late outputs
+    if (!aimed) begin
+      probe_changes.delete();
+    end
+    for (int index = first_change; index < late_edges.size(); index++) begin
+      window = late_edges[index] + 2;
+      met = 1'b0;
+      foreach (capture_edges[k]) begin
+        met |= capture_edges[k] == window;
+      end
+      if (!aimed) begin
+        probe_changes.push_back(late_edges[index] - update);
+      end
+      if (window >= first_capture && window <= capture_edges[$]) begin
+        late_changes[late_sync]++;
+      end
+      if (met) begin
+        read++;
+        late_read[late_sync]++;
+        if (window > fall_edge) begin
+          late_read_at_reset[late_sync]++;
+          $display("%s: capture at edge %0d read the late %s output (%0d after the fall)", pass, window, name,
+                   window - fall_edge);
+        end else begin
+          $display("%s: capture at edge %0d read the late %s output (%0d after Update-DR)", pass, window, name,
+                   window - update);
+        end
+      end else if (aimed && window >= first_capture && window <= capture_edges[$]) begin
+        fail($sformatf("%s: no capture at edge %0d, two edges after the %s synchronizer changed", pass, window, name));
+      end
+    end
+    if (!aimed) begin
+      probe_update = update;
+      probe_fall = fall_edge;
+    end
+    $display("%s: Update-DR at edge %0d, rst_core_n fell %0.1f ns after edge %0d, %0d captures, %0d late %s outputs read, last MBIST_STATUS %h",
+             pass, update, FALL_DELAY[placement], fall_edge, captures, read, name, status);
+  endtask
+
+  function automatic string late_summary();
+    string text;
+    text = $sformatf("%s %0d (%0d)", sync_name(SYNC_STARTED), late_read[SYNC_STARTED], late_read_at_reset[SYNC_STARTED]);
+`ifndef STATUS_TB_NO_CLEARED_SYNC
+    text = {text, $sformatf(", cleared %0d (%0d)", late_read[SYNC_CLEARED], late_read_at_reset[SYNC_CLEARED])};
+`endif
+    text = {text, $sformatf(", done %0d (%0d)", late_read[SYNC_DONE], late_read_at_reset[SYNC_DONE])};
+    return text;
+  endfunction
+
+  task automatic reset_after_runs();
+    sync_t       syncs [$];
+    logic [31:0] status;
+    int          read_at_reset = 0;
+
+    skew_on = 1'b0;
+    syncs.push_back(SYNC_STARTED);
+`ifndef STATUS_TB_NO_CLEARED_SYNC
+    syncs.push_back(SYNC_CLEARED);
+`endif
+    syncs.push_back(SYNC_DONE);
+
+    foreach (syncs[s]) begin
+      late_sync = syncs[s];
+      for (int placement = 0; placement < PLACEMENTS; placement++) begin
+        reset_pass(placement, 1'b0, status);
+        reset_pass(placement, 1'b1, status);
+      end
+      late_sync = SYNC_NONE;
+      $display("%s synchronizer late: %0d changes within reach of a capture, %0d late outputs read, %0d of them after rst_core_n fell",
+               sync_name(syncs[s]), late_changes[syncs[s]], late_read[syncs[s]], late_read_at_reset[syncs[s]]);
+      if (late_changes[syncs[s]] != 0 && late_read[syncs[s]] == 0) begin
+        fail($sformatf("no capture read the late %s output", sync_name(syncs[s])));
+      end
+      read_at_reset += late_read_at_reset[syncs[s]];
+    end
+
+    if (read_at_reset == 0) begin
+      fail("no capture read a late synchronizer output after rst_core_n fell");
+    end
+    if (status[31:29] != 3'b000) begin
+      fail($sformatf("MBIST_STATUS %h at the end, expected neither running nor done", status));
+    end
+  endtask
+
   initial begin
     logic [31:0] status;
     logic [31:0] captured;
@@ -376,11 +711,15 @@ module frd_bist_status_tb;
     if (windows_met == 0) begin
       fail("no capture read the late done output");
     end
+    run_captures_total = captures_total;
+
+    reset_after_runs();
     if (errors != 0) begin
       $fatal(1, "MBIST_STATUS FAIL: %0d errors", errors);
     end
-    $display("MBIST_STATUS PASS: %0d captures in %0d runs, %0d late done outputs read, run %0d failed with map %06h",
-             captures_total, RUNS, windows_met, FAILING_RUN, FAULT_MAP);
+    $display("MBIST_STATUS PASS: %0d captures in %0d runs, %0d late done outputs read, run %0d failed with map %06h; %0d core resets after a finished run, %0d captures, late outputs read (after the fall): %s",
+             run_captures_total, RUNS, windows_met, FAILING_RUN, FAULT_MAP, resets_total, reset_captures,
+             late_summary());
     $finish;
   end
 
