@@ -79,12 +79,16 @@ gate-cosim-fault: $(GATES_FROZEN) $(GATES_BENCH) $(GATES_DIR)/fault/frd_lane.sv
 # BIST STATUS CAPTURE
 # The whole block's RTL with the kit's SRAM models, and a testbench that holds
 # the TAP's done synchronizer one jtag_tck cycle late after each change and
-# captures MBIST_STATUS scan after scan through three BIST runs.
+# captures MBIST_STATUS scan after scan through three BIST runs, then holds
+# each status synchronizer late in turn across core resets after a finished
+# run. Older RTL lacks some synchronizers: STATUS_TB_NO_CLEARED_SYNC leaves out
+# u_cleared_sync (release 2.1), and STATUS_TB_RUNNING_SYNC holds u_running_sync
+# in place of u_started_sync (the RTL before 93b9a0f).
 STATUS_DIR := build/bist_status
 STATUS_BENCH := tests/bist_status/frd_bist_status_tb.sv
 status_sim = poppy sim -DFUNCTIONAL -nospecify --threads 1 --build-threads 4 --top frd_bist_status_tb $(1)
 
-.PHONY: bist-status bist-status-fault
+.PHONY: bist-status bist-status-fault bist-status-reset-fault
 
 bist-status: $(STATUS_BENCH)
 	@mkdir -p $(STATUS_DIR)
@@ -107,11 +111,31 @@ bist-status-fault: $(STATUS_BENCH)
 	@for file in $$(git ls-tree --name-only $(STATUS_MENDS)~1 rtl/); do \
 	  git show $(STATUS_MENDS)~1:$$file > $(STATUS_DIR)/fault/$$file; done
 	@start=$$(date +%s); log=$(STATUS_DIR)/fault/bist_status.log; \
-	$(call status_sim,$(SIM_MODELS) $(STATUS_DIR)/fault/rtl/*.sv $(STATUS_BENCH)) > $$log 2>&1; \
+	$(call status_sim,-DSTATUS_TB_RUNNING_SYNC $(SIM_MODELS) $(STATUS_DIR)/fault/rtl/*.sv $(STATUS_BENCH)) > $$log 2>&1; \
 	if grep -q '^MBIST_STATUS FAIL .*shows neither running nor done' $$log; then \
 	  verdict="PASS, the RTL before $(STATUS_MENDS) fails as it must: $$(grep -m1 -o 'run [0-9]*, capture .*' $$log)"; \
 	else \
 	  verdict="FAIL, the RTL before $(STATUS_MENDS) showed no capture without running and done, log $$log"; \
 	fi; \
 	echo "bist-status-fault: $$verdict ($$(( $$(date +%s) - start )) s)"; \
+	case "$$verdict" in PASS*) ;; *) exit 1 ;; esac
+
+# The same testbench on the RTL before the status repair of STATUS_RESET_MENDS,
+# which clears started and done together on a core reset, must find a capture
+# that reads running after a core reset that followed a finished run.
+STATUS_RESET_MENDS := 3bde9f9
+STATUS_RESET_BEFORE := $(STATUS_RESET_MENDS)~1
+
+bist-status-reset-fault: $(STATUS_BENCH)
+	@rm -rf $(STATUS_DIR)/reset_fault; mkdir -p $(STATUS_DIR)/reset_fault/rtl
+	@for file in $$(git ls-tree --name-only $(STATUS_RESET_BEFORE) rtl/); do \
+	  git show $(STATUS_RESET_BEFORE):$$file > $(STATUS_DIR)/reset_fault/$$file; done
+	@start=$$(date +%s); log=$(STATUS_DIR)/reset_fault/bist_status.log; \
+	$(call status_sim,-DSTATUS_TB_NO_CLEARED_SYNC $(SIM_MODELS) $(STATUS_DIR)/reset_fault/rtl/*.sv $(STATUS_BENCH)) > $$log 2>&1; \
+	if grep -q '^MBIST_STATUS FAIL .*shows running after the core reset' $$log; then \
+	  verdict="PASS, the RTL of $(STATUS_RESET_BEFORE) fails as it must: $$(grep -m1 -o 'core reset [0-9]* .*shows running after.*' $$log)"; \
+	else \
+	  verdict="FAIL, the RTL of $(STATUS_RESET_BEFORE) showed no capture with running after a core reset, log $$log"; \
+	fi; \
+	echo "bist-status-reset-fault: $$verdict ($$(( $$(date +%s) - start )) s)"; \
 	case "$$verdict" in PASS*) ;; *) exit 1 ;; esac
