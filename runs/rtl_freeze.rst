@@ -198,3 +198,44 @@ proves them against revision 3's frozen RTL (b6f6d00) with the same four
 changes applied as a patch, taken from git by the make rule, and
 ``make gate-cosim`` runs the frozen lane and framer with the framer's change
 applied beside the present ones.
+
+Revision 6
+----------
+
+Revision 6 changes the RTL of the TAP and the BIST sequencer in three
+places, each where release 2.1 broke a rule of the interface (commit
+3bde9f9):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - fault
+     - change
+   * - TAP
+     - an Update-DR that came while the acknowledge of a running run was
+       still up was kept and raised after the handshake; with ``jtag_tck``
+       stopped until the run had ended it started a second run
+     - an Update-DR is ignored while the request is up, or while the
+       acknowledge is up and the status shows running; it is kept only
+       where the status shows done or neither
+   * - BIST sequencer
+     - the core reset cleared the request's synchronizer and edge detector
+       while the TAP, with ``jtag_tck`` stopped, still held the request, so
+       the run started again after the reset
+     - the synchronizer and its seen copy, now the acknowledge, are outside
+       the core reset, and the copy moves only while the core is out of
+       reset
+   * - BIST sequencer and TAP
+     - the core reset cleared started and done on one edge, so a capture
+       could read running after a finished run; it also cleared the fail
+       bits while the TAP could still show done
+     - the status crosses as three levels of which one moves at each
+       change; started and done clear on the synchronized core reset, and
+       the fail bits keep the last result through it
+
+The sequencer's state and its outputs to the lanes, the framer and the
+macros keep their asynchronous reset. ``make rtl-equivalence`` takes the
+repairs of 93b9a0f and 3bde9f9 in turn on revision 3's frozen RTL, and
+``make gate-cosim`` is unchanged, since neither commit touches the lane's
+clock gates.
