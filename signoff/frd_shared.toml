@@ -46,8 +46,8 @@ reason = "framer reset: asserted at once, released through the framer reset sync
 [[crossing]]
 scheme = "reset"
 from = ["jtag_trst_n"]
-to = ["u_clkrst.u_tck_reset_sync.held", "u_clkrst.u_tck_reset_sync.meta", "u_mbist.u_tap_reset_sync.meta"]
-reason = "TAP reset, released through its synchronizer on jtag_tck, and synchronized into the core for the synchronous clear of the BIST status levels"
+to = ["u_clkrst.u_tck_reset_sync.held", "u_clkrst.u_tck_reset_sync.meta"]
+reason = "TAP reset, released through its synchronizer on jtag_tck"
 
 [[crossing]]
 scheme = "qualified"
