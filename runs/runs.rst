@@ -322,3 +322,15 @@ Runs
      - 0
      - 2,037,586
      - release_2_1.rst
+   * - f8d82ac (release 2.2's layout, RTL of 3bde9f9)
+     - filled GDS; --record at f8d82ac: frd SIGNOFF FAIL, 28 passed, failed
+       crossings on one name of the list (fdd9e73); crossings alone then
+       13 of 13; frd_140 PARTIAL, open items listed; scripts all passed
+       but the command's verdict
+     - +0.694 (+0.161 at 140 MHz)
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 2,032,857
+     - release_2_2.rst

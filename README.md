@@ -13,35 +13,48 @@ blocks, so no flat timing across levels applies.
 
 ![frd: macros and Metal1 to Metal3](runs/frd_small.png)
 
-The layout of release 2.1 (revision 5, flow commit 5997b86), with Metal1 to
+The layout of release 2.2 (revision 6, flow scripts of 5997b86), with Metal1 to
 Metal3 alone: reference and loop-state A memories in the west column,
 loop-state B in the middle and the result memories in the east, six lane
 slices from south to north, and the lanes' buses running west to east
 between them. runs/final.png shows every layer.
 
-**Release 2.1 (revision 5) is commit 66d3514.** It is release 2.0's RTL with
-four repairs (93b9a0f), each where release 2.0 broke a rule of the
-specification or the interface: a lane's bank 0 now goes first when its two
-requests are seen together, a `RUN` write that sets no run bit answers OKAY
-as a BIST request lands, the BIST start is a four-phase handshake that needs
-no `jtag_tck` edge during a run, and MBIST_STATUS never reads neither running
-nor done once a run has started. It is laid out anew with release 2.0's flow
-against a 140 MHz core clock, with the spare cells placed against an exact
-bound of their distance (5997b86), and signed off at the specification's
-130 MHz. Outline, pin shapes and supply taps are release 1.1.1's, so release
-2.1 is a drop-in for releases 1.1.1 to 2.0 (doc/integration.rst, section
-Revision). The job's record is runs/release_2_1.rst.
+**Release 2.2 (revision 6) is the commit that records its sign-off
+(runs/release_2_2.rst).** It is release 2.1's RTL with three repairs in the
+TAP and the BIST sequencer (3bde9f9), each where release 2.1 broke a rule
+of the interface: an MBIST_START that comes while a run is running is
+ignored even when `jtag_tck` then stops until the run has ended, a core
+reset ends a run while `jtag_tck` stands still and no run follows it, and
+MBIST_STATUS reads done or neither, never running, across a core reset
+after a finished run. It is laid out anew with release 2.1's flow against a
+140 MHz core clock and signed off at the specification's 130 MHz. Outline,
+pin shapes and supply taps are release 1.1.1's, so release 2.2 is a drop-in
+for releases 1.1.1 to 2.1 (doc/integration.rst, section Revision).
 
-**The 140 MHz grade is not signed off.** The layout meets setup (+0.107 ns,
-7 ps over the target) and hold at 140 MHz, but three runs of the testbench
+**The 140 MHz grade is not signed off.** The layout meets setup (+0.161 ns,
+61 ps over the target) and hold at 140 MHz, but three runs of the testbench
 overrun the framer at that clock on any RTL and layout with these pins: the
 framer port moves one word per cycle of its 100 MHz clock, and a 2,100-cycle
 frame at 140 MHz leaves time for 1,500 of the 1,536 words that the lanes hand
 over. Those runs and the checks that repeat them stand in signoff/pending for
-`frd_140`. At 130 MHz the chip should integrate release 2.1; at 140 MHz no
+`frd_140`. At 130 MHz the chip should integrate release 2.2; at 140 MHz no
 release is signed off (doc/integration.rst, section Clock grades).
 
-Sign-off of release 2.1 with the installed tools at 8 threads:
+Sign-off of release 2.2 with the installed tools at 8 threads, on the
+layout that the flow built from 3bde9f9's RTL in the working checkout and a
+CI run of f8d82ac rebuilt in a clean clone to the same final DEF, byte for
+byte:
+
+- The figures in runs/signoff.csv come from `make signoff
+  SIGNOFF_ARGS=--record` in the working checkout at f8d82ac (148 min, beside
+  the CI run): "SIGNOFF FAIL frd: 28 passed; failed: crossings", on one
+  name of the crossing list that matched nothing (fdd9e73 removes it, and
+  crossings alone then passed 13 of 13 on the same layout); "SIGNOFF
+  PARTIAL frd_140: 12 passed", open items all listed; the project's
+  scripts all passed but for the sign-off command's verdict. The release
+  run in a clean clone follows in runs/release_2_2.rst.
+
+Sign-off of release 2.1 (66d3514), for comparison:
 
 - `make signoff SIGNOFF_ARGS=--release` in a clean clone of 66d3514, whose
   flow the CI run of 0df3c40 had built in that clone (every stage up to date
@@ -65,7 +78,8 @@ installed tools by one command, the earlier ones in a worktree under
 
 | release | revision | commit | rebuild | record |
 |---|---|---|---|---|
-| 2.1 | 5 (four RTL repairs, new layout) | 66d3514 | `make signoff` | runs/release_2_1.rst |
+| 2.2 | 6 (three BIST repairs, new layout) | the record commit of runs/release_2_2.rst | `make signoff` | runs/release_2_2.rst |
+| 2.1 | 5 (four RTL repairs, new layout) | 66d3514 | `make signoff` in a checkout of 66d3514 | runs/release_2_1.rst |
 | 2.0 | 4 (laid out for 140 MHz, signed off at 130 MHz) | cec78a5 | `make signoff` in a checkout of cec78a5 | runs/release_2_0.rst |
 | 1.3 | 3 (clock gates, input buffers at pins) | a0ee28c | `make signoff` in a checkout of a0ee28c | runs/release_1_3.rst |
 | 1.2.1 | 3 (second layout) | 279a6f2 | `make signoff` in a checkout of 279a6f2 | runs/release_1_2_1.rst |
@@ -73,61 +87,62 @@ installed tools by one command, the earlier ones in a worktree under
 | 1.1.1 | 2 (metal-only ECO of 1.0) | 7b5f5ec | `make release-1.1.1` | runs/release_1_1_1.rst |
 | 1.0 | 1 | 466bc14 | `make release-1.0` | runs/release.rst |
 
-The RTL was frozen for revision 3 at b6f6d00 and changed twice after it:
-for the clock gates of release 1.3, and for revision 5's four repairs
-(runs/rtl_freeze.rst, sections Revision 4 and Revision 5). The proof of the
+The RTL was frozen for revision 3 at b6f6d00 and changed three times after
+it: for the clock gates of release 1.3, for revision 5's four repairs and
+for revision 6's three (runs/rtl_freeze.rst, sections Revision 4 to
+Revision 6). The proof of the
 clock gates and the side-by-side testbench take b6f6d00 with the repairs
 applied as their reference.
 
-Release 2.1 needs no ECO. The metal-only ECO of revision 2 runs at its own
+Release 2.2 needs no ECO. The metal-only ECO of revision 2 runs at its own
 commit, 7b5f5ec (`make release-1.1.1`). `flow/eco.tcl`, an ECO round on a
 routed database, is used by no release, no make target and no CI step.
 
 ## Targets and results
 
 Revision 4's targets (signoff/frd.toml and signoff/frd_140.toml, sections
-REVISION 4 TARGETS), which revision 5 keeps, on the one layout of release
-2.1, against release 2.0. The figures are sign-off's from the record run of
-release 2.1's layout (0df3c40, runs/signoff.csv).
+REVISION 4 TARGETS), which revisions 5 and 6 keep, on the one layout of
+release 2.2, against release 2.1. The figures are sign-off's from the record
+run of release 2.2's layout (f8d82ac, runs/signoff.csv).
 
-| figure | release 2.0 | target at 130 MHz (`frd`) | target at 140 MHz (`frd_140`) | release 2.1 at 130 MHz | release 2.1 at 140 MHz | met |
+| figure | release 2.1 | target at 130 MHz (`frd`) | target at 140 MHz (`frd_140`) | release 2.2 at 130 MHz | release 2.2 at 140 MHz | met |
 |---|---|---|---|---|---|---|
-| setup slack, slow corner, every mode | +0.691 ns (+0.158 at 140 MHz) | at least +0.30 ns | at least +0.10 ns | +0.640 ns | +0.107 ns | both |
-| hold slack, every corner | +0.074 ns | at least +0.05 ns | at least +0.05 ns | +0.079 ns | +0.079 ns | both |
-| power at the workload's activity (estimate) | 153.76 mW | at most 156.7 mW | at most 167.5 mW | 154.84 mW | not measured: the workload run overruns | 130 MHz only |
+| setup slack, slow corner, every mode | +0.640 ns (+0.107 at 140 MHz) | at least +0.30 ns | at least +0.10 ns | +0.694 ns | +0.161 ns | both |
+| hold slack, every corner | +0.079 ns | at least +0.05 ns | at least +0.05 ns | +0.092 ns | +0.092 ns | both |
+| power at the workload's activity (estimate) | 154.84 mW | at most 156.7 mW | at most 167.5 mW | 155.24 mW | not measured: the workload run overruns | 130 MHz only |
 | throughput | 780 | at least 768 | at least 839 | 780 | not measured: the workload run overruns | 130 MHz only |
-| placed cells, without decap and fill | 123,800 | at most 128,000 | at most 128,000 | 124,359 | 124,359 | yes |
-| tie cells | 702 | at most 1,000 | at most 1,000 | 704 | 704 | yes |
-| cell area | 2,026,634 um2 | at most 2,070,000 um2 | at most 2,070,000 um2 | 2,037,586 um2 | 2,037,586 um2 | yes |
+| placed cells, without decap and fill | 124,359 | at most 128,000 | at most 128,000 | 124,057 | 124,057 | yes |
+| tie cells | 704 | at most 1,000 | at most 1,000 | 704 | 704 | yes |
+| cell area | 2,037,586 um2 | at most 2,070,000 um2 | at most 2,070,000 um2 | 2,032,857 um2 | 2,032,857 um2 | yes |
 | outline, pins, supply taps | release 1.1.1's | the same | the same | the same: 510 pins, 576 shapes, 10 taps | the same | yes |
 
 The requirements' targets, at the specification's 130 MHz, from the record
-run of release 2.1's layout (placed cells, decap and spares from its layout
+run of release 2.2's layout (placed cells, decap and spares from its layout
 figures):
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV | setup met in every mode | +0.640 ns worst setup slack (+0.107 ns at 140 MHz) | sign-off slack |
-| hold, slow, typical and fast | met in every mode | +0.079 ns worst hold slack | sign-off slack |
-| slew, capacitance, fanout; clock tree and port skew | met | met (28 of 28 electrical items, 39 of 39 clock items; port skew 0.196 ns at most) | sign-off electrical and clocks |
+| core clock, slow corner, 5% OCV | setup met in every mode | +0.694 ns worst setup slack (+0.161 ns at 140 MHz) | sign-off slack |
+| hold, slow, typical and fast | met in every mode | +0.092 ns worst hold slack | sign-off slack |
+| slew, capacitance, fanout; clock tree and port skew | met | met (28 of 28 electrical items, 39 of 39 clock items; port skew 0.431 ns at most, against 0.5) | sign-off electrical and clocks |
 | throughput | at least 768 M channel-samples/s | 780 | bench `test=workload` |
 | latency | at most 20 cycles, the same for every sample | 18 in every run, spread 0 | every bench run |
-| cells | about 105,000 as placed | 102,041 synthesized (sign-off's count, buffers and ties aside); 124,359 placed | sign-off size and layout figures |
+| cells | about 105,000 as placed | 102,032 synthesized (sign-off's count, buffers and ties aside); 124,057 placed | sign-off size and layout figures |
 | outline | 1.3:1, fixed at RTL freeze | 3,144.96 x 2,419.20 um, release 1.1.1's; 64.0% utilized | sign-off goals, flow figures |
-| static IR drop | 1.6% at the workload's power | VDD 0.70%, VSS 0.74% at 154.8 mW (estimate) | sign-off ir |
+| static IR drop | 1.6% at the workload's power | VDD 0.64%, VSS 0.69% at 155.2 mW (estimate) | sign-off ir |
 | antenna | none | none | sign-off antenna |
 | router DRC, opens, shorts | none | none | sign-off routing |
 | DRC of the filled GDS | clean, no waiver | clean, with the kit's extra rules | sign-off drc |
-| density | within rule on every layer | Activ 37.0%, GatPoly 19.9%, Metal1 to Metal5 39.8 to 50.6%, TopMetal1 36.3%; TopMetal2 is the chip's | own density check |
+| density | within rule on every layer | Activ 37.0%, GatPoly 19.9%, Metal1 to Metal5 39.9 to 50.9%, TopMetal1 36.5%; TopMetal2 is the chip's | own density check |
 | LVS of the filled GDS | clean | clean | sign-off lvs |
-| final netlist against the RTL | equal | own proof: equal, every compare point decided; sign-off: proved, but for the next states of 1,284 of 15,553 registers, covered by random runs | own equivalence and sign-off rtl |
+| final netlist against the RTL | equal | own proof: equal, every compare point decided; sign-off: proved, but for the next states of 1,284 of 15,560 registers, covered by random runs | own equivalence and sign-off rtl |
 | final netlist against the synthesized netlist | equal | equal | sign-off equiv |
 | gate-level simulation | every bench run on the netlist | 24 of 24 | sign-off gatesim |
 | decap | at least 4% of cell area | 4.51% | flow figures |
-| spare cells | 2% of cell area, within 250 um | 2.10%, no point of the core farther than 247.6 um (a bound at most 0.5 um above the distance) | own physical check |
+| spare cells | 2% of cell area, within 250 um | 2.10%, no point of the core farther than 248.0 um (a bound at most 0.5 um above the distance) | own physical check |
 | TopMetal2 | nothing drawn; TM2.bR | nothing drawn | own check |
 | scan, reset, BIST and TAP on the final netlist | chains shift, outputs known, faults found | pass: scan shift through all 16 chains, every control output known after reset, BIST and the TAP | own checks |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.7% and 97.8%; 28 of 30 and 17 of 20 | sign-off function checks |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.7% and 97.9%; 28 of 30 and 17 of 20 | sign-off function checks |
 
 Figures that rest on the SRAMs' typical Liberty (power, and with it the
 drop) are estimates.
@@ -138,10 +153,10 @@ drop) are estimates.
   reset_fr runs overrun the framer's bandwidth at 140 MHz (signoff/pending,
   rows `frd_140:`), and with them its gate-level runs, mutants, coverage,
   power, drop, and the power and throughput goals. Its timing is met, by
-  7 ps over the target: the worst path crosses the block from the register
-  block's load target to lane 0's load read data, driven at the lane by
-  small cells on long wires, and the flow reads it 51 ps better than
-  sign-off (runs/worst_paths.rst). The framer's limit is shown by arithmetic
+  61 ps over the target: the worst paths run inside lane 3's datapath, from
+  the second harmonic's angle register to its sine lookup, and the flow
+  reads the layout 43 ps better than sign-off (runs/worst_paths.rst). The
+  framer's limit is shown by arithmetic
   and by a scratch copy of the testbench with a 107.7 MHz framer clock run
   on release 2.0, in which every run passed at 140 MHz; that copy is no
   check of the project.
@@ -151,16 +166,24 @@ drop) are estimates.
   in that window, are checked by no bench. The bench is the project's own,
   since it holds a synchronizer late by a force inside the design, which
   the sign-off testbench may not do.
-- A core reset after a finished run clears started and done at once, so a
-  capture in the two or three `jtag_tck` cycles after it can read running
-  for a run that did not start. No bench covers this case.
-- The testbench's twelve runs take 41 to 49 s together on a loaded
-  machine, over the 40 s that sign-off asks for; sign-off notes it.
+- The status bench cannot reach the change of the started level at the
+  first start after a core reset either (its count of late outputs read is
+  0), for the same reason.
+- The testbench's twelve runs take 49 s together (the record run of release
+  2.2; the `bist_tck_stop` run grew from about 165 to 480 us of simulated
+  time), over the 40 s that sign-off asks for; sign-off notes it.
 - The shallow clock tree leaves no taps near the macros at the arrival that
-  their lead asks for, so 1,112 hold buffers stand in release 2.1 (461 in
-  release 1.3), most of them on macro inputs (runs/release_2_0.rst).
-- Sign-off's clock skew figure is 0.524 ns, since the port B registers of
-  the result memories are clocked late on purpose; port skew is 0.196 ns.
+  their lead asks for, so 617 hold buffers stand in release 2.2 (1,112 in
+  release 2.1, 461 in release 1.3), most of them on macro inputs
+  (runs/release_2_0.rst).
+- Sign-off's clock skew figure is 0.696 ns, since the port B registers of
+  the result memories are clocked late on purpose; port skew is 0.431 ns
+  at most (lane 0's framer read data registers on `clk_fr`, against a limit
+  of 0.5 ns), up from 0.196 ns in release 2.1.
+- The constraints' comment on the bound from the TAP's clock to the core's
+  (frd_common.sdc) still reads "BIST start toggle"; the bound also covers
+  the TAP reset's new crossing into the core. It was left so as not to
+  change the layout's inputs after the layout was built.
 - The Liberty views' check (`make view-check`) fails on the AXI4-Lite group
   at the slow and typical corners, 99 and 76 ps pessimistic against flat
   timing (the clock reconvergence credit between `axi_aclk` and the register
@@ -170,7 +193,7 @@ drop) are estimates.
   every gate opens while `test_mode` is 1 (doc/design_review.rst, row G5);
   the block has no ATPG run.
 - The proof of the gated RTL against the frozen RTL of revision 3 (with
-  revision 5's repairs applied to both) compares the two RTLs in a gate
+  the repairs of revisions 5 and 6 applied to both) compares the two RTLs in a gate
   form that synthesis lowers from each; the gated side's lowering left 212
   datapath compare points open in 3,600 s in release 1.3 and was not run
   again. The final netlist is proved against the RTL itself.
@@ -189,8 +212,8 @@ drop) are estimates.
   through the framer port.
 - Power and drop rest on the SRAMs' typical views and are estimates.
 - The flow reads the slow corner at 1.07 times its own extraction; on
-  release 2.1 sign-off read setup at 140 MHz 51 ps under the flow, on the
-  register block to lane path above.
+  release 2.2 sign-off read setup at 140 MHz 43 ps under the flow (+0.161
+  against +0.204 ns).
 
 ## Layout of the repository
 
@@ -204,7 +227,7 @@ drop) are estimates.
 | `tests/netlist/` | testbenches of the netlist runs |
 | `tests/equivalence/` | the equivalence proofs' fault cases: a wrong connection, a wrong clock gate enable |
 | `tests/gates/` | the side-by-side testbench of the frozen and gated lane and framer |
-| `tests/bist_status/` | the testbench of MBIST_STATUS captures with the TAP's done synchronizer held late |
+| `tests/bist_status/` | the testbench of MBIST_STATUS captures with the TAP's status synchronizers held late |
 | `tests/dropin/` | release 1.1.1's pins and supply taps, and the drop-in check's fault case: a moved pin |
 | `constraints/` | one SDC per mode (func, shift, bist) and grade (130 and 140 MHz), with a shared body for func and bist |
 | `flow/` | the flow's Tcl scripts, stage by stage, and the GDS merge and fill |
@@ -247,8 +270,8 @@ It runs the lock comparison, the model's tests, sign-off's function checks
 (design, bench, coverage, mutants) at 130 MHz, the testbench at 140 MHz
 (whose three overrunning runs are listed as open), the side-by-side testbench of the frozen
 and gated RTL and the proof of one against the other, each with its fault
-case, the MBIST_STATUS capture testbench and its run on the RTL before the
-repair, which must fail, the flow at full size to the filled GDS,
+case, the MBIST_STATUS capture testbench and its runs on the RTL before each
+of the two status repairs, which must fail, the flow at full size to the filled GDS,
 a check of the flow's last stage, the floorplan check, the early sign-off of
 the placed design, the equivalence proof of the final netlist and the same
 proof on a copy with a wrong connection, which must fail, the scan
@@ -259,8 +282,8 @@ drop-in check of the LEF view's pins and the supply taps against release
 leaves to `make signoff` the sign-off command on the layout and the density
 check. A
 step that fails while `signoff/pending` lists it is reported as open. A dry
-run of commit 0f23795 (a clone, `env -i` and an empty HOME, the machine
-otherwise idle) passed 22 of 22 steps in 42 min 48 s, 21 min 39 s of it the
-flow at 8 threads, over the 30 min aimed at; one of 0df3c40 beside the
-record run took 45 min 25 s. Both built a final DEF byte for byte that of
-the working checkout.
+run of commit f8d82ac (a clone, `env -i` and an empty HOME, beside the
+record run) passed 23 of 23 steps in 47 min 57 s, 24 min 17 s of it the
+flow at 8 threads, over the 30 min aimed at; one of 0f23795 on an otherwise
+idle machine took 42 min 48 s. Each built a final DEF byte for byte that of
+its working checkout.
