@@ -163,6 +163,33 @@ Sign-off
   cases, the status bench and both its fault cases, density), and the
   summary counted the sign-off command's verdict as the one failure.
 
+``make signoff SIGNOFF_ARGS=--release`` then ran in the CI run's clone,
+moved to 876a50e (the record commit; it differs from f8d82ac and fdd9e73 in
+the crossing list, runs/ and the README alone), with every stage up to date
+by content. In 65 min 13 s:
+
+- "SIGNOFF PASS frd: 29 passed", record 19 of 19, crossings 13 of 13. The
+  lock comparison is not applicable in a clone outside the working folder;
+  it passed (2 of 2) in the record run. Sign-off left the kit's extra DRC
+  rules out of this run ("the kit's extra rules were not run: this is a
+  release of over 10,000 cells"); they passed in the record run on the
+  working checkout's GDS, and KLayout's strmcmp finds the clone's GDS equal
+  to it;
+- "SIGNOFF PARTIAL frd_140: 12 passed; open: bench, coverage, mutants,
+  gatesim, power, ir, goals", every open item listed, record 15 of 15;
+- "signoff scripts: 0 failed".
+
+In the same clone ``make views`` stamped every view 876a50e (stage
+``final``; the LEF view, which the CI run's drop-in step had written at
+f8d82ac, was removed and written again), ``make view-check`` failed on
+``axi_`` at the slow and typical corners alone, 100 and 63 ps pessimistic
+(``view_check.rst``), and ``make dropin-check`` passed: 510 pins, 576
+shapes and 10 taps as in release 1.1.1.
+
+The CI dry run of f8d82ac (a clone, ``env -i``, empty HOME, beside the
+record run) passed 23 of 23 steps in 47 min 57 s, the flow 24 min 17 s of
+it, and built the working checkout's final DEF byte for byte.
+
 Before and after
 ----------------
 

@@ -322,11 +322,13 @@ Runs
      - 0
      - 2,037,586
      - release_2_1.rst
-   * - f8d82ac (release 2.2's layout, RTL of 3bde9f9)
+   * - 876a50e (release 2.2; layout of f8d82ac, RTL of 3bde9f9)
      - filled GDS; --record at f8d82ac: frd SIGNOFF FAIL, 28 passed, failed
        crossings on one name of the list (fdd9e73); crossings alone then
        13 of 13; frd_140 PARTIAL, open items listed; scripts all passed
-       but the command's verdict
+       but the command's verdict; then --release at 876a50e (frd SIGNOFF
+       PASS, 29 passed, record 19 of 19; frd_140 PARTIAL, open items
+       listed; scripts 0 failed)
      - +0.694 (+0.161 at 140 MHz)
      - 0
      - +0.092

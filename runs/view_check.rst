@@ -208,6 +208,20 @@ group agrees within 6 ps (``scan_`` setup at the slow corner).
     scan_  slow_1p08V_125C  frd_slow_1p08V_125C.lib  0.424       0.418   -0.006  -1.356     -1.356  -0.000  ok
     view check FAIL: 2 of 18 group figures beyond 50 ps or without a path (ns, slack)
 
+Release 2.2's views, written by ``make views`` in the release run's
+checkout (stamped 876a50e, stage ``final``), fail the check on ``axi_`` at
+the slow and typical corners alone, 100 and 63 ps pessimistic, and agree
+within 50 ps at the fast corner (42 ps on setup and on hold). Every other
+group agrees within 6 ps (``scan_`` setup at the slow corner).
+
+::
+
+    axi_   slow_1p08V_125C  frd_slow_1p08V_125C.lib  1.340       1.241   -0.100  0.583      0.483   -0.099  OFF
+    axi_   typ_1p20V_25C    frd_typ_1p20V_25C.lib    3.708       3.645   -0.063  0.332      0.269   -0.063  OFF
+    axi_   fast_1p32V_m40C  frd_fast_1p32V_m40C.lib  5.004       4.962   -0.042  0.179      0.137   -0.042  ok
+    scan_  slow_1p08V_125C  frd_slow_1p08V_125C.lib  -0.029      -0.036  -0.006  -1.252     -1.252  -0.000  ok
+    view check FAIL: 2 of 18 group figures beyond 50 ps or without a path (ns, slack)
+
 Open
 ----
 

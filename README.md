@@ -19,17 +19,17 @@ loop-state B in the middle and the result memories in the east, six lane
 slices from south to north, and the lanes' buses running west to east
 between them. runs/final.png shows every layer.
 
-**Release 2.2 (revision 6) is the commit that records its sign-off
-(runs/release_2_2.rst).** It is release 2.1's RTL with three repairs in the
-TAP and the BIST sequencer (3bde9f9), each where release 2.1 broke a rule
-of the interface: an MBIST_START that comes while a run is running is
+**Release 2.2 (revision 6) is commit 876a50e.** It is release 2.1's RTL
+with three repairs in the TAP and the BIST sequencer (3bde9f9), each where
+release 2.1 broke a rule of the interface: an MBIST_START that comes while a run is running is
 ignored even when `jtag_tck` then stops until the run has ended, a core
 reset ends a run while `jtag_tck` stands still and no run follows it, and
 MBIST_STATUS reads done or neither, never running, across a core reset
 after a finished run. It is laid out anew with release 2.1's flow against a
 140 MHz core clock and signed off at the specification's 130 MHz. Outline,
 pin shapes and supply taps are release 1.1.1's, so release 2.2 is a drop-in
-for releases 1.1.1 to 2.1 (doc/integration.rst, section Revision).
+for releases 1.1.1 to 2.1 (doc/integration.rst, section Revision). The
+job's record is runs/release_2_2.rst.
 
 **The 140 MHz grade is not signed off.** The layout meets setup (+0.161 ns,
 61 ps over the target) and hold at 140 MHz, but three runs of the testbench
@@ -45,14 +45,25 @@ layout that the flow built from 3bde9f9's RTL in the working checkout and a
 CI run of f8d82ac rebuilt in a clean clone to the same final DEF, byte for
 byte:
 
+- `make signoff SIGNOFF_ARGS=--release` in that clone, moved to 876a50e
+  (every stage up to date by content). 65 min 13 s at 8 threads:
+  **"SIGNOFF PASS frd: 29 passed"**, record 19 of 19 (lock not applicable
+  in a clone outside the working folder; it passed in the record run).
+  Sign-off left the kit's extra DRC rules out of this release run ("a
+  release of over 10,000 cells"); they passed in the record run on the
+  working checkout's GDS, which KLayout's strmcmp finds equal to the
+  clone's. "SIGNOFF PARTIAL frd_140: 12 passed; open: bench, coverage,
+  mutants, gatesim, power, ir, goals", every open item listed in
+  signoff/pending, record 15 of 15; "signoff scripts: 0 failed". Release
+  2.2 is signed off at 130 MHz. In the same clone `make views` stamped
+  every view 876a50e and `make dropin-check` passed.
 - The figures in runs/signoff.csv come from `make signoff
   SIGNOFF_ARGS=--record` in the working checkout at f8d82ac (148 min, beside
   the CI run): "SIGNOFF FAIL frd: 28 passed; failed: crossings", on one
   name of the crossing list that matched nothing (fdd9e73 removes it, and
   crossings alone then passed 13 of 13 on the same layout); "SIGNOFF
   PARTIAL frd_140: 12 passed", open items all listed; the project's
-  scripts all passed but for the sign-off command's verdict. The release
-  run in a clean clone follows in runs/release_2_2.rst.
+  scripts all passed but for the sign-off command's verdict.
 
 Sign-off of release 2.1 (66d3514), for comparison:
 
@@ -78,7 +89,7 @@ installed tools by one command, the earlier ones in a worktree under
 
 | release | revision | commit | rebuild | record |
 |---|---|---|---|---|
-| 2.2 | 6 (three BIST repairs, new layout) | the record commit of runs/release_2_2.rst | `make signoff` | runs/release_2_2.rst |
+| 2.2 | 6 (three BIST repairs, new layout) | 876a50e | `make signoff` | runs/release_2_2.rst |
 | 2.1 | 5 (four RTL repairs, new layout) | 66d3514 | `make signoff` in a checkout of 66d3514 | runs/release_2_1.rst |
 | 2.0 | 4 (laid out for 140 MHz, signed off at 130 MHz) | cec78a5 | `make signoff` in a checkout of cec78a5 | runs/release_2_0.rst |
 | 1.3 | 3 (clock gates, input buffers at pins) | a0ee28c | `make signoff` in a checkout of a0ee28c | runs/release_1_3.rst |
@@ -185,7 +196,7 @@ drop) are estimates.
   the TAP reset's new crossing into the core. It was left so as not to
   change the layout's inputs after the layout was built.
 - The Liberty views' check (`make view-check`) fails on the AXI4-Lite group
-  at the slow and typical corners, 99 and 76 ps pessimistic against flat
+  at the slow and typical corners, 100 and 63 ps pessimistic against flat
   timing (the clock reconvergence credit between `axi_aclk` and the register
   clock that a timing model cannot carry; runs/view_check.rst). Every other
   group agrees within 6 ps.
