@@ -64,10 +64,11 @@ module frd_mbist_ctrl #(
   // START REQUEST
   // The request's synchronizer and its seen copy, which is the acknowledge,
   // are outside the core reset, so a request that a run took stays taken
-  // through a core reset while the TAP still holds it. The seen copy moves
-  // only while the core is out of reset, so a request raised during a reset
-  // is taken once it ends. A request that comes while a run goes on is
-  // acknowledged and ignored.
+  // through a core reset while the TAP still holds it. During a reset the
+  // copy can fall with the request but not rise, so the TAP sees the last
+  // handshake end and a request raised during the reset is taken once it
+  // ends. A request that comes while a run goes on is acknowledged and
+  // ignored.
   frd_sync u_start_sync (
     .clk   (clk_core),
     .rst_n (1'b1),
@@ -79,7 +80,7 @@ module frd_mbist_ctrl #(
   assign start_new = start_sync & !start_seen & core_live;
 
   always_ff @(posedge clk_core) begin
-    if (core_live) begin
+    if (core_live || !start_sync) begin
       start_seen <= start_sync;
     end
   end
