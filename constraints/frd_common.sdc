@@ -100,7 +100,7 @@ set_max_delay -ignore_clock_latency $core_framer_bound -from $core_clocks -to $f
 set_false_path -hold -from $core_clocks -to $framer_clocks ;# synchronized, either value is taken
 set_max_delay -ignore_clock_latency $core_framer_bound -from $framer_clocks -to $core_clocks ;# acknowledges, busy, park, status
 set_false_path -hold -from $framer_clocks -to $core_clocks ;# synchronized, either value is taken
-set_max_delay -ignore_clock_latency $core_tap_bound -from $tap_clocks -to $core_clocks ;# BIST start toggle
+set_max_delay -ignore_clock_latency $core_tap_bound -from $tap_clocks -to $core_clocks ;# BIST start request, TAP reset
 set_false_path -hold -from $tap_clocks -to $core_clocks ;# synchronized, either value is taken
 set_max_delay -ignore_clock_latency $core_tap_bound -from $core_clocks -to $tap_clocks ;# BIST status, fail bits under the synchronized done
 set_false_path -hold -from $core_clocks -to $tap_clocks ;# synchronized or qualified, either value is taken
