@@ -65,7 +65,7 @@ equivalence-fault: $(FLOW_DIR)/final.odb $(SYNTH_DIR)/frd.v
 # takes the functional repairs of the commits in EQ_MENDS as patches, in
 # order, so that only the clock gates stand between the two sides.
 EQ_FROZEN ?= b6f6d00
-EQ_MENDS ?= 93b9a0f 3bde9f9
+EQ_MENDS ?= 93b9a0f 3bde9f9 4e217fc
 EQ_CURRENT_RTL ?= $(EQ_RTL)
 EQ_RTL_RUN ?= build/eq/rtl
 EQ_RTL_WALL ?= 1800

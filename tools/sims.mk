@@ -21,7 +21,7 @@ WRITE_NETLIST = openroad -no_init -exit
 # difference.
 GATES_DIR := build/gates
 GATES_COMMIT := b6f6d00
-GATES_MENDS := 93b9a0f 3bde9f9
+GATES_MENDS := 93b9a0f 3bde9f9 4e217fc
 GATES_SEEDS := 1 2 3
 GATES_CYCLES := 300000
 GATES_BENCH := tests/gates/frd_gates_tb.sv
