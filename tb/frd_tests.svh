@@ -1805,6 +1805,7 @@ class frd_tests;
     tck_stop_second_start();
     tck_stop_core_reset();
     tck_stop_start_in_reset();
+    tck_stop_start_in_later_reset();
   endtask
 
   // SECOND START DURING A RUN
@@ -1953,6 +1954,103 @@ class frd_tests;
       expect_no_bist($sformatf("%s, after the run", name), 2000);
     join
     check_witness(name, 2, 11, word);
+  endtask
+
+  // START DURING A CORE RESET AFTER A STOP
+  // jtag_tck stops one edge after the edge from Update-DR, so the TAP still holds the request of the run when
+  // rst_core_n goes low. The first reset comes during that run and the second after the run that follows it. A
+  // few clk_core cycles into each reset, jtag_tck runs just long enough for the TAP to end the old handshake and
+  // take a new MBIST_START, then stops again in the same way. Each new start must run once the core leaves reset
+  // with jtag_tck stopped, and exactly once.
+  task automatic tck_stop_start_in_later_reset();
+    string names [2] = '{"start in a core reset during a run, TCK stopped",
+                         "start in a core reset after a run, TCK stopped"};
+    bit [3:0] captured_ir;
+    bit [63:0] captured;
+    longint request_edge;
+    bit [31:0] value;
+    bit [31:0] word;
+    bit started;
+
+    // first run
+    env.tap.shift_ir(4'b1000, captured_ir);
+    env.tap.shift_dr(1, 64'h1, captured);
+    request_edge = clocks.core_edge;
+    bist_requested(request_edge);
+    env.tap.stop_tck(1);
+    expect_bist_start(names[0], env.tap.update_time, value, started);
+    if (!started)
+      return;
+
+    foreach (names[variant]) begin
+      int delay = variant == 0 ? $urandom_range(100, 4000) : $urandom_range(0, 400);
+      int length = $urandom_range(300, 500);
+      int restart_delay = $urandom_range(2, 10);
+      int idle_cycles = $urandom_range(0, 12);
+      realtime first_edge_time;
+      realtime release_time;
+      int update_edge;
+      bit update_in_reset;
+
+      frd_report::note($sformatf("%s: rst_core_n low for %0d clk_core cycles, %0d cycles after STATUS showed the run %s, TCK restarted %0d cycles into the reset, %0d idle jtag_tck cycles before the data scan",
+                                 names[variant], length, delay, variant == 0 ? "start" : "end", restart_delay,
+                                 idle_cycles));
+      env.core_cycles(delay);
+      if (variant == 0) begin
+        env.peek(12'h014, value);
+        if (!value[16]) begin
+          frd_report::fail($sformatf("bench: %s: the run ended before the core reset", names[variant]));
+          return;
+        end
+      end
+
+      // restart, MBIST_START and stop inside the reset
+      fork
+        pulse_core_reset(length);
+        begin
+          @(negedge clocks.rst_core_n);
+          env.core_cycles(restart_delay);
+          if (variant == 0)
+            forget_memories(0);
+          env.tap.restart_tck();
+          @(posedge clocks.jtag_tck);
+          first_edge_time = $realtime;
+          env.tap.idle(idle_cycles);
+          env.tap.shift_dr(1, 64'h1, captured);
+          env.tap.stop_tck(1);
+          update_in_reset = !clocks.rst_core_n;
+          update_edge = $rtoi((env.tap.update_time - first_edge_time) / 40.0 + 0.5) + 1;
+          request_edge = clocks.core_edge;
+          bist_requested(request_edge);
+          if (update_in_reset)
+            @(posedge clocks.rst_core_n);
+          release_time = $realtime;
+        end
+      join
+      if (!update_in_reset)
+        frd_report::fail($sformatf("bench: %s: rst_core_n rose before the stop after Update-DR", names[variant]));
+      if (update_edge < 5)
+        frd_report::fail($sformatf("bench: %s: Update-DR at jtag_tck edge %0d after the restart, expected 5 or later",
+                                   names[variant], update_edge));
+
+      // the new start runs to its end with TCK stopped
+      expect_bist_after_reset(names[variant], release_time, value, started);
+      if (!started)
+        return;
+      finish_bist(names[variant], request_edge);
+    end
+
+    // no further run once TCK runs again
+    load_witness(names[1], 3, 13, word);
+    env.tap.restart_tck();
+    fork
+      begin
+        env.tap.idle(8);
+        expect_mbist_capture($sformatf("%s: MBIST_STATUS after the run", names[1]), 32'h4000_0000);
+      end
+      expect_no_bist($sformatf("%s, after the run", names[1]), 2000);
+    join
+    check_witness(names[1], 3, 13, word);
   endtask
 
   function void expect_word(string what, bit [31:0] seen, bit [31:0] expected);
