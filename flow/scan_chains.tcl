@@ -85,6 +85,15 @@ proc distance {first second} {
 # channel at every clock, which are unknown after reset from an unknown
 # start; three chains of revision 3's first layout ended on tc_phase, and
 # the known-outputs check saw scan_out unknown.
+proc may_end_chain {inst} {
+  set name [$inst getName]
+  if {[string match *meta* $name] || [string match *u_bist* $name]
+      || [string match */tc_phase* $name] || [string match */tc_channel* $name]} {
+    return 0
+  }
+  reset_cleared $inst
+}
+
 proc chain_end_fixed {chain port} {
   set pin_box [[lindex [$port getBPins] 0] getBBox]
   set port_x [$pin_box xMin]
@@ -94,9 +103,7 @@ proc chain_end_fixed {chain port} {
   set best_cost 0
   for {set index 0} {$index < $length} {incr index} {
     set inst [lindex $chain $index]
-    set name [$inst getName]
-    if {[string match *meta* $name] || [string match *u_bist* $name]
-        || [string match */tc_phase* $name] || [string match */tc_channel* $name] || ![reset_cleared $inst]} {
+    if {![may_end_chain $inst]} {
       continue
     }
     if {$index == $length - 1} {
@@ -122,14 +129,56 @@ proc chain_end_fixed {chain port} {
   return [concat [lreplace $chain $best $best] [list $inst]]
 }
 
-set chains {}
 set ordered [band_order $core_flops]
 set count [llength $ordered]
+set core_lists {}
 for {set index 0} {$index < $core_chains} {incr index} {
   set first [expr {$index * $count / $core_chains}]
   set last [expr {($index + 1) * $count / $core_chains - 1}]
+  lappend core_lists [lrange $ordered $first $last]
+}
+
+# BORROWED CHAIN ENDS
+# A stretch of datapath registers alone can hold no register that may end a
+# chain. Such a chain takes the nearest one along the band order from the
+# neighbouring chains, from a chain that keeps another.
+proc end_count {chain} {
+  set count 0
+  foreach inst $chain {
+    incr count [may_end_chain $inst]
+  }
+  return $count
+}
+
+for {set index 0} {$index < $core_chains} {incr index} {
+  if {[end_count [lindex $core_lists $index]] > 0} {
+    continue
+  }
+  set moved 0
+  for {set step 1} {!$moved && $step < $core_chains} {incr step} {
+    foreach donor [list [expr {$index + $step}] [expr {$index - $step}]] {
+      if {$moved || $donor < 0 || $donor >= $core_chains} {
+        continue
+      }
+      set donor_list [lindex $core_lists $donor]
+      if {[end_count $donor_list] < 2} {
+        continue
+      }
+      set positions [lsearch -all -exact [lmap inst $donor_list { may_end_chain $inst }] 1]
+      set position [expr {$donor > $index ? [lindex $positions 0] : [lindex $positions end]}]
+      set inst [lindex $donor_list $position]
+      lset core_lists $donor [lreplace $donor_list $position $position]
+      lset core_lists $index [concat [lindex $core_lists $index] [list $inst]]
+      puts "Scan chain $index takes [$inst getName] from chain $donor to end on"
+      set moved 1
+    }
+  }
+}
+
+set chains {}
+for {set index 0} {$index < $core_chains} {incr index} {
   set port [$block findBTerm "scan_out\[$index\]"]
-  lappend chains [list $index clk_core [chain_end_fixed [lrange $ordered $first $last] $port]]
+  lappend chains [list $index clk_core [chain_end_fixed [lindex $core_lists $index] $port]]
 }
 set port [$block findBTerm "scan_out\[$core_chains\]"]
 lappend chains [list $core_chains clk_fr [chain_end_fixed [band_order $fr_flops] $port]]
