@@ -623,3 +623,19 @@ revisions broke a rule above.
      - revision 5 can read running; revisions 1 to 4 read done or neither
      - reads done or neither
 
+Revision 7 (release 2.3) has the register map and ``ID`` of revisions 2 to
+6. It corrects one case of the BIST start, brought in by revision 6, in which
+that revision broke a rule above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - revision 6
+     - revision 7
+   * - MBIST_START during a core reset that follows a run during which
+       ``jtag_tck`` stood still, with ``jtag_tck`` stopped again after its
+       Update-DR
+     - the run starts only once ``jtag_tck`` runs again
+     - the run starts once the core leaves reset
+

@@ -638,14 +638,16 @@ The BIST start is a four-phase handshake on ``jtag_tck``. The TAP raises the
 request at Update-DR and holds it until it sees the acknowledge, then drops
 it, and raises the next request only after the acknowledge has fallen. The
 acknowledge is the core's seen copy of its synchronized request. The copy
-follows the request only while the core is out of reset, and neither it nor
-the request's synchronizer is cleared by a core reset. The core starts a run
-when the synchronized request is high and the copy low while it is idle; a
-request that comes while a run goes on is acknowledged and ignored. A request
-that a run has taken therefore stays taken through a core reset while the
-TAP still holds it, and one raised during a core reset is taken when the
-reset ends. A run needs no ``jtag_tck`` edge while it goes on, and a host may
-stop the clock in Run-Test/Idle.
+follows the request while the core is out of reset. During a core reset it
+falls with the request but does not rise, and neither it nor the request's
+synchronizer is cleared by the reset. The core starts a run when the
+synchronized request is high and the copy low while it is idle; a request
+that comes while a run goes on is acknowledged and ignored. A request that a
+run has taken therefore stays taken through a core reset while the TAP still
+holds it. Once the TAP drops it, the acknowledge falls even during the reset,
+so the TAP can finish the last handshake, and a request raised during the
+reset is taken when the reset ends. A run needs no ``jtag_tck`` edge while it
+goes on, and a host may stop the clock in Run-Test/Idle.
 
 The TAP ignores an Update-DR while its request is up, and while the
 acknowledge is up and the status shows running. One that comes while the
@@ -721,10 +723,10 @@ What each reset does alone:
 
 - ``rst_core_n`` clears the lanes (paused, counters zero, frame counts zero,
   bank requests low), the register block, the BIST sequencer and engines.
-  A BIST run stops. Started and done clear on the synchronized reset, and the
-  BIST start request's synchronizer, its seen copy and the fail bits are kept
-  (section Crossings), so a request that a run has taken does not start
-  another run after the reset. ``axi_aclk`` stops while it is low. The lanes' bank requests fall with
+  A BIST run stops. Started and done clear on the synchronized reset. The
+  BIST start request's synchronizer and the fail bits are kept, and the seen
+  copy of the request can only fall during the reset (section Crossings), so
+  a request that a run has taken does not start another run after the reset. ``axi_aclk`` stops while it is low. The lanes' bank requests fall with
   the reset. The framer sees them fall through its synchronizers, finishes
   the word on its port, abandons the drain and drops its acknowledges. Its
   busy bit for the lane falls once the abandoned drain's reads have landed.
