@@ -239,3 +239,29 @@ macros keep their asynchronous reset. ``make rtl-equivalence`` takes the
 repairs of 93b9a0f and 3bde9f9 in turn on revision 3's frozen RTL, and
 ``make gate-cosim`` is unchanged, since neither commit touches the lane's
 clock gates.
+
+Revision 7
+----------
+
+Revision 7 changes one statement of the BIST sequencer, where release 2.2
+broke a rule of the interface (commit 4e217fc):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - fault
+     - change
+   * - BIST sequencer
+     - after a run taken with ``jtag_tck`` stopped, a core reset held the
+       acknowledge high once the TAP had dropped its request, so the TAP
+       kept an MBIST_START raised during the reset until it saw the
+       acknowledge fall on ``jtag_tck`` edges after the reset; with
+       ``jtag_tck`` stopped again no run started
+     - the seen copy follows the synchronized request while the core is
+       out of reset or while that request is low, so it falls during a
+       reset but cannot rise
+
+``make rtl-equivalence`` takes the repairs of 93b9a0f, 3bde9f9 and 4e217fc
+in turn on revision 3's frozen RTL. ``make gate-cosim`` lists the new
+commit, which changes no lane or framer file.
