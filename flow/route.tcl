@@ -110,6 +110,110 @@ check_placement
 # The layout tool's own repair on extracted wires stands in its make include.
 set_cut_resistances
 source $::env(FLOW_ROUTED_REPAIR)
+
+# LOAD LIMITS ON THE ROUTED LAYOUT
+# The hold padding at the end of the repair on extracted wires routes nets
+# again with no look at their loads: on revision 7's first layout sign-off
+# read two register outputs over their driver's 300 fF limit (364.7 and
+# 312.1 fF on wires of 0.35 and 0.31 pF). Each driver whose load at the slow
+# corner, with 10% more wire capacitance, is over its limit takes the next
+# drive strength of its cell, and the router wires the nets around it again.
+# Cells that synthesis and repair leave alone are not sized here either.
+set limit_avoided {sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_ebufn* sg13g2_einvn* sg13g2_sighold sg13g2_dfrbp_2}
+proc load_limit_pins {factor} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  set nominal $::build_dir/extracted.spef
+  set scaled $::build_dir/extracted_limits.spef
+  write_spef $nominal
+  set source [open $nominal r]
+  set target [open $scaled w]
+  while {[gets $source line] >= 0} {
+    if {[string match {\*C_UNIT *} $line]} {
+      if {$line ne "*C_UNIT 1 PF"} {
+        error "unexpected capacitance unit: $line"
+      }
+      puts $target "*C_UNIT $factor PF"
+      break
+    }
+    puts $target $line
+  }
+  fcopy $source $target
+  close $source
+  close $target
+  set scenes [lmap scene [sta::scenes] { $scene name }]
+  foreach scene {slow bist_slow} {
+    if {$scene in $scenes} {
+      read_spef -corner $scene $scaled
+    }
+  }
+  file delete $nominal $scaled
+  tee -variable limit_text {report_check_types -max_capacitance -violators}
+  set pins {}
+  foreach line [split $limit_text \n] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin] && $pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+set limit_factor [expr {$slow_wire_factor * 1.1}]
+set limit_block [ord::get_db_block]
+set limit_sized 0
+foreach pin [load_limit_pins $limit_factor] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[$inst isDoNotTouch]} {
+    puts "load limit: $pin is left as it is"
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  set stronger ""
+  if {[regexp {^(.*_)(\d+)$} $master -> stem drive]} {
+    foreach size {2 4 8 16} {
+      set name $stem$size
+      set avoided 0
+      foreach pattern $limit_avoided {
+        set avoided [expr {$avoided || [string match $pattern $name]}]
+      }
+      if {$size > $drive && !$avoided && [[ord::get_db] findMaster $name] ne "NULL"} {
+        set stronger $name
+        break
+      }
+    }
+  }
+  if {$stronger eq ""} {
+    puts "load limit: $pin ($master) has no stronger cell"
+    continue
+  }
+  puts "load limit: [$inst getName] $master to $stronger"
+  $inst swapMaster [[ord::get_db] findMaster $stronger]
+  incr limit_sized
+}
+puts "load limit: $limit_sized drivers sized up"
+if {$limit_sized > 0} {
+  global_route -start_incremental
+  set fillers {}
+  foreach inst [$limit_block getInsts] {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+      lappend fillers $inst
+    }
+  }
+  foreach inst $fillers {
+    odb::dbInst_destroy $inst
+  }
+  detailed_placement
+  filler_placement $fill_cells
+  check_placement
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+  puts "load limit: [llength [load_limit_pins $limit_factor]] drivers over their limit after sizing"
+  read_corner_parasitics
+  puts [format "load limit: worst fast-corner hold slack %.3f ns, slow-corner setup slack %.3f ns" \
+    [expr {[worst_over fast min] * 1e9}] [expr {[worst_over slow max] * 1e9}]]
+}
 set antenna_count [check_antennas -report_file $report_dir/route_antenna.rpt]
 filler_placement $fill_cells
 global_connect
