@@ -336,3 +336,25 @@ Runs
      - 0
      - 2,032,857
      - release_2_2.rst
+   * - 63d520b (revision 7's first layout)
+     - filled GDS; sign-off at 140 MHz FAIL, electrical (two register
+       outputs over 300 fF), other items passed or open as listed; the run
+       was stopped there
+     - +0.256 at 140 MHz
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 2,025,284
+     - release_2_3.rst
+   * - fed75be (release 2.3)
+     - filled GDS; --record at fed75be: frd SIGNOFF PASS, 29 passed;
+       frd_140 PARTIAL, open items listed; scripts 0 failed; no
+       --release run
+     - +0.788 (+0.256 at 140 MHz)
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 2,025,288
+     - release_2_3.rst
