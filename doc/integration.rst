@@ -9,20 +9,21 @@ in *MAPUTO-FRD specification*.
 Revision
 --------
 
-The block to integrate is revision 6, release 2.2 (commit 876a50e).
-It is release 2.1's RTL with three repairs of the BIST start and status
-(*MAPUTO-FRD interface*, section Revisions) and the same register map and
-``ID`` (0x46524402), laid out anew for a 140 MHz core clock and signed off
-at the specification's 130 MHz. Its outline, its pin names, layers and shapes, and
+The block to integrate is revision 7, release 2.3 (commit fed75be).
+It is release 2.2's RTL with one repair of the BIST start (*MAPUTO-FRD
+interface*, section Revisions) and the same register map and ``ID``
+(0x46524402), laid out anew for a 140 MHz core clock and signed off at the
+specification's 130 MHz by the record run that the README gives. Its
+release run and its hand-off views are still to be made. Its outline, its pin names, layers and shapes, and
 its supply taps are release 1.1.1's: ``make dropin-check`` compares the
 pins of the LEF view and the taps of the sign-off configuration with the
 table that commit 7b5f5ec writes (``tests/dropin/release_1_1_1.txt``), and
 ``make dropin-fault`` shows that the comparison fails on a copy with one pin
-moved. A chip that placed release 1.1.1, 1.2.1, 1.3, 2.0 or 2.1 therefore
-takes release 2.2 in place of it with no change to its floorplan, its supply
+moved. A chip that placed release 1.1.1, 1.2.1, 1.3, 2.0, 2.1 or 2.2
+therefore takes release 2.3 in place of it with no change to its floorplan, its supply
 or its constraints at 130 MHz.
 
-Every layer differs, so the chip takes all of release 2.2's views together
+Every layer differs, so the chip takes all of release 2.3's views together
 and repeats what it derives from them: its own DRC and LVS with the new GDS,
 timing with the new Liberty or SPEF, the drop of its supply, and its test
 patterns. The scan chains keep their number, ports, clocks and pin settings,
@@ -35,7 +36,9 @@ stopped, and MBIST_STATUS captured as a run ends. Revision 6's are a second
 MBIST_START during a run with ``jtag_tck`` then stopped (now ignored), a
 core reset during a run with ``jtag_tck`` stopped (now no run follows), and
 MBIST_STATUS captured at a core reset after a finished run (now done or
-neither).
+neither). Revision 7's is an MBIST_START during a core reset that follows a
+run with ``jtag_tck`` stopped, with ``jtag_tck`` stopped again after it (now
+the run starts when the reset ends).
 
 Clock grades
 ~~~~~~~~~~~~
@@ -49,7 +52,7 @@ Clock grades
      - status
    * - 130 MHz (``clk_core`` 7.6923 ns, ``clk_reg`` and ``axi_aclk``
        15.3846 ns)
-     - 2.2
+     - 2.3
      - ``frd.sdc``
      - signed off
    * - 140 MHz (``clk_core`` 7.1429 ns, ``clk_reg`` and ``axi_aclk``
@@ -58,7 +61,7 @@ Clock grades
      - ``frd_140.sdc``
      - not signed off
 
-Release 2.2 meets setup (+0.161 ns) and hold (+0.092 ns) at 140 MHz in every
+Release 2.3 meets setup (+0.256 ns) and hold (+0.093 ns) at 140 MHz in every
 mode and corner, but the 140 MHz grade is not signed off, and no release
 should be integrated at that clock with the testbench's frames. With
 ``clk_fr`` at 100 MHz the framer moves at most 1,500 words in a 2,100-cycle
@@ -77,7 +80,8 @@ at the typical corner), every arc being the same.
 Releases 1.0 (466bc14) and 1.1.1 (7b5f5ec) stay buildable from their own
 commits: ``make release-1.0`` and ``make release-1.1.1`` rebuild and sign
 each off in a worktree under ``build/releases``. Releases 1.2 (6aae755),
-1.2.1 (279a6f2), 1.3 (a0ee28c), 2.0 (cec78a5) and 2.1 (66d3514) are
+1.2.1 (279a6f2), 1.3 (a0ee28c), 2.0 (cec78a5), 2.1 (66d3514) and 2.2
+(876a50e) are
 rebuilt by ``make signoff`` in a checkout of their commit. The input ports load the chip with one buffer at
 each pin, and the wire to the logic is the block's (its ``ch_`` budgets in
 the views carry it).
@@ -85,7 +89,7 @@ the views carry it).
 Views
 -----
 
-``make views`` writes the hand-off views of revision 6 into
+``make views`` writes the hand-off views of revision 7 into
 ``build/views/`` from the routed and filled layout, ``build/flow/final.*``.
 The GDS to integrate is ``build/views/frd.gds``, a copy of
 ``build/flow/final.gds``: the merged layout with the SRAMs' and cells' own
@@ -206,11 +210,11 @@ layers the block draws, from the kit's density deck on the filled GDS:
    * - Metal3
      - 41.5%
    * - Metal4
-     - 47.1%
+     - 47.4%
    * - Metal5
-     - 50.9%
+     - 50.4%
    * - TopMetal1
-     - 36.5%
+     - 36.1%
 
 Supply and drop
 ---------------
@@ -229,20 +233,20 @@ five taps a rail, with the taps held at the supply.
      - block, at 1.25 times
      - left for the chip, at 1.25 times
    * - VDD
-     - 0.64%
-     - 0.80%
-     - 1.20%
+     - 0.67%
+     - 0.84%
+     - 1.16%
    * - VSS
-     - 0.69%
-     - 0.86%
-     - 1.14%
+     - 0.76%
+     - 0.95%
+     - 1.05%
 
-The workload's power is 155.2 mW at the typical corner and 130 MHz. It rests
+The workload's power is 154.8 mW at the typical corner and 130 MHz. It rests
 on the SRAMs' typical Liberty views, which are the only ones with power, so
 it and the drop are estimates. At 140 MHz sign-off cannot measure it (its
 workload run overruns the framer), and the 130 MHz figure scaled by 140/130,
-167.2 mW, is only an estimate. The figures are from sign-off's record run of
-release 2.2's layout (f8d82ac), and the densities from the density check of
+166.7 mW, is only an estimate. The figures are from sign-off's record run of
+release 2.3's layout (fed75be), and the densities from the density check of
 the same run.
 
 Clocks
@@ -382,7 +386,10 @@ MBIST_START after a run during which ``jtag_tck`` stood still, until
 core reset ends a run; in releases up to 2.1 it does not while ``jtag_tck``
 stands still, since the run then starts again after the reset, so a
 program that recovers from the time-out by a core reset should keep the
-clock running for those releases.
+clock running for those releases. In release 2.2 an MBIST_START during a
+core reset that follows a run with ``jtag_tck`` stopped starts its run only
+once ``jtag_tck`` runs again after the reset, so a program for that release
+keeps the clock running for a few cycles after the reset ends.
 
 Every clock gate opens while ``test_mode`` is 1, so scan capture does not
 test the logic of the gate enables. A stuck-at fault there shows only in

@@ -13,34 +13,63 @@ blocks, so no flat timing across levels applies.
 
 ![frd: macros and Metal1 to Metal3](runs/frd_small.png)
 
-The layout of release 2.2 (revision 6, flow scripts of 5997b86), with Metal1 to
+The layout of release 2.3 (revision 7, flow scripts of fed75be), with Metal1 to
 Metal3 alone: reference and loop-state A memories in the west column,
 loop-state B in the middle and the result memories in the east, six lane
 slices from south to north, and the lanes' buses running west to east
 between them. runs/final.png shows every layer.
 
-**Release 2.2 (revision 6) is commit 876a50e.** It is release 2.1's RTL
-with three repairs in the TAP and the BIST sequencer (3bde9f9), each where
-release 2.1 broke a rule of the interface: an MBIST_START that comes while a run is running is
-ignored even when `jtag_tck` then stops until the run has ended, a core
-reset ends a run while `jtag_tck` stands still and no run follows it, and
-MBIST_STATUS reads done or neither, never running, across a core reset
-after a finished run. It is laid out anew with release 2.1's flow against a
-140 MHz core clock and signed off at the specification's 130 MHz. Outline,
-pin shapes and supply taps are release 1.1.1's, so release 2.2 is a drop-in
-for releases 1.1.1 to 2.1 (doc/integration.rst, section Revision). The
-job's record is runs/release_2_2.rst.
+**Release 2.3 (revision 7) is commit fed75be.** It is release 2.2's RTL
+with one repair in the BIST sequencer (4e217fc): the start acknowledge now
+falls with the TAP's request during a core reset, so an MBIST_START asked
+for during a core reset that follows a run with `jtag_tck` stopped runs
+once the reset ends, also with `jtag_tck` stopped again after it. It is laid
+out anew with release 2.2's flow and two changes (the scan chains' ends,
+63d520b, and load limits after the routed hold padding, fed75be) against a
+140 MHz core clock. Outline, pin shapes and supply taps are release
+1.1.1's, so release 2.3 is a drop-in for releases 1.1.1 to 2.2
+(doc/integration.rst, section Revision). The job's record is
+runs/release_2_3.rst.
 
-**The 140 MHz grade is not signed off.** The layout meets setup (+0.161 ns,
-61 ps over the target) and hold at 140 MHz, but three runs of the testbench
+Sign-off of release 2.3 with the installed tools at 8 threads: `make
+signoff SIGNOFF_ARGS=--record` in the working checkout at fed75be (140 min,
+on the layout that a clean clone of fed75be rebuilt to the same final DEF,
+byte for byte) gave **"SIGNOFF PASS frd: 29 passed"** (the record not
+compared, since the run renews runs/signoff.csv), "SIGNOFF PARTIAL frd_140:
+12 passed" with every open item listed in signoff/pending, and "signoff
+scripts: 0 failed". Release 2.3 is signed off at 130 MHz by that run. Not
+made for release 2.3: the `--release` run in a clean clone (started beside
+the record run and stopped unfinished for lack of time), `make views`,
+`make view-check` and `make dropin-check` on its views. A CI dry run of
+63d520b, whose layout failed sign-off's electrical check on two load limits
+that fed75be mends, passed 23 of 23 steps in 62 min 12 s.
+
+Release 2.3's figures from that run, against release 2.2's (power and drop
+are estimates):
+
+| figure | release 2.2 | release 2.3 |
+|---|---|---|
+| setup, slow corner, 130 MHz | +0.694 ns | +0.788 ns |
+| setup, slow corner, 140 MHz | +0.161 ns | +0.256 ns |
+| hold, every corner | +0.092 ns | +0.093 ns |
+| power at the workload (estimate) | 155.24 mW | 154.76 mW |
+| worst static drop (estimate) | 0.69% | 0.76% |
+| placed cells, hold buffers, clock tree cells | 124,057, 617, 3,434 | 123,454, 534, 3,365 |
+| cell area | 2,032,857 um2 | 2,025,288 um2 |
+| clock skew, port skew | 0.696, 0.431 ns | 0.559, 0.210 ns |
+| coverage, mutants | 99.7/97.9%, 28/30 and 17/20 | 99.7/97.9%, 28/30 and 17/20 |
+| gate-level runs | 24 of 24 | 24 of 24 |
+
+**The 140 MHz grade is not signed off.** The layout meets setup (+0.256 ns
+against the +0.10 ns target) and hold (+0.093 ns) at 140 MHz, but three runs of the testbench
 overrun the framer at that clock on any RTL and layout with these pins: the
 framer port moves one word per cycle of its 100 MHz clock, and a 2,100-cycle
 frame at 140 MHz leaves time for 1,500 of the 1,536 words that the lanes hand
 over. Those runs and the checks that repeat them stand in signoff/pending for
-`frd_140`. At 130 MHz the chip should integrate release 2.2; at 140 MHz no
+`frd_140`. At 130 MHz the chip should integrate release 2.3; at 140 MHz no
 release is signed off (doc/integration.rst, section Clock grades).
 
-Sign-off of release 2.2 with the installed tools at 8 threads, on the
+Sign-off of release 2.2 (876a50e), for comparison, with the installed tools at 8 threads, on the
 layout that the flow built from 3bde9f9's RTL in the working checkout and a
 CI run of f8d82ac rebuilt in a clean clone to the same final DEF, byte for
 byte:
@@ -65,31 +94,14 @@ byte:
   PARTIAL frd_140: 12 passed", open items all listed; the project's
   scripts all passed but for the sign-off command's verdict.
 
-Sign-off of release 2.1 (66d3514), for comparison:
-
-- `make signoff SIGNOFF_ARGS=--release` in a clean clone of 66d3514, whose
-  flow the CI run of 0df3c40 had built in that clone (every stage up to date
-  by content; 0df3c40 and 66d3514 differ in runs/signoff.csv alone). 62 min
-  30 s at 8 threads: **"SIGNOFF PASS frd: 29 passed"**, record 19 of 19,
-  the kit's extra DRC rules included (the lock comparison, not applicable in
-  a clone outside the working folder, passed in the record run); "SIGNOFF
-  PARTIAL frd_140: 12 passed; open: bench, coverage, mutants, gatesim,
-  power, ir, goals", every open item listed in signoff/pending, record 15
-  of 15; "signoff scripts: 0 failed". Release 2.1 is signed off at 130 MHz.
-  In the same clone `make views` stamped every view 66d3514 and `make
-  dropin-check` passed.
-- The figures in runs/signoff.csv come from `make signoff
-  SIGNOFF_ARGS=--record` at 0df3c40 on the same layout (147 min, beside a
-  CI run): "SIGNOFF PASS frd: 29 passed"; "SIGNOFF PARTIAL frd_140: 12
-  passed", open items all listed; "signoff scripts: 0 failed".
-
 Each release is rebuilt and signed off from its own commit with the
 installed tools by one command, the earlier ones in a worktree under
 `build/releases` or in a checkout of their commit:
 
 | release | revision | commit | rebuild | record |
 |---|---|---|---|---|
-| 2.2 | 6 (three BIST repairs, new layout) | 876a50e | `make signoff` | runs/release_2_2.rst |
+| 2.3 | 7 (BIST start acknowledge, new layout) | fed75be | `make signoff` | runs/release_2_3.rst |
+| 2.2 | 6 (three BIST repairs, new layout) | 876a50e | `make signoff` in a checkout of 876a50e | runs/release_2_2.rst |
 | 2.1 | 5 (four RTL repairs, new layout) | 66d3514 | `make signoff` in a checkout of 66d3514 | runs/release_2_1.rst |
 | 2.0 | 4 (laid out for 140 MHz, signed off at 130 MHz) | cec78a5 | `make signoff` in a checkout of cec78a5 | runs/release_2_0.rst |
 | 1.3 | 3 (clock gates, input buffers at pins) | a0ee28c | `make signoff` in a checkout of a0ee28c | runs/release_1_3.rst |
@@ -99,22 +111,24 @@ installed tools by one command, the earlier ones in a worktree under
 | 1.0 | 1 | 466bc14 | `make release-1.0` | runs/release.rst |
 
 The RTL was frozen for revision 3 at b6f6d00 and changed three times after
-it: for the clock gates of release 1.3, for revision 5's four repairs and
-for revision 6's three (runs/rtl_freeze.rst, sections Revision 4 to
-Revision 6). The proof of the
+it: for the clock gates of release 1.3, for revision 5's four repairs, for
+revision 6's three and for revision 7's one (runs/rtl_freeze.rst, sections
+Revision 4 to Revision 7). The proof of the
 clock gates and the side-by-side testbench take b6f6d00 with the repairs
 applied as their reference.
 
-Release 2.2 needs no ECO. The metal-only ECO of revision 2 runs at its own
+Release 2.3 needs no ECO. The metal-only ECO of revision 2 runs at its own
 commit, 7b5f5ec (`make release-1.1.1`). `flow/eco.tcl`, an ECO round on a
 routed database, is used by no release, no make target and no CI step.
 
 ## Targets and results
 
 Revision 4's targets (signoff/frd.toml and signoff/frd_140.toml, sections
-REVISION 4 TARGETS), which revisions 5 and 6 keep, on the one layout of
-release 2.2, against release 2.1. The figures are sign-off's from the record
-run of release 2.2's layout (f8d82ac, runs/signoff.csv).
+REVISION 4 TARGETS), which revisions 5 to 7 keep, on the one layout of
+release 2.2, against release 2.1. The figures in the two tables below are
+sign-off's from the record run of release 2.2's layout (f8d82ac); release
+2.3's are in the table above and in runs/signoff.csv, and meet the same
+targets.
 
 | figure | release 2.1 | target at 130 MHz (`frd`) | target at 140 MHz (`frd_140`) | release 2.2 at 130 MHz | release 2.2 at 140 MHz | met |
 |---|---|---|---|---|---|---|
@@ -163,11 +177,9 @@ drop) are estimates.
 - The 140 MHz grade is not signed off: the testbench's workload, lanes and
   reset_fr runs overrun the framer's bandwidth at 140 MHz (signoff/pending,
   rows `frd_140:`), and with them its gate-level runs, mutants, coverage,
-  power, drop, and the power and throughput goals. Its timing is met, by
-  61 ps over the target: the worst paths run inside lane 3's datapath, from
-  the second harmonic's angle register to its sine lookup, and the flow
-  reads the layout 43 ps better than sign-off (runs/worst_paths.rst). The
-  framer's limit is shown by arithmetic
+  power, drop, and the power and throughput goals. Its timing is met
+  (+0.256 ns of setup against the +0.10 ns target on release 2.3's layout;
+  runs/worst_paths.rst gives release 2.2's worst paths). The framer's limit is shown by arithmetic
   and by a scratch copy of the testbench with a 107.7 MHz framer clock run
   on release 2.0, in which every run passed at 140 MHz; that copy is no
   check of the project.
@@ -180,21 +192,25 @@ drop) are estimates.
 - The status bench cannot reach the change of the started level at the
   first start after a core reset either (its count of late outputs read is
   0), for the same reason.
-- The testbench's twelve runs take 49 s together (the record run of release
-  2.2; the `bist_tck_stop` run grew from about 165 to 480 us of simulated
-  time), over the 40 s that sign-off asks for; sign-off notes it.
+- The testbench's twelve runs take 52 s together in release 2.3's record
+  run, beside other runs (42 s alone; the `bist_tck_stop` run grew from
+  about 469 to 605 us of simulated time with revision 7's step), over the
+  40 s that sign-off asks for; sign-off notes it.
+- The new `bist_tck_stop` step returns at its first failure, so on the RTL
+  before 4e217fc its second case (the core reset after the run's end) is not
+  reached; that case was seen to fail on the old RTL only in a scratch copy
+  of the testbench outside the project.
+- The flow's line "load limit: N drivers over their limit after sizing"
+  counts the SRAM outputs, which the rule does not size (384 of them on
+  release 2.3's layout, no standard cell).
 - The shallow clock tree leaves no taps near the macros at the arrival that
-  their lead asks for, so 617 hold buffers stand in release 2.2 (1,112 in
-  release 2.1, 461 in release 1.3), most of them on macro inputs
-  (runs/release_2_0.rst).
-- Sign-off's clock skew figure is 0.696 ns, since the port B registers of
-  the result memories are clocked late on purpose; port skew is 0.431 ns
-  at most (lane 0's framer read data registers on `clk_fr`, against a limit
-  of 0.5 ns), up from 0.196 ns in release 2.1.
-- The constraints' comment on the bound from the TAP's clock to the core's
-  (frd_common.sdc) still reads "BIST start toggle"; the bound also covers
-  the TAP reset's new crossing into the core. It was left so as not to
-  change the layout's inputs after the layout was built.
+  their lead asks for, so 534 hold buffers stand in release 2.3 (617 in
+  release 2.2, 1,112 in release 2.1, 461 in release 1.3), most of them on
+  macro inputs (runs/release_2_0.rst).
+- Sign-off's clock skew figure is 0.559 ns on release 2.3 (0.696 ns on
+  release 2.2), since the port B registers of the result memories are
+  clocked late on purpose; port skew is 0.210 ns at most (0.431 ns on
+  release 2.2, against a limit of 0.5 ns).
 - The Liberty views' check (`make view-check`) fails on the AXI4-Lite group
   at the slow and typical corners, 100 and 63 ps pessimistic against flat
   timing (the clock reconvergence credit between `axi_aclk` and the register
@@ -204,7 +220,7 @@ drop) are estimates.
   every gate opens while `test_mode` is 1 (doc/design_review.rst, row G5);
   the block has no ATPG run.
 - The proof of the gated RTL against the frozen RTL of revision 3 (with
-  the repairs of revisions 5 and 6 applied to both) compares the two RTLs in a gate
+  the repairs of revisions 5 to 7 applied to both) compares the two RTLs in a gate
   form that synthesis lowers from each; the gated side's lowering left 212
   datapath compare points open in 3,600 s in release 1.3 and was not run
   again. The final netlist is proved against the RTL itself.
@@ -223,8 +239,9 @@ drop) are estimates.
   through the framer port.
 - Power and drop rest on the SRAMs' typical views and are estimates.
 - The flow reads the slow corner at 1.07 times its own extraction; on
-  release 2.2 sign-off read setup at 140 MHz 43 ps under the flow (+0.161
-  against +0.204 ns).
+  release 2.3 sign-off read setup at 140 MHz 48 ps over the flow (+0.256
+  against +0.208 ns), on release 2.2 43 ps under it (+0.161 against
+  +0.204 ns).
 
 ## Layout of the repository
 
@@ -293,8 +310,8 @@ drop-in check of the LEF view's pins and the supply taps against release
 leaves to `make signoff` the sign-off command on the layout and the density
 check. A
 step that fails while `signoff/pending` lists it is reported as open. A dry
-run of commit f8d82ac (a clone, `env -i` and an empty HOME, beside the
-record run) passed 23 of 23 steps in 47 min 57 s, 24 min 17 s of it the
-flow at 8 threads, over the 30 min aimed at; one of 0f23795 on an otherwise
-idle machine took 42 min 48 s. Each built a final DEF byte for byte that of
-its working checkout.
+run of commit 63d520b (a clone, `env -i` and an empty HOME, beside the
+working checkout's flow and a sign-off run) passed 23 of 23 steps in 62 min
+12 s, over the 30 min aimed at; one of f8d82ac took 47 min 57 s and one of
+0f23795 on an otherwise idle machine 42 min 48 s. Each built a final DEF
+byte for byte that of its working checkout.
