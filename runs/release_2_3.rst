@@ -126,9 +126,14 @@ that was stopped):
 
 Not run for release 2.3: ``make signoff SIGNOFF_ARGS=--release`` in a clean
 clone (started, then stopped unfinished so that the record run could end in
-the time left), ``make views``, ``make view-check`` and ``make
-dropin-check`` on its views, and ``scripts/worst_paths.py`` into
-runs/worst_paths.rst (that record is still release 2.2's).
+the time left), and ``scripts/worst_paths.py`` into runs/worst_paths.rst
+(that record is still release 2.2's). After the record commit, ``make
+views`` in the working checkout stamped every view 00f4719 but the LEF view,
+which the record run's drop-in step had written as "fed75be-dirty" while
+runs/signoff.csv was being renewed. ``make dropin-check`` passed: 510 pins,
+576 shapes and 10 taps as in release 1.1.1. ``make view-check`` failed on
+``axi_`` alone, at all three corners, 115, 95 and 62 ps pessimistic, the
+structural difference of runs/view_check.rst; every other group agreed.
 
 Before and after
 ----------------

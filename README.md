@@ -39,8 +39,11 @@ compared, since the run renews runs/signoff.csv), "SIGNOFF PARTIAL frd_140:
 12 passed" with every open item listed in signoff/pending, and "signoff
 scripts: 0 failed". Release 2.3 is signed off at 130 MHz by that run. Not
 made for release 2.3: the `--release` run in a clean clone (started beside
-the record run and stopped unfinished for lack of time), `make views`,
-`make view-check` and `make dropin-check` on its views. A CI dry run of
+the record run and stopped unfinished for lack of time). `make views` in
+the working checkout stamped every view 00f4719 (the LEF view "fed75be-dirty",
+written by the record run's drop-in step while runs/signoff.csv was being
+renewed); `make dropin-check` passed (510 pins, 576 shapes and 10 taps as in
+release 1.1.1) and `make view-check` fails on `axi_` alone. A CI dry run of
 63d520b, whose layout failed sign-off's electrical check on two load limits
 that fed75be mends, passed 23 of 23 steps in 62 min 12 s.
 
@@ -211,11 +214,12 @@ drop) are estimates.
   release 2.2), since the port B registers of the result memories are
   clocked late on purpose; port skew is 0.210 ns at most (0.431 ns on
   release 2.2, against a limit of 0.5 ns).
-- The Liberty views' check (`make view-check`) fails on the AXI4-Lite group
-  at the slow and typical corners, 100 and 63 ps pessimistic against flat
-  timing (the clock reconvergence credit between `axi_aclk` and the register
-  clock that a timing model cannot carry; runs/view_check.rst). Every other
-  group agrees within 6 ps.
+- The Liberty views' check (`make view-check`) fails on the AXI4-Lite group,
+  on release 2.3's views at all three corners, 115, 95 and 62 ps
+  pessimistic against flat timing (100 and 63 ps at the slow and typical
+  corners on release 2.2's; the clock reconvergence credit between
+  `axi_aclk` and the register clock that a timing model cannot carry;
+  runs/view_check.rst). Every other group agrees within 6 ps.
 - Scan capture cannot test the logic of the clock gates' enables, since
   every gate opens while `test_mode` is 1 (doc/design_review.rst, row G5);
   the block has no ATPG run.
